@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that they worked through. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found by reading the plan, follows as rows 14 to 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A four-interaction event followed 2 to 4 cycles later by a two-interaction event, staging empty. With one record stream in stream order the second record waits about 49 cycles, against a bound of 30.
+     - serious
+     - Two record paths. Order is kept within each path, and a two-interaction record may overtake lane-path records. A lane-path queue of four entries lets a two-interaction entry leave staging while the lanes are busy.
+     - Bench run ``mixed`` and the core-level latency bench
+   * - 2
+     - During a spill a vertex-weight write reaches the lanes ahead of 100 earlier events, which are then scored with the new weight. A table write issued on entry to the corrector is read by events one to four stages ahead of it.
+     - serious
+     - Configuration writes and readbacks travel in stream order as entries. Table writes are issued at the table's read stage. Weights are applied when the entry leaves staging.
+     - Bench run ``config``, checked event by event against the model
+   * - 3
+     - Normalising the residual by a shift alone leaves a factor between 1 and 4 after squaring, which changes the first hit in about 2.6% of well-fitting events.
+     - serious
+     - Multiply by a 64-entry reciprocal of the mantissa of P.
+     - Fixed-point against floating-point comparison of the reference model (see the model agreement run record); bench runs against the fixed-point model
+   * - 4
+     - At L = 5, issuing ceil(24/L) rounds of two cycles gives 10 cycles per event against 9.6.
+     - serious
+     - Continuous issue across event boundaries with two event copies per lane and an event tag per ordering.
+     - Bench run ``workload`` (FIGURE cycles_per_event and lanes) and the locked goal
+   * - 5
+     - A gain macro rotated by 90 degrees puts a control face on the core edge and turns its met4 supply pins parallel to the met5 straps.
+     - serious
+     - Macros unrotated (R0 or a mirror), a channel on every face with pins.
+     - Floorplan check in CI (orientation, channels); sign-off macros and grid checks
+   * - 6
+     - A 40 um channel between two data faces carries about 107 wires against about 78 usable tracks.
+     - serious
+     - 60 um channels on data faces and 40 um on control faces.
+     - Global route of the full placement with no overflow
+   * - 7
+     - Lanes and precompute packed into a 1.0 mm2 east strip reach 79 to 85% local density while the west sits near 25%.
+     - serious
+     - Regions sized from the cell split, with utilisation defined over the open logic region.
+     - Floorplan document's derivation and the placed density map
+   * - 8
+     - A core reset alone mid-packet: the rest of the packet, sent when in_ready rises, is parsed as a header and may decode as a table write.
+     - serious
+     - An fe-side beat counter, reset only by fe_rst_n, discards the rest of a cut packet. The head-link block is reset with core_rst_n.
+     - Bench run ``resets`` (core reset at every beat position)
+   * - 9
+     - core_rst_n clears fe-side FIFO state inside fe_clk's setup window, and fe_rst_n clears the core parser under a live splitter register.
+     - moderate
+     - Each reset is asynchronous only in its own domain and reaches the other as a synchronised flush. Pointer synchronisers are one stage longer than flush synchronisers.
+     - Sign-off crossings check; bench run ``resets`` at random phase and in every cycle of a transfer
+   * - 10
+     - core_rst_n falls just before an edge that issues a table write, and asynchronously reset control registers move the macro's chip select and write enable inside its setup window.
+     - moderate
+     - Macro control registers take a synchronously asserted reset (extended by row 15).
+     - Bench run ``resets``: reset during a table write, then readback
+   * - 11
+     - Flat synthesis merges the L copies of the event register into one flop that drives every lane across about 1 mm.
+     - moderate
+     - Copies kept by attribute and by the synthesis settings, and counted in the netlist.
+     - Netlist copy count in the synthesis step; placed timing at the slow corner
+   * - 12
+     - A shift mode that holds scan_en at 1 leaves the inserted enable at one value in every mode.
+     - moderate
+     - scan_en is free in shift mode with its port budget.
+     - Sign-off timing in shift mode
+   * - 13
+     - A root gate driving a trunk alone exceeds 0.40 ns of clock slew above about 85 fF, and aged insertion may reach 4.7 ns.
+     - moderate
+     - A trunk buffer after each root gate, a shallow tree from a root near the middle of the south edge, targets counted at every corner.
+     - Clock slew, skew and insertion script on the final layout (not built yet)
+   * - 14
+     - A vertex-weight write applied at staging exit still reaches an earlier event in the precompute or lanes, so that event is scored with the new weight, or with a mix of both.
+     - serious
+     - Each event leaving staging carries a copy of the weights in force, and the lanes score it with that copy.
+     - Bench run ``config``: a weight write right behind a four-interaction event
+   * - 15
+     - A core reset just before an edge clears the stage ahead of the table port registers bit by bit, so the port registers capture a write with a partly cleared address or data.
+     - serious
+     - Every register from the parser to the table ports, and every macro control, address and data register, takes one synchronously asserted reset, so a write in flight is cleared whole or completes. The corrector's clock gate stays open while that reset is asserted.
+     - Bench run ``resets``: reset during table writes, then readback of every written word
+   * - 16
+     - With the output delay counted from the clock pin, out_* has 4.52 ns after a clock insertion of 4.5 ns or more, and misses by about 1 ns.
+     - moderate
+     - Port delays count from the mean clock arrival at the registers, and the head-link block must be clocked from a tree balanced to that arrival (an integration rule in the interface document).
+     - Sign-off timing (port budgets and clocks check)
+   * - 17
+     - Alternating between the two record paths lets back-to-back two-interaction events wait behind five lane records, reaching 32 cycles.
+     - serious
+     - A waiting two-interaction record goes first at every record boundary.
+     - Bench run ``mixed`` with the sequence of one four-interaction event, four three-interaction events and back-to-back two-interaction events
+   * - 18
+     - The kinematic test does not decide the order when both or neither interaction passes (662 keV split 300 and 362, 140 keV split 70 and 70).
+     - moderate
+     - Both pass: the smaller deposit is first, interaction 0 on a tie. Neither passes: dropped and counted in KINEMATIC_DROPS.
+     - Bench run ``malformed`` and the reference model's self-test
+   * - 19
+     - After an fe reset alone, the rest of a cut packet is read as new packets and can write a table.
+     - moderate
+     - The aggregator must be reset with fe_rst_n and restart at a packet header (an integration rule). The bench's source follows it.
+     - Bench run ``resets``
+
+Checked and found sound in the first round: macro area and outline under 7 mm2, the empty-pipeline latency, the gain address split, the staging word, the residual formula and the kinematic inequality, throughput at L = 2 to 4, port budgets, the half-cycle gain read (on the typical-only SRAM model, so an estimate), IR drop with the ring as the only feed, the idle power ratio and scan chain lengths.
