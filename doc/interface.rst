@@ -255,12 +255,12 @@ Target 0 addresses the registers. A readback of an address that is not listed re
      - WEIGHT_SECOND
      - read, write
      - 0x40
-     - Bits 7:0, weight of the vertex at the second interaction
+     - Bits 7:0, weight of the vertex at the second interaction. Bits 31:8 are ignored on a write and read as 0.
    * - 0x002
      - WEIGHT_THIRD
      - read, write
      - 0x40
-     - Bits 7:0, weight of the vertex at the third interaction
+     - Bits 7:0, weight of the vertex at the third interaction. Bits 31:8 are ignored on a write and read as 0.
    * - 0x010
      - EVENTS_IN
      - read

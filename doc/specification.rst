@@ -119,7 +119,7 @@ The depth table holds one word per pixel:
    * - 27:12
      - k, depth per drift tick, unsigned, 16 fraction bits
    * - 31:28
-     - unused
+     - not used by the corrector, stored and read back like the other bits
 
 Depth is computed as follows, in units of a sixteenth of the pixel pitch (7 bits)::
 
@@ -218,10 +218,10 @@ R is the residual cos(geometric) - cos(Compton) scaled by P, and no lane holds a
       k     = floor(log2(P))
       Rs    = clamp(R * 2^(20 - k), -2^23, 2^23 - 1)      arithmetic shift, floor
       j     = six bits of P below its leading one          (P * 2^(6 - k)) mod 64
-      recip = floor((2^22 + 64 + j) / (129 + 2 j))         64-entry table, 16448 to 32513
+      recip = floor((2^22 + 64 + j) / (129 + 2 j))         64-entry table, 16448 to 32514
       N     = clamp(floor(Rs * recip / 2^23), -32767, 32767)
 
-N is the residual in units of 1/4096. A shift alone leaves an error factor between 1 and 4 after squaring, which changes the chosen first hit in a few per cent of events. The reciprocal table removes most of it.
+N is the residual in units of 1/4096. A shift alone leaves an error factor between 1 and 4 after squaring, which changes the chosen first hit in a few per cent of events. The reciprocal table removes most of it: over 100,000 simulated three- and four-interaction events the fixed-point scorer picks the same first hit as an exact floating-point scorer in 99.4% of events, and the same first and second hit in 99.3%, against 95.4% for a shift alone (run record "Fixed-point scorer agreement"). Most of the remaining difference comes from the floored pair lengths.
 
 Each vertex adds ``(N * N * w) >> 8`` to the ordering's score, where w is WEIGHT_SECOND for the vertex at the second interaction and WEIGHT_THIRD for the vertex at the third. A score has 31 bits and cannot overflow.
 
