@@ -67,12 +67,12 @@ Configuration writes and readback requests travel through the same pipeline as e
      - core
      - Vertex weights and identification
    * - Precompute
-     - eru_precompute
+     - eru_precompute, eru_sqrt
      - core (gated)
      - Pairwise separation vectors and lengths
    * - Scorer
-     - eru_scorer, eru_lane
-     - core (gated per lane)
+     - eru_scorer, eru_lane, eru_kinematic
+     - core (gated per lane, and one gate for issue, minimum and kinematic logic)
      - L vertex-check lanes, running minimum, kinematic test
    * - Formatter
      - eru_formatter
@@ -85,6 +85,8 @@ Ingress
 The fe side writes every accepted beat into a FIFO of 16 words of 64 bits. Its pointers cross in Gray code through three-stage synchronisers. ``in_ready`` comes from an fe_clk register. It is high when the FIFO has room and neither side is in reset or flushing.
 
 The fe side also tracks the packet framing with a beat counter that only ``fe_rst_n`` resets. It decodes the length of each packet from the header beat (see the interface document). After a flush caused by a core reset, the fe side accepts and discards the remaining beats of the packet that was cut, so the core only sees whole packets.
+
+Because in_ready is registered, it can still be high in the first fe_clk cycle of a flush. A beat accepted in that cycle is not written, and the rest of its packet is discarded.
 
 The parser reads one beat per cycle from the FIFO and builds one entry per packet. It emits the entry in the cycle after the packet's last beat is read. It reads the first beat of a packet only while the staging FIFO reports room (at least 16 free entries), so the pipeline from the parser to staging never stalls. After an event entry with three or more hits the parser leaves one cycle without an entry, because the corrector takes two cycles for an event with more than two interactions.
 
@@ -144,7 +146,7 @@ Energy in keV (13 bits)::
 
 The corrector takes two interactions a cycle: interaction A of a pair reads on port 0 of each table and interaction B on port 1. Interactions 0 and 1 form the first pair, and 2 and 3 the second pair one cycle later. The stages are: depth address, depth read, depth multiply (2), gain address, gain read with a 4:1 bank mux and register beside each group of four banks, 2:1 bank mux, energy multiply-add (2). The latency is 9 cycles for an entry with up to two interactions and 10 for one with three or four.
 
-A configuration write to a table is issued on port 0 at that table's read stage, in the cycle that the write entry occupies there, so no event ahead of it reads the new value and every event behind it does. A readback of a table word reads port 0 at the same stage and carries the data on. Entries for the register target pass through the corrector unchanged.
+Each address stage drives the macro pins from the registers of the stage before, through multiplexers only, and the macro's input registers close the stage. A configuration write to a table is issued on port 0 at that table's read stage, in the cycle that the write entry occupies there, so no event ahead of it reads the new value and every event behind it does. The write ends at the corrector and is not written into staging. A readback of a table word reads port 0 at the same stage and carries the data on. Entries for the register target pass through the corrector unchanged. The corrector expects no entry in the cycle after an event with more than two interactions, and an assertion checks it.
 
 Staging word
 ~~~~~~~~~~~~
@@ -174,14 +176,14 @@ A configuration entry has word 2 bits 11:0 as the address and bits 15:12 as the 
 Staging
 -------
 
-The staging FIFO holds 256 entries in five 256 x 32 macros, one word each. Port 0 writes and port 1 reads. A read and a write never address one row in the same cycle.
+The staging FIFO holds 256 entries in five 256 x 32 macros, one word each. Port 0 writes and port 1 reads. A read and a write never address one row in the same cycle. The corrector's output register drives the staging write data, and the write chip select and row come from registers with the synchronously asserted reset, kept beside the pointers. A row stays occupied until its entry leaves the head register, and data that arrives while the head cannot leave is read again. Staging expects no entry while it is full, and an assertion checks it.
 
 The read side takes the entry at the head and sends it to one of two paths:
 
 - a two-interaction event goes to the kinematic path;
 - every other entry goes to the lane path, through a queue of four entries, so that a lane-path entry leaves the head while the lanes are busy and a two-interaction entry behind it is not held.
 
-The vertex weight registers (in eru_regs) are written when a register write leaves staging, and a readback of them takes its data there. Register writes end at staging. Every readback goes on along the lane path to the formatter. Each event on the lane path carries a copy of the weights in force when it left staging, and is scored with that copy. So a weight write affects exactly the events behind it in the stream, even while earlier events are still in the precompute and the lanes.
+The vertex weight registers (in eru_regs) are written when a register write leaves staging, and a readback of them takes its data there. Register writes end at staging. The lane path carries three- and four-interaction events and readbacks, and the scorer ignores any other entry. Each event on the lane path carries a copy of the weights in force when it left staging, and is scored with that copy. So a weight write affects exactly the events behind it in the stream, even while earlier events are still in the precompute and the lanes.
 
 Precompute
 ----------
@@ -221,7 +223,7 @@ R is the residual cos(geometric) - cos(Compton) scaled by P, and no lane holds a
       recip = floor((2^22 + 64 + j) / (129 + 2 j))         64-entry table, 16448 to 32514
       N     = clamp(floor(Rs * recip / 2^23), -32767, 32767)
 
-N is the residual in units of 1/4096. A shift alone leaves an error factor between 1 and 4 after squaring, which changes the chosen first hit in a few per cent of events. The reciprocal table removes most of it: over 100,000 simulated three- and four-interaction events the fixed-point scorer picks the same first hit as an exact floating-point scorer in 99.4% of events, and the same first and second hit in 99.3%, against 95.4% for a shift alone (run record "Fixed-point scorer agreement"). Most of the remaining difference comes from the floored pair lengths.
+N is the residual in units of 1/4096. Rs never falls below -2^23 and N stays within +/-32514, so only the upper limit of the Rs clamp can act, and the RTL leaves out the others. A shift alone leaves an error factor between 1 and 4 after squaring, which changes the chosen first hit in a few per cent of events. The reciprocal table removes most of it: over 100,000 simulated three- and four-interaction events the fixed-point scorer picks the same first hit as an exact floating-point scorer in 99.4% of events, and the same first and second hit in 99.3%, against 95.4% for a shift alone (run record "Fixed-point scorer agreement"). Most of the remaining difference comes from the floored pair lengths.
 
 Each vertex adds ``(N * N * w) >> 8`` to the ordering's score, where w is WEIGHT_SECOND for the vertex at the second interaction and WEIGHT_THIRD for the vertex at the third. A score has 31 bits and cannot overflow.
 
@@ -246,7 +248,7 @@ If both interactions pass, the one with the smaller deposit is first, and intera
 Formatter
 ---------
 
-Records leave on two paths. Order is kept within each path, and a two-interaction record may leave ahead of the record of an earlier event that is still in the lanes. Readback responses keep stream order with the lane path. At each record boundary the formatter sends a waiting kinematic-path record first, and otherwise the next lane-path record or response. Two-interaction events arrive at most once per two fe_clk beats (3.33 core cycles) and a record takes three, so the lane path still gets through. The formatter fills in the data of a readback of RECORDS_OUT and KINEMATIC_DROPS when it sends the response.
+Records leave on two paths. Order is kept within each path, and a two-interaction record may leave ahead of the record of an earlier event that is still in the lanes. Readback responses keep stream order with the lane path. The formatter holds one record of each path in a register of its own, so its ready outputs come from flops and out_ready reaches no other unit. At each record boundary it sends a held kinematic-path record first, and otherwise the held lane-path record or response. Two-interaction events arrive at most once per two fe_clk beats (3.33 core cycles) and a record takes three, so the lane path still gets through. The formatter fills in the data of a readback of RECORDS_OUT and KINEMATIC_DROPS when it sends the response.
 
 Pipeline and latency
 --------------------
@@ -268,14 +270,14 @@ Latency is counted in core cycles from the cycle in which an event's last beat i
      - 3
    * - Kinematic test
      - 2
-   * - Formatter output register
-     - 1
+   * - Formatter input and output registers
+     - 2
    * - Wait behind one record already being sent
      - 3
    * - Parser gap after a large event
      - 1
    * - Total (bound 30)
-     - 23
+     - 24
 
 Resets
 ------
@@ -317,4 +319,4 @@ Modes
 Clock gating
 ------------
 
-Each unit (splitter, corrector with its macros, staging with the precompute, each lane, formatter) has a unit clock gate at the clock root, so its trunk stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and during reset. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.
+Each unit (splitter, corrector with its macros, staging, precompute, each lane, the scorer's issue, minimum and kinematic logic, formatter) has a unit clock gate at the clock root, so its trunk stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and during reset. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.

@@ -1,0 +1,168 @@
+// Output record formatter
+module eru_formatter
+  import eru_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic kin_record_valid,
+  output logic kin_record_ready,
+  input  record_t kin_record,
+  input  logic lane_record_valid,
+  output logic lane_record_ready,
+  input  record_t lane_record,
+  input  logic [31:0] kinematic_drops,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [63:0] out_data
+);
+
+  localparam int CONE_BEATS = 3;
+
+  logic gated_clk;
+  logic clock_enable;
+
+  // Record in progress
+  logic busy;
+  logic from_lane;
+  logic [1:0] beat;
+  logic out_last;
+  logic [31:0] records_out;
+
+  logic load;
+  logic sent_last;
+  logic start_lane;
+  record_t start_record;
+  logic [CONE_BEATS-1:0][63:0] current_beats;
+  logic [63:0] response_beat;
+  logic [31:0] records_sent;
+
+  // Held records, one a path
+  logic kin_held;
+  record_t kin_hold;
+  logic lane_held;
+  record_t lane_hold;
+  logic take_kin;
+  logic take_lane;
+
+  // Unit clock gate
+  assign clock_enable = kin_record_valid || lane_record_valid || kin_held || lane_held || out_valid || busy;
+
+  eru_clock_gate u_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(gated_clk)
+  );
+
+  // Hold each path's record in a register of its own
+  // The ready outputs then come from flops, so out_ready, which arrives late in the cycle, reaches no other unit.
+  assign kin_record_ready = !kin_held;
+  assign lane_record_ready = !lane_held;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kin_held <= 1'b0;
+      lane_held <= 1'b0;
+    end else begin
+      if (kin_record_valid && !kin_held) begin
+        kin_held <= 1'b1;
+      end else if (take_kin) begin
+        kin_held <= 1'b0;
+      end
+      if (lane_record_valid && !lane_held) begin
+        lane_held <= 1'b1;
+      end else if (take_lane) begin
+        lane_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (kin_record_valid && !kin_held) begin
+      kin_hold <= kin_record;
+    end
+    if (lane_record_valid && !lane_held) begin
+      lane_hold <= lane_record;
+    end
+  end
+
+  // Load the output register when it is empty or being taken
+  assign load = !out_valid || out_ready;
+  assign sent_last = out_valid && out_ready && out_last;
+
+  // Pick the next record at a boundary, kinematic path first
+  assign start_lane = !kin_held;
+  assign start_record = start_lane ? lane_hold : kin_hold;
+  assign current_beats = from_lane ? lane_hold.beats : kin_hold.beats;
+
+  // Fill counter readbacks, counting a cone whose last beat leaves in this cycle
+  assign records_sent = records_out + 32'(sent_last);
+
+  always_comb begin
+    response_beat = start_record.beats[0];
+    if (response_beat[47:44] == TARGET_REGISTER && response_beat[43:32] == REG_RECORDS_OUT) begin
+      response_beat[31:0] = records_sent;
+    end
+    if (response_beat[47:44] == TARGET_REGISTER && response_beat[43:32] == REG_KINEMATIC_DROPS) begin
+      response_beat[31:0] = kinematic_drops;
+    end
+  end
+
+  // Free a held record with its last beat
+  always_comb begin
+    take_kin = 1'b0;
+    take_lane = 1'b0;
+    if (load && busy && beat == 2'(CONE_BEATS - 1)) begin
+      take_kin = !from_lane;
+      take_lane = from_lane;
+    end
+    if (load && !busy) begin
+      take_kin = kin_held && kin_hold.response;
+      take_lane = start_lane && lane_held && lane_hold.response;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_last <= 1'b0;
+      busy <= 1'b0;
+      from_lane <= 1'b0;
+      beat <= '0;
+    end else if (load) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+      if (busy) begin
+        out_valid <= 1'b1;
+        out_data <= current_beats[beat];
+        if (beat == 2'(CONE_BEATS - 1)) begin
+          out_last <= 1'b1;
+          busy <= 1'b0;
+        end
+        beat <= beat + 2'd1;
+      end else if (kin_held || lane_held) begin
+        out_valid <= 1'b1;
+        from_lane <= start_lane;
+        if (start_record.response) begin
+          out_data <= response_beat;
+        end else begin
+          out_data <= start_record.beats[0];
+          busy <= 1'b1;
+          beat <= 2'd1;
+        end
+      end
+    end
+  end
+
+  // Count cone records as their last beat is taken
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records_out <= '0;
+    end else if (sent_last) begin
+      records_out <= records_out + 32'd1;
+    end
+  end
+
+endmodule
