@@ -24,16 +24,16 @@ module eru_formatter
 
   // Record in progress
   logic busy;
-  logic from_lane;
-  logic [1:0] beat;
+  logic [1:0] remaining;
+  logic [1:0][63:0] rest_beats;
   logic out_last;
   logic [31:0] records_out;
 
   logic load;
+  logic start;
   logic sent_last;
   logic start_lane;
   record_t start_record;
-  logic [CONE_BEATS-1:0][63:0] current_beats;
   logic [63:0] response_beat;
   logic [31:0] records_sent;
 
@@ -92,9 +92,12 @@ module eru_formatter
   assign sent_last = out_valid && out_ready && out_last;
 
   // Pick the next record at a boundary, kinematic path first
+  // The held record is freed as its first beat leaves, so the next one is held before this one ends.
   assign start_lane = !kin_held;
   assign start_record = start_lane ? lane_hold : kin_hold;
-  assign current_beats = from_lane ? lane_hold.beats : kin_hold.beats;
+  assign start = load && !busy && (kin_held || lane_held);
+  assign take_kin = start && !start_lane;
+  assign take_lane = start && start_lane;
 
   // Fill counter readbacks, counting a cone whose last beat leaves in this cycle
   assign records_sent = records_out + 32'(sent_last);
@@ -109,50 +112,43 @@ module eru_formatter
     end
   end
 
-  // Free a held record with its last beat
-  always_comb begin
-    take_kin = 1'b0;
-    take_lane = 1'b0;
-    if (load && busy && beat == 2'(CONE_BEATS - 1)) begin
-      take_kin = !from_lane;
-      take_lane = from_lane;
-    end
-    if (load && !busy) begin
-      take_kin = kin_held && kin_hold.response;
-      take_lane = start_lane && lane_held && lane_hold.response;
-    end
-  end
-
+  // Send the first beat of a record, then the rest from the beat buffer
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
       out_last <= 1'b0;
       busy <= 1'b0;
-      from_lane <= 1'b0;
-      beat <= '0;
+      remaining <= '0;
     end else if (load) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
       if (busy) begin
         out_valid <= 1'b1;
-        out_data <= current_beats[beat];
-        if (beat == 2'(CONE_BEATS - 1)) begin
+        out_data <= rest_beats[0];
+        if (remaining == 2'd1) begin
           out_last <= 1'b1;
           busy <= 1'b0;
         end
-        beat <= beat + 2'd1;
-      end else if (kin_held || lane_held) begin
+        remaining <= remaining - 2'd1;
+      end else if (start) begin
         out_valid <= 1'b1;
-        from_lane <= start_lane;
         if (start_record.response) begin
           out_data <= response_beat;
         end else begin
           out_data <= start_record.beats[0];
           busy <= 1'b1;
-          beat <= 2'd1;
+          remaining <= 2'(CONE_BEATS - 1);
         end
       end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load && busy) begin
+      rest_beats[0] <= rest_beats[1];
+    end else if (start) begin
+      rest_beats <= start_record.beats[2:1];
     end
   end
 

@@ -295,7 +295,7 @@ module eru_staging
 
   // Flow control upstream keeps the FIFO from overflowing
   always_ff @(posedge clk) begin
-    if (srst_n && staged_valid) begin
+    if (rst_n && srst_n && staged_valid) begin
       assert (!write_blocked);
     end
   end
