@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Equivalence of the synthesized netlist
+set -euo pipefail
+
+netlist=$1
+stages=$2
+rtl=${4:-rtl}
+grade=$GRADE_DIR
+
+# Work in the real folder, since the checker refuses paths through links and inputs in its own folder
+work=$(realpath -m "$3")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# Write the reference from the sources, packages first
+sources=$(ls "$rtl"/*_pkg.sv; ls "$rtl"/*.sv | grep -v '_pkg\.sv$')
+echo "equiv: writing the reference"
+gatesyn ref --top eru --threads "$THREADS" \
+  --lib "$grade/sky130_fd_sc_hd__ss_100C_1v60.lib" \
+  --lib "$grade/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+  --lib "$grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+  --findings "$work/in/ref.found" -o "$work/in/ref.v" $sources
+
+# Copy the netlist and the stages beside it
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+cp "$grade"/*.lib "$work/in/"
+
+# Compare with both clocks from a reset of the specification's least length (8 fe_clk cycles).
+# Crossings and pulses are left to the crossing and timing checks (control_rule off).
+# An x of the sources may take any value (golden_x dont_care), because a few reads in the sources can pass the
+# end of an array, and the reference findings name them.
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'eru'
+verilog_design2_top: 'eru'
+liberty_files: ['in/sky130_fd_sc_hd__ss_100C_1v60.lib', 'in/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib', 'in/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib']
+mode: replace
+golden_x: dont_care
+reset: {core_rst_n: 0, fe_rst_n: 0}
+reset_cycles: 8
+coarse_cells: true
+clock: ['core_clk', 'fe_clk']
+control_rule: off
+hints: ['in/stages']
+threads: $THREADS
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+echo "equiv: checking $netlist against the sources"
+cd "$work"
+eqcheck --config job.yaml
