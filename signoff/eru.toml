@@ -41,3 +41,17 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Stream ports in shift mode
+# The stream ports keep their functional budgets in shift mode, where both clocks run at 50 ns.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.5, 7.2]
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.5, 4.8]
+output_ns = [0.0, 4.8]
