@@ -9,7 +9,7 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 PNR_RUN := laypnr -threads $(THREADS) -exit
 
 # Simulation and equivalence
-SIM_RUN := poppy
+SIM_RUN := tools/simulate.sh
 EQUIV_RUN := tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
 
