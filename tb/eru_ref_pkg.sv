@@ -74,6 +74,13 @@ package eru_ref_pkg;
     longint count_max[COUNTERS];
     int uncertain_reads = 0;
 
+    // Product Rs * recip ahead of the shift that gives N, for the last vertex and the chosen ordering
+    longint last_product;
+    bit last_forced;
+    longint chosen_product[2];
+    longint chosen_residual[2];
+    bit chosen_forced[2];
+
     // Clear the counters and weights
     function void core_reset();
       weight_second = 'h40;
@@ -204,6 +211,8 @@ package eru_ref_pkg;
       c = q - 511 * e_b;
       r = g * q - c * l_in * l_out;
       p = l_in * l_out * q;
+      last_forced = p == 0;
+      last_product = 0;
       if (p == 0) return 32767;
 
       k = 0;
@@ -225,7 +234,8 @@ package eru_ref_pkg;
       if (k >= 6) j = (p >> (k - 6)) & 63;
       else j = (p << (6 - k)) & 63;
 
-      n = (rs * reciprocal(int'(j))) >>> 23;
+      last_product = rs * reciprocal(int'(j));
+      n = last_product >>> 23;
       if (n > 32767) n = 32767;
       if (n < -32767) n = -32767;
       return n;
@@ -239,6 +249,8 @@ package eru_ref_pkg;
       int order[4];
       int index;
       longint score;
+      longint product[2], residual[2];
+      bit forced[2];
       for (int i = 0; i < count; i++) begin
         px[i] = x[i].column * 16;
         py[i] = x[i].row * 16;
@@ -276,15 +288,41 @@ package eru_ref_pkg;
                 for (int t = v; t < count; t++) sum += e[order[t]];
                 n = vertex_residual(g, length[va][vb], length[vb][vc], sum, e[vb]);
                 score += (n * n * (v == 1 ? w_second : w_third)) >>> 8;
+                product[v - 1] = last_product;
+                residual[v - 1] = n;
+                forced[v - 1] = last_forced;
               end
               if (best_score < 0 || score < best_score) begin
                 best_score = score;
                 chosen = index;
+                chosen_product = product;
+                chosen_residual = residual;
+                chosen_forced = forced;
               end
               index++;
             end
           end
         end
+    endfunction
+
+    // Score a lane-path event against the tables as they stand, leaving the counters alone
+    function int score_event(logic [31:0] hit[$], output int chosen);
+      logic [31:0] word[8];
+      split_t split;
+      interaction_t x[4];
+      longint score;
+      chosen = -1;
+      for (int i = 0; i < 8; i++) word[i] = i < hit.size() ? hit[i] : 32'h0;
+      if (hit.size() == 0 || hit.size() > 8) return 0;
+      if (split_hits(word, hit.size(), split) < 3 || split.count > 4) return 0;
+      for (int n = 0; n < split.count; n++) begin
+        x[n].column = split.pixel[n] % 22;
+        x[n].row = split.pixel[n] / 22;
+        x[n].depth = depth_of(depth_table[split.pixel[n]], split.drift[n]);
+        x[n].energy = energy_of(gain_table[split.pixel[n] * 16 + (x[n].depth >> 3)], split.amplitude[n]);
+      end
+      vertex_check(x, split.count, weight_second, weight_third, chosen, score);
+      return split.count;
     endfunction
 
     // First interaction of a two-interaction event, or -1 when both fail

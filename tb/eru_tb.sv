@@ -661,6 +661,46 @@ module eru_tb;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
   endtask
 
+  // Isolated lane-path events whose chosen ordering has a vertex product Rs * recip within 2^13 of a multiple of
+  // 2^23, below it and above it, with that ordering in every lane. A stuck or flipped bit of either partial product
+  // of N then carries into N and changes the score. Few random events come this close, so many are drawn and scored
+  // for each one sent.
+  task automatic send_carry_events(int per_lane, int limit = 200000);
+    localparam longint FRACTION = longint'(1) << 23;
+    localparam longint MARGIN = longint'(1) << 13;
+    logic [31:0] hit[$];
+    int found[eru_pkg::LANES][2];
+    int tries, needed, chosen, count, lane, side;
+    longint fraction;
+    foreach (found[i, j]) found[i][j] = 0;
+    needed = eru_pkg::LANES * 2 * per_lane;
+    tries = 0;
+    while (needed > 0 && tries < limit) begin
+      tries++;
+      hit = stim.make_event(random_range(3, 4), random_range(4, 8));
+      count = model.score_event(hit, chosen);
+      if (count < 3) continue;
+
+      // After a drain every lane is free, so ordering k issues to lane k mod L
+      lane = chosen % eru_pkg::LANES;
+      side = -1;
+      // Skip a vertex with N within 1 of 0, whose weighted square can hide a step of one
+      for (int v = 0; v < count - 2 && side < 0; v++) begin
+        if (model.chosen_forced[v] || model.chosen_residual[v] > -2 && model.chosen_residual[v] < 2) continue;
+        fraction = model.chosen_product[v] & (FRACTION - 1);
+        if (fraction >= FRACTION - MARGIN && found[lane][0] < per_lane) side = 0;
+        else if (fraction < MARGIN && found[lane][1] < per_lane) side = 1;
+      end
+      if (side < 0) continue;
+      found[lane][side]++;
+      needed--;
+      send_event(hit);
+      drain();
+    end
+    $display("eru_tb: %0d carry events from %0d candidates", eru_pkg::LANES * 2 * per_lane - needed, tries);
+    if (needed > 0) fail($sformatf("bench: %0d carry events were not found in %0d candidates", needed, tries));
+  endtask
+
   // Two-, three- and four-interaction traffic with latency checks
   task automatic test_mixed();
     start_up();
@@ -697,6 +737,9 @@ module eru_tb;
       drain();
     end
     measure_latency = 0;
+
+    $display("eru_tb: chosen orderings near a carry into N, in every lane");
+    send_carry_events(4);
 
     $display("eru_tb: random mixed traffic");
     source_gap_percent = 40;
@@ -1257,6 +1300,26 @@ module eru_tb;
       fe_reset_pulse(128.1);
       drain();
       read_counters();
+      drain();
+    end
+
+    // An idle unit keeps its clock gated, so its synchronously reset registers clear only while the gate is held
+    // open during the reset. Leave counts and staging rows behind that only such a reset clears.
+    $display("eru_tb: core reset with the core idle, after drops and an odd number of staged entries");
+    for (int i = 0; i < 4; i++) begin
+      logic [63:0] beat[$];
+      repeat (random_range(1, 6)) send_mixed_event();
+      send_random_event(1, random_range(1, 3));
+      send_random_event(5, random_range(5, 8));
+      beat.push_back({4'h0, 60'(random32() * 64'h1_0000_0001)});
+      send_packet(beat);
+      read_counters();
+      drain();
+      wait_core(random_range(0, 30));
+      core_reset_pulse(reset_length());
+      read_counters();
+      repeat (random_range(1, 4)) send_mixed_event();
+      read_all_registers();
       drain();
     end
     read_all_registers();
