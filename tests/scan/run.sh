@@ -38,11 +38,11 @@ if [ -z "$netlist" ]; then
     command -v openroad > /dev/null || fail "openroad is not on PATH"
     echo "run.sh: writing the netlist of $layout"
     rm -f "$netlist"
-    env SCAN_DEF="$layout" SCAN_NETLIST="$netlist" \
+    env LAYOUT_DEF="$layout" LAYOUT_NETLIST="$netlist" \
       TECH_LEF="$kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef" \
       CELL_LEF="$kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef" \
       MACRO_LEFS="$kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
-      openroad -no_init -exit "$root/tests/scan/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 ||
+      openroad -no_init -exit "$root/scripts/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 ||
       { tail -n 5 "$build/write_netlist.log"; fail "the netlist could not be written"; }
     [ -s "$netlist" ] || fail "no netlist in $netlist"
   fi

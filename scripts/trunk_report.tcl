@@ -1,0 +1,216 @@
+# Clock trunk report
+
+source [file join [file dirname [info script]] target_session.tcl]
+setting TARGET_LAYOUT $RESULTS_DIR/final.def
+setting TARGET_REPORTS $RESULTS_DIR/targets
+setting TRUNK_LAYERS {met4 met5}
+puts "trunk report: layout $TARGET_LAYOUT"
+
+# Find the clock network in the functional mode
+set block [read_layout $TARGET_LAYOUT]
+read_corner_libraries tt_025C_1v80
+read_mode_constraints func typical
+set clock_nets [sta::find_all_clk_nets]
+if {[llength $clock_nets] == 0} {
+  stop "no clock nets found"
+}
+
+# Pick the trunk: clock nets that feed a cell which itself drives a clock net
+set drives_clock [dict create]
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drives_clock [[$iterm getInst] getName] 1
+    }
+  }
+}
+set trunk {}
+set mixed 0
+foreach net $clock_nets {
+  set tree_loads 0
+  set leaf_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $drives_clock [[$iterm getInst] getName]]} {
+      incr tree_loads
+    } else {
+      incr leaf_loads
+    }
+  }
+  if {$tree_loads > 0} {
+    lappend trunk $net
+    if {$leaf_loads > 0} {
+      incr mixed
+    }
+  }
+}
+if {[llength $trunk] == 0} {
+  stop "no clock net drives a clock buffer, inverter or gate: no clock tree in $TARGET_LAYOUT"
+}
+puts "clock network: [llength $clock_nets] nets, [llength $trunk] trunk nets ($mixed of them also drive leaves)"
+
+# Double width and spacing for each trunk layer
+set units [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+foreach name $TRUNK_LAYERS {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    stop "no layer $name in the technology"
+  }
+  set minimum [$layer getMinWidth]
+  if {$minimum <= 0} {
+    set minimum [$layer getWidth]
+  }
+  set double_width($name) [expr {2 * $minimum}]
+  set double_spacing($name) [expr {2 * [$layer getSpacing]}]
+  puts [format "layer %s: double width %.3f um, double spacing %.3f um" $name \
+    [expr {double($double_width($name)) / $units}] [expr {double($double_spacing($name)) / $units}]]
+}
+
+# Width of a segment from the path's rule, else the net's rule for the layer, else the layer's own
+proc segment_width {net layer rule} {
+  if {$rule ne "NULL" && [$rule getLayer] eq $layer} {
+    return [$rule getWidth]
+  }
+  set ndr [$net getNonDefaultRule]
+  if {$ndr ne "NULL"} {
+    set layer_rule [$ndr getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      return [$layer_rule getWidth]
+    }
+  }
+  return [$layer getWidth]
+}
+
+proc rule_spacing {net layer} {
+  set ndr [$net getNonDefaultRule]
+  if {$ndr eq "NULL"} {
+    return [$layer getSpacing]
+  }
+  set layer_rule [$ndr getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return [$layer getSpacing]
+  }
+  return [$layer_rule getSpacing]
+}
+
+# Walk each trunk net's wire and add up its segments by layer and by rule
+array set layer_length {}
+array set wide_length {}
+array set spaced_length {}
+set total 0
+set wide_total 0
+set spaced_total 0
+set net_lines {}
+foreach net $trunk {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    stop "trunk net [$net getName] has no wires: $TARGET_LAYOUT is not routed"
+  }
+  set net_total 0
+  set net_wide 0
+  set layer NULL
+  set rule NULL
+  set previous {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    switch -- $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set rule NULL
+        set previous {}
+      }
+      4 - 5 {
+        if {$opcode == 4} {
+          lassign [$decoder getPoint] x y
+        } else {
+          lassign [$decoder getPoint_ext] x y
+        }
+        if {[llength $previous] == 2} {
+          lassign $previous x0 y0
+          set length [expr {abs($x - $x0) + abs($y - $y0)}]
+          set name [$layer getName]
+          set width [segment_width $net $layer $rule]
+          if {![info exists layer_length($name)]} {
+            set layer_length($name) 0
+            set wide_length($name) 0
+            set spaced_length($name) 0
+          }
+          incr layer_length($name) $length
+          incr net_total $length
+          if {$name in $::TRUNK_LAYERS && $width >= $double_width($name)} {
+            incr wide_length($name) $length
+            incr net_wide $length
+            if {[rule_spacing $net $layer] >= $double_spacing($name)} {
+              incr spaced_length($name) $length
+              incr spaced_total $length
+            }
+          }
+        }
+        set previous [list $x $y]
+      }
+      6 - 7 {
+        set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        set top [$via getTopLayer]
+        set bottom [$via getBottomLayer]
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+      8 - 9 - 10 - 11 {
+        if {$opcode == 11} {
+          set rule [$decoder getRule]
+        }
+      }
+      default {
+        stop "unknown wire opcode $opcode in net [$net getName]"
+      }
+    }
+  }
+  incr total $net_total
+  incr wide_total $net_wide
+  set ndr [$net getNonDefaultRule]
+  lappend net_lines [format "  %-48s %10.1f %10.1f  %s" [$net getName] [expr {double($net_total) / $units}] \
+    [expr {double($net_wide) / $units}] [expr {$ndr eq "NULL" ? "no rule" : [$ndr getName]}]]
+}
+if {$total == 0} {
+  stop "the trunk has no wire length in $TARGET_LAYOUT"
+}
+
+# Write the report
+file mkdir $TARGET_REPORTS
+set report_path $TARGET_REPORTS/trunk.txt
+set report [open $report_path w]
+set share [expr {100.0 * $wide_total / $total}]
+set spaced_share [expr {100.0 * $spaced_total / $total}]
+set lines [list "Clock trunk of $TARGET_LAYOUT" "" [format "  %-48s %10s %10s  %s" Net "Wire (um)" "Double (um)" Rule]]
+lappend lines {*}$net_lines "" [format "  %-8s %12s %14s %16s" Layer "Wire (um)" "Double width" "Double spacing"]
+foreach name [lsort [array names layer_length]] {
+  lappend lines [format "  %-8s %12.1f %14.1f %16.1f" $name [expr {double($layer_length($name)) / $units}] \
+    [expr {double($wide_length($name)) / $units}] [expr {double($spaced_length($name)) / $units}]]
+}
+lappend lines [format "  %-8s %12.1f %14.1f %16.1f" total [expr {double($total) / $units}] \
+  [expr {double($wide_total) / $units}] [expr {double($spaced_total) / $units}]]
+lappend lines "" [format "Share on %s at double width: %.2f%%, also at double spacing: %.2f%%" \
+  [join $TRUNK_LAYERS /] $share $spaced_share]
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $report
+puts "report: $report_path"
+
+figure trunk_nets [llength $trunk]
+figure trunk_wire_um [format %.1f [expr {double($total) / $units}]]
+figure trunk_double_width_pct [format %.2f $share]
+figure trunk_double_spacing_pct [format %.2f $spaced_share]
+verdict [expr {$wide_total == $total}] [format "trunk wire on %s at double width %.2f%% (100%%)" [join $TRUNK_LAYERS /] $share]
+verdict [expr {$spaced_total == $total}] [format "trunk wire on %s at double width and spacing %.2f%% (100%%)" \
+  [join $TRUNK_LAYERS /] $spaced_share]
+if {$target_failures > 0} {
+  puts "trunk report: FAILED ($target_failures)"
+  exit 1
+}
+puts "trunk report: passed"
+exit 0
