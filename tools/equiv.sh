@@ -7,6 +7,15 @@ stages=$2
 rtl=${4:-rtl}
 grade=$GRADE_DIR
 
+# A netlist with stitched scan chains is compared in functional mode, without the scan outputs
+scan=${EQUIV_SCAN:-0}
+remove=()
+constants=""
+if [ "$scan" = 1 ]; then
+  remove=(--remove-port scan_out)
+  constants="constants: {scan_en: 0, test_mode: 0}"
+fi
+
 # Work in the real folder, since the checker refuses paths through links and inputs in its own folder
 work=$(realpath -m "$3")
 rm -rf "$work"
@@ -19,10 +28,24 @@ gatesyn ref --top eru --threads "$THREADS" \
   --lib "$grade/sky130_fd_sc_hd__ss_100C_1v60.lib" \
   --lib "$grade/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
   --lib "$grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
-  --findings "$work/in/ref.found" -o "$work/in/ref.v" $sources
+  --findings "$work/in/ref.found" "${remove[@]}" -o "$work/in/ref.v" $sources
 
 # Copy the netlist and the stages beside it
-cp "$netlist" "$work/in/net.v"
+if [ "$scan" = 1 ]; then
+  # Turn the scan outputs into internal wires, since the sources drive them with constants
+  python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header = re.sub(r",\s*scan_out\b", "", text[:header_end])
+body = text[header_end:].replace("output [15:0] scan_out;", "wire [15:0] scan_out;", 1)
+if "scan_out" in header or "wire [15:0] scan_out;" not in body:
+    sys.exit("equiv: could not take scan_out off the netlist")
+open(sys.argv[2], "w").write(header + body)
+PY
+else
+  cp "$netlist" "$work/in/net.v"
+fi
 cp -r "$stages" "$work/in/stages"
 cp "$grade"/*.lib "$work/in/"
 
@@ -47,6 +70,7 @@ control_rule: off
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 1800
+$constants
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB

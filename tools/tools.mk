@@ -7,6 +7,7 @@ SYNTH_RUN := env TMPDIR=/tmp gatesyn tools/synth.tcl
 # Place and route, with OpenROAD's commands
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 PNR_RUN := laypnr -threads $(THREADS) -exit
+export PNR_HOOKS := tools/layout_hooks.tcl
 
 # Simulation and equivalence
 SIM_RUN := tools/simulate.sh
