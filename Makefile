@@ -1,6 +1,6 @@
 # ERU build
 
-THREADS ?= 4
+THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 
@@ -35,7 +35,10 @@ export TYPICAL_LIBS := $(TYPICAL_CELL_LIB) $(MACRO_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIB) $(MACRO_LIBS)
 export GRADE_ROLE := slow
 
-.PHONY: all ci grade synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean
+.PHONY: all ci grade synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
+	check_floorplan picture picture-place picture-final \
+	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency xcheck scan-check targets function \
+	early-place layout-checks readme-picture sram_lef
 
 all: synth-timing equiv signoff
 
@@ -93,11 +96,11 @@ equiv: synth
 	  -settings "$(SYNTH_VERSION) $(EQUIV_VERSION)" -- $(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(RESULTS)/equiv
 
 # Constraints and taps before routing
-early: synth
+early: synth sram_lef
 	signoff run signoff/eru.toml --early $(NETLIST)
 
 # Layout: stage NAME runs flow/NAME.tcl, which reads the database of the stage before it and writes $(RESULTS)/NAME.odb
-LAYOUT_INPUTS := flow/* $(CONSTRAINTS) $(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(MACRO_LIBS)
+LAYOUT_INPUTS := flow/* $(PNR_HOOKS) $(CONSTRAINTS) $(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(MACRO_LIBS)
 FINAL_DEF := $(RESULTS)/final.def
 FINAL_GDS := $(RESULTS)/final.gds
 
@@ -130,19 +133,124 @@ eco: route
 	$(call layout_stage,eco,$(RESULTS)/route.odb)
 	test -f $(FINAL_DEF)
 
-gds: eco
+# Pictures and the floorplan check run in the open tool, which reads the DEF of a stage
+OPENROAD_RUN := env QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# $(call picture_stage,NAME)
+define picture_stage
+$(STAGE) -name picture-$(1) -stamp $(RESULTS)/$(1).png.sha256 -outputs "$(RESULTS)/$(1).png" \
+  -inputs "flow/picture.tcl flow/settings.tcl $(RESULTS)/$(1).def" -- env PICTURE_STAGE=$(1) $(OPENROAD_RUN) flow/picture.tcl
+endef
+
+check_floorplan: place
+	$(STAGE) -name check_floorplan -stamp $(RESULTS)/check_floorplan.sha256 -outputs "" \
+	  -inputs "scripts/check_floorplan.tcl flow/settings.tcl $(RESULTS)/place.def $(RESULTS)/scan_chains.txt" \
+	  -- $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+picture: picture-place
+
+picture-place: place
+	$(call picture_stage,place)
+
+picture-final: eco
+	$(call picture_stage,final)
+
+# The small picture that runs/README.rst shows, drawn from the final DEF
+readme-picture: eco
+	env PICTURE_STAGE=final PICTURE_FILE=runs/eru-layout.png PICTURE_RESOLUTION=6 $(OPENROAD_RUN) flow/picture.tcl
+
+# Memory LEFs with the gate area of their inputs, which the sign-off antenna check reads
+SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(RESULTS)/lef/$(name).lef)
+
+sram_lef:
+	$(STAGE) -name sram_lef -stamp $(RESULTS)/lef/lef.sha256 -outputs "$(SRAM_LEFS)" \
+	  -inputs "flow/sram_lef.py flow/settings.tcl" -- python3 flow/sram_lef.py $(SRAM_NAMES)
+
+gds: eco sram_lef
 	$(STAGE) -name gds -stamp $(FINAL_GDS).sha256 -outputs "$(FINAL_GDS)" -inputs "flow/gds.py $(FINAL_DEF)" \
 	  -- $(PYTHON_EXE) flow/gds.py
 
 # Sign-off
-signoff: gds
+signoff: gds views
 	signoff run signoff/eru.toml
+	$(MAKE) targets
 
-# Checks of every landing: layout as far as its scripts go, up to routing
-CI_LAYOUT := $(lastword $(foreach stage,floorplan place cts route,$(if $(wildcard flow/$(stage).tcl),$(stage))))
+# Netlist of the final layout and its equivalence to the sources, scan held off
+FINAL_NETLIST := $(RESULTS)/final.v
+LAYOUT_LEFS := TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	MACRO_LEFS="$(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(name).lef)"
 
-ci: synth-timing early $(CI_LAYOUT)
-	signoff run signoff/eru.toml --only lock,design,bench
+final-netlist: eco
+	$(STAGE) -name final-netlist -stamp $(FINAL_NETLIST).sha256 -outputs "$(FINAL_NETLIST)" \
+	  -inputs "scripts/write_netlist.tcl $(FINAL_DEF)" \
+	  -- env LAYOUT_DEF=$(FINAL_DEF) LAYOUT_NETLIST=$(FINAL_NETLIST) $(LAYOUT_LEFS) $(OPENROAD_RUN) scripts/write_netlist.tcl
+
+equiv-final: final-netlist
+	$(STAGE) -name equiv-final -stamp $(RESULTS)/equiv-final.sha256 -outputs "$(RESULTS)/equiv-final/report.json" \
+	  -inputs "rtl/*.sv tools/equiv.sh $(FINAL_NETLIST) $(SYNTH_DIR)/stages/* $(SLOW_LIBS)" \
+	  -settings "$(SYNTH_VERSION) $(EQUIV_VERSION)" \
+	  -- env EQUIV_SCAN=1 $(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RESULTS)/equiv-final
+
+# Hand-off views, one corner a session
+views: eco
+	env VIEW_ROLE=slow $(PNR_RUN) flow/views.tcl
+	env VIEW_ROLE=fast $(PNR_RUN) flow/views.tcl
+
+# Own target scripts on the final layout
+TARGETS := $(RESULTS)/targets
+TARGET_INPUTS := scripts/target_session.tcl flow/settings.tcl $(CONSTRAINTS) $(GRADE_OUTPUTS) $(FINAL_DEF)
+CLOCK_RUNS := func:slow:ss_100C_1v60 shift:slow:ss_100C_1v60 func:fast:ff_n40C_1v95 shift:fast:ff_n40C_1v95
+IDLE_INPUTS := scripts/idle_ratio.sh scripts/idle_power.tcl scripts/power_netlist.tcl scripts/power_window.sv \
+	scripts/clock_gate_models.v scripts/saif_window.py design.json rtl/*.sv tb/*.sv
+
+clock-targets: eco
+	$(foreach run,$(CLOCK_RUNS),$(STAGE) -name clock-$(call timing_field,1,$(run))-$(call timing_field,2,$(run)) \
+	  -stamp $(TARGETS)/clock_$(call timing_field,1,$(run))_$(call timing_field,3,$(run)).sha256 \
+	  -outputs "$(TARGETS)/clock_$(call timing_field,1,$(run))_$(call timing_field,3,$(run)).txt" \
+	  -inputs "scripts/clock_targets.tcl $(TARGET_INPUTS)" \
+	  -- env TARGET_MODE=$(call timing_field,1,$(run)) GRADE_ROLE=$(call timing_field,2,$(run)) \
+	  TARGET_LAYOUT=$(FINAL_DEF) $(OPENROAD_RUN) scripts/clock_targets.tcl &&) true
+
+trunk-report: eco
+	$(STAGE) -name trunk-report -stamp $(TARGETS)/trunk.sha256 -outputs "$(TARGETS)/trunk.txt" \
+	  -inputs "scripts/trunk_report.tcl $(TARGET_INPUTS)" \
+	  -- env TARGET_LAYOUT=$(FINAL_DEF) $(OPENROAD_RUN) scripts/trunk_report.tcl
+
+idle-ratio: eco
+	$(STAGE) -name idle-ratio -stamp $(TARGETS)/power/idle_ratio.sha256 -outputs "$(TARGETS)/power/idle.power.json" \
+	  -inputs "$(IDLE_INPUTS) $(TARGET_INPUTS)" -- env TARGET_LAYOUT=$(FINAL_DEF) scripts/idle_ratio.sh
+
+latency:
+	bash tests/latency/run.sh
+
+xcheck:
+	bash tests/xcheck/run.sh
+
+scan-check: place
+	bash tests/scan/run.sh
+
+# Each target script runs, and make goes on past a miss so that every figure is printed
+targets: latency xcheck scan-check equiv-final
+	-$(MAKE) clock-targets
+	-$(MAKE) trunk-report
+	-$(MAKE) idle-ratio
+
+# Checks of every landing
+# Function first, then the full-size flow through detailed routing. The layout checks of the sign-off command
+# fail on a miss that signoff/pending doesn't list.
+function:
+	python3 model/test_model.py
+	signoff run signoff/eru.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
+
+early-place: place
+	signoff run signoff/eru.toml --early $(RESULTS)/place.def --out $(BUILD)/signoff/ci-early
+
+layout-checks: eco sram_lef
+	signoff run signoff/eru.toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout -j $(THREADS)
+
+ci: function latency xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks
 
 clean:
 	rm -rf $(RESULTS) $(GRADE_DIR) $(LANES_DIR)

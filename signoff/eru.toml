@@ -17,12 +17,14 @@ sdc = ["constraints/eru_func.sdc"]
 name = "shift"
 sdc = ["constraints/eru_shift.sdc"]
 
-# Memories
+# Memories, with the gate area of their inputs added to their LEF by flow/sram_lef.py
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/eru/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/eru/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The memories' Liberty asks for 0.04 ns on address and mask pins, which no cell of the kit drives.
 # The SDC's 0.75 ns data limit holds these pins instead.

@@ -1,0 +1,160 @@
+ERU floorplan
+=============
+
+The ERU is one flat level with 14 SRAM macros. They take about half of the die, so the floorplan is mostly the packing of the macros with their pin channels. The logic fills what is left, sized from the synthesized cell area so that the open logic region is placed at 55%. The flow scripts (``flow/floorplan.tcl``) derive every size below from the netlist and ``flow/settings.tcl``. Nothing is typed in as a coordinate.
+
+Macros and channels
+-------------------
+
+Every face of both SRAM types has pins. Data and port 0 addresses are on the south face, port 1 read data on the north face, port 0 control on the west face and port 1 control on the east face. The macros are therefore placed unrotated (R0, MX, MY or R180), so that their met4 supply pins run north to south under the met5 straps. Each data face gets a 60 um channel and each control face a 40 um channel, including the faces toward the core edge. Adjacent macros share a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Macros
+     - Arrangement
+     - Size with channels (um)
+   * - Gain bank, north
+     - banks 0 to 3 (32x512)
+     - 2 columns by 2 rows
+     - 1486.2 x 1013.1
+   * - Gain bank, south
+     - banks 4 to 7 (32x512)
+     - 2 columns by 2 rows
+     - 1486.2 x 1013.1
+   * - Table and staging array
+     - depth table and 5 staging words (32x256)
+     - 2 columns by 3 rows
+     - 1079.6 x 1432.5
+
+Each SRAM top edge is moved to the nearest position 0.8 um above a multiple of 6.9 um, away from the core edge, because that offset is known to route on sky130. The sizes above leave one 6.9 um step for each macro row.
+
+The west gain column is mirrored (MY) in the north block, so that both columns face their port 0 control into the shared vertical channel. The south block is mirrored about the x axis (MX and R180), so that in both blocks the port 0 face, which carries 72 pins, faces the band between them and the port 1 face, with 35 pins, faces the core edge. The horizontal channels between the rows open east onto the corrector strip, where the bank capture registers are placed. The staging macros are R0. Their port 0 (write) control faces west toward the corrector and their port 1 (read) control faces east toward the precompute. The depth table takes the south-west slot of the array, next to the corrector strip and level with the band.
+
+Channels carry soft placement blockages. After global placement, logic that is not wired to a macro pin is moved out of the channels, and legalisation is repeated. Taps, buffers and the cells on macro nets may stay.
+
+Regions
+-------
+
+You read the die from west to east in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Position
+   * - Band
+     - ingress, splitter, registers
+     - between the two gain blocks, at the middle of the west edge
+   * - Corrector strip
+     - corrector, bank capture registers, staging control
+     - full height, between the gain blocks and the array
+   * - East region
+     - precompute, lanes, formatter
+     - east strip and the area south of the array, one L-shaped region
+
+The corrector's cells are fenced into the corrector strip, over the full core height, so that the bank muxes and capture registers are placed where the inter-row channels and the band open onto the strip. The ingress, splitter and corrector cells carry three sites of padding on each side during placement, because the band cannot spread and timing repair grows its cells by about a third. Placement runs at a density of 0.55.
+
+Cells are assigned to a region by their unit. Synthesis keeps hierarchical names on registers only, so every other cell takes the unit of the nearest named register in the netlist. The open area of each region is its cell area divided by the target utilisation less the tap share (0.46 um of tap every 28 um of row, 1.6%). The core height is then solved so that the die is 1.4 times as wide as it is high, with a 20 um ring margin.
+
+Derivation from the first synthesis
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells, registers
+     - 98,151, 19,426
+   * - Synthesized cell area
+     - 1.008 mm2
+   * - Cell area with scan flops
+     - 1.129 mm2
+   * - Band and corrector strip cells
+     - 0.245 mm2 (22%)
+   * - East region cells
+     - 0.885 mm2 (78%)
+   * - Macro area
+     - 3.421 mm2
+   * - Core
+     - 3077.4 x 2189.6 um
+   * - Die
+     - 3117.4 x 2229.6 um, 6.951 mm2, aspect 1.398
+   * - Band height
+     - 135.8 um
+   * - Corrector strip width
+     - 117.1 um
+   * - East strip width
+     - 394.1 um
+
+The die is 0.7% inside the 7 mm2 outline. A larger netlist will not fit with this arrangement at 55%. In that case the arrangement has to change, not the utilisation.
+
+Pins
+----
+
+``in_*`` are placed on met3 at the west edge, within the band. ``out_*`` are placed on met3 at the middle of the east edge. Clocks, resets, ``test_mode`` and the scan ports are placed on met2 within 150 um of the middle of the south edge, where the clock root sits.
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has met1 rails, met4 straps (1.6 um every 54.28 um, shared with signals) and met5 straps (3.2 um every 27.2 um). A met4/met5 ring 4 um outside the core carries the block's supply pins, and only the ring, so that IR drop is computed with the ring as the only feed. The met5 straps pass over the SRAMs and are joined to their met4 ``vccd1`` and ``vssd1`` pins.
+
+Scan
+----
+
+Every flop is swapped to its muxed-scan twin after the floorplan (``flow/scan_swap.tcl``). After the first global placement the flops are stitched by location (``flow/scan_stitch.tcl``). Chain 15 holds the ``fe_clk`` domain. The ``core_clk`` flops are cut into 15 slabs from west to east, and each chain runs north along the west half of its slab and back south along the east half, so that both ends lie near the south edge. No chain ends on a synchroniser stage, and no chain crosses between clocks, so no lockup latch is needed. ``scan_en`` drives a root buffer, one branch buffer per chain and one leaf buffer per 40 flops. The chain order is written to ``build/eru/scan_chains.txt``.
+
+Placement
+---------
+
+Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run route-ports (``runs/route-final.rst``), at the slow corner with the functional constraints, the grade's derates and ideal clocks. The placement runs that led to it are recorded in ``runs/place-closing.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Open logic region utilisation
+     - 58.2%
+   * - Scan chains
+     - 16, longest 1,071 flops
+   * - Setup WNS, TNS (slow corner)
+     - +0.214 ns, 0.0 ns
+   * - Global route overflow against the adjusted capacity
+     - 2,439 tracks (met1 1,677, met2 396, met3 357, met4 9)
+   * - Global route overflow against the real capacity
+     - none
+
+The remaining overflow lies at the mouths of the inter-row channels on the corrector strip and at the east end of the band. The picture is drawn by ``flow/picture.tcl`` (``make picture``) from ``build/eru/place.def`` and is not committed.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` (``make check_floorplan``) reads the placed DEF, the chain list and ``flow/settings.tcl``, prints each figure and fails on any miss or missing input. It checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Outline
+     - at most 7 mm2, aspect 1.4 +/- 0.05
+   * - Macros
+     - 14, orientation R0, MX, MY or R180
+   * - Channels
+     - 60 um on data faces and 40 um on control faces, to other macros and the core edge
+   * - Cells in channels
+     - taps, buffers, inverters and cells on macro nets only
+   * - Open logic region
+     - 55% +/- 4%
+   * - Pins
+     - ``in_*`` mid-west and ``out_*`` mid-east on met3, others south
+   * - Routing layers
+     - signals on met1 to met4, none on met5
+   * - Scan
+     - 16 chains of at most 1,300 flops, chain 15 on ``fe_clk``, every flop in a chain, each chain connected from ``scan_in`` to ``scan_out`` through buffers and pairs of inverters
+
+It was run on a copy of the placed DEF with one gain bank turned to R90, and failed on the orientation and on the channel to its neighbour, as it should. It was also run on a copy of the placed DEF with one inverter put in front of a flop's scan input in chain 0, and failed on that chain, as it should.

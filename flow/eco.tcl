@@ -1,0 +1,50 @@
+# ERU timing ECO
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage_corners route
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $DONT_USE
+set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+file mkdir $RESULTS_DIR/reports
+
+# Time the routed design on extracted parasitics
+proc extract {} {
+  extract_parasitics -ext_model_file $::RC_RULES
+  write_spef $::RESULTS_DIR/eco.spef
+  read_spef $::RESULTS_DIR/eco.spef
+}
+extract
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limit_misses [regexp -all {VIOLATED} $limits]
+puts [format "routed WNS %.3f ns, hold WNS %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $limit_misses]
+
+# Repair the last misses, if any, and route the changes
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+  if {[info commands tool_repair_routed] eq ""} {
+    puts "ERROR: the layout tool's hooks give no routed repair"
+    exit 1
+  }
+  tool_repair_routed $RC_RULES $ECO_HOLD_MARGIN
+  extract
+} else {
+  puts "nothing to repair: the routed design is written through unchanged"
+}
+
+# Report the final timing
+report_checks -path_delay max -group_path_count 5 > $RESULTS_DIR/reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $RESULTS_DIR/reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $RESULTS_DIR/reports/final_limits.rpt
+report_clock_skew > $RESULTS_DIR/reports/final_clocks.rpt
+report_clock_latency >> $RESULTS_DIR/reports/final_clocks.rpt
+puts "final WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns,\
+  hold WNS [format %.3f [sta::worst_slack -min]] ns"
+report_design_area
+
+save_stage eco
+write_db $RESULTS_DIR/final.odb
+write_def $RESULTS_DIR/final.def
+puts "wrote $RESULTS_DIR/final.odb and final.def"

@@ -1,0 +1,387 @@
+# Shared stage helpers
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc require_file {path} {
+  if {![file exists $path]} {
+    puts "ERROR: missing input $path"
+    exit 1
+  }
+}
+
+proc read_libraries {} {
+  foreach lef [concat [list $::TECH_LEF $::CELL_LEF] $::MACRO_LEFS] {
+    require_file $lef
+    read_lef $lef
+  }
+  foreach lib $::SLOW_LIBS {
+    require_file $lib
+    read_liberty $lib
+  }
+}
+
+proc read_stage {name} {
+  set path $::RESULTS_DIR/$name.odb
+  require_file $path
+  read_libraries
+  read_db $path
+}
+
+# Read a stage with the slow corner for setup and the fast one for hold
+proc read_stage_corners {name} {
+  set path $::RESULTS_DIR/$name.odb
+  require_file $path
+  foreach lef [concat [list $::TECH_LEF $::CELL_LEF] $::MACRO_LEFS] {
+    require_file $lef
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::SLOW_LIBS {
+    require_file $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::FAST_LIBS {
+    require_file $lib
+    read_liberty -corner fast $lib
+  }
+  read_db $path
+}
+
+# The grade's slow derates stand for both corners, because derates are not set by corner.
+# They are the larger, so fast-corner hold is judged with the longer capture clock.
+proc read_constraints {} {
+  require_file $::FUNC_SDC
+  set ::grade_role slow
+  read_sdc $::FUNC_SDC
+  source $::PLATFORM_DIR/setRC.tcl
+}
+
+proc save_stage {name} {
+  file mkdir $::RESULTS_DIR
+  write_db $::RESULTS_DIR/$name.odb
+  write_def $::RESULTS_DIR/$name.def
+  puts "saved $::RESULTS_DIR/$name.odb and $name.def"
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc is_macro {inst} {
+  return [string equal [[$inst getMaster] getType] BLOCK]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc scan_twin {master_name} {
+  regsub {__(e?df)} $master_name {__s\1} twin
+  return $twin
+}
+
+proc is_flop {master} {
+  return [regexp {__e?df[a-z]+_[0-9]+$} [$master getName]]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Label each cell by the unit of its own name, or of the nearest named register,
+# since synthesis keeps hierarchical names on registers only.
+# Rules are label and pattern list pairs, and the first that matches wins.
+proc unit_labels {rules} {
+  array set label {}
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_macro $inst]} {
+      continue
+    }
+    foreach {name patterns} $rules {
+      if {[matches_any [$inst getName] $patterns]} {
+        set label($inst) $name
+        lappend frontier $inst
+        break
+      }
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {![info exists label($neighbour)] && ![is_macro $neighbour]} {
+            set label($neighbour) $label($inst)
+            lappend next $neighbour
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [array get label]
+}
+
+# Macros with their nominal channels, clipped to the core
+proc macro_keepouts {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend keepouts [list \
+      [expr {max([microns [$box xMin]] - $::CONTROL_CHANNEL, [microns [$core xMin]])}] \
+      [expr {max([microns [$box yMin]] - $::DATA_CHANNEL, [microns [$core yMin]])}] \
+      [expr {min([microns [$box xMax]] + $::CONTROL_CHANNEL, [microns [$core xMax]])}] \
+      [expr {min([microns [$box yMax]] + $::DATA_CHANNEL, [microns [$core yMax]])}]]
+  }
+  return $keepouts
+}
+
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cell area outside the keep-outs over the core area outside them
+proc open_region_utilisation {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set keepouts [macro_keepouts]
+  set xs [list [microns [$core xMin]] [microns [$core xMax]]]
+  set ys [list [microns [$core yMin]] [microns [$core yMax]]]
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set blocked 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set x1 [lindex $xs $i]
+      set x2 [lindex $xs [expr {$i + 1}]]
+      set y1 [lindex $ys $j]
+      set y2 [lindex $ys [expr {$j + 1}]]
+      if {[inside_any [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $keepouts]} {
+        set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
+      }
+    }
+  }
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set open_area [expr {$core_area - $blocked}]
+  set cell_area 0.0
+  set channel_cells 0
+  foreach inst [$block getInsts] {
+    if {[is_macro $inst] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[inside_any $x $y $keepouts]} {
+      incr channel_cells
+    } else {
+      set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return [list $cell_area $open_area [expr {$cell_area / $open_area}] $channel_cells]
+}
+
+# Cells that may stand in a channel: taps, buffers, inverters and the cells on macro nets
+proc channel_allowed {inst} {
+  return [expr {[regexp {__(tap|fill|decap|buf|clkbuf|inv|clkinv)} [[$inst getMaster] getName]] || [on_macro_net $inst]}]
+}
+
+# Legalise, then again with the channels closed, so that logic that landed in them moves out.
+# The cells that may stand in a channel are held where the first pass put them.
+proc legalise {} {
+  join_fences
+  detailed_placement
+  set block [ord::get_db_block]
+  set keepouts [macro_keepouts]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[is_macro $inst] || [$inst isFixed] || ![$inst isPlaced] || ![channel_allowed $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[inside_any [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $keepouts]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set closed {}
+  foreach keepout $keepouts {
+    lassign $keepout x1 y1 x2 y2
+    lappend closed [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  }
+  detailed_placement
+  foreach blockage $closed {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Add the cells that repair or the tree left inside a fence to its group,
+# because new buffers join no group and legalising would push them out
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    set group [lindex $groups 0]
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [is_macro $inst] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[inside_any [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $boxes]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  return $joined
+}
+
+proc on_macro_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[is_macro [$other getInst]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Nearest point outside every keep-out, straight out of the keep-outs around a point
+proc nearest_exit {x y keepouts margin} {
+  set core [[ord::get_db_block] getCoreArea]
+  set best {}
+  foreach keepout $keepouts {
+    lassign $keepout x1 y1 x2 y2
+    foreach candidate [list [list [expr {$x1 - $margin}] $y] [list [expr {$x2 + $margin}] $y] \
+                            [list $x [expr {$y1 - $margin}]] [list $x [expr {$y2 + $margin}]]] {
+      lassign $candidate cx cy
+      if {$cx < [microns [$core xMin]] || $cx > [microns [$core xMax]] ||
+          $cy < [microns [$core yMin]] || $cy > [microns [$core yMax]] || [inside_any $cx $cy $keepouts]} {
+        continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Mean position of the cells that share a net with a cell
+proc neighbour_centre {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [is_macro $neighbour]} {
+        continue
+      }
+      set box [$neighbour getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+}
+
+# Move cells that are not part of a macro interface out of the channels, towards the cells they drive and read,
+# because the nearest channel edge can lie hundreds of microns from them.
+# A cell that legalising keeps sending back goes to the nearest edge instead.
+proc evict_from_channels {{margin 6.0} {towards_neighbours 1}} {
+  set block [ord::get_db_block]
+  set keepouts [macro_keepouts]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_macro $inst] || [$inst isFixed] || [channel_allowed $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![inside_any $x $y $keepouts]} {
+      continue
+    }
+    set target {}
+    if {$towards_neighbours} {
+      set target [neighbour_centre $inst]
+    }
+    if {$target eq {}} {
+      set target [list $x $y]
+    }
+    if {[inside_any {*}$target $keepouts]} {
+      set target [nearest_exit {*}$target $keepouts $margin]
+    }
+    if {$target ne {}} {
+      lassign $target cx cy
+      $inst setLocation [dbu [expr {$cx - [microns [$master getWidth]] / 2}]] [dbu [expr {$cy - [microns [$master getHeight]] / 2}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Options and steps that only the layout tool in use has, from its hooks
+set ::tool_cts_options {}
+set ::tool_repair_in_place {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  require_file $::env(PNR_HOOKS)
+  source $::env(PNR_HOOKS)
+}
+
+set_thread_count $::THREADS

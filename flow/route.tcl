@@ -1,0 +1,62 @@
+# ERU routing
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage_corners cts
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $DONT_USE
+set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+set block [ord::get_db_block]
+file mkdir $RESULTS_DIR/reports
+
+# Give the memories' inputs a gate area, since their LEF has none and antenna repair would pass them over
+set antenna_pins 0
+foreach master [concat [[ord::get_db] findMaster $GAIN_MASTER] [[ord::get_db] findMaster $SMALL_MASTER]] {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set model [$mterm getDefaultAntennaModel]
+    if {$model eq "NULL"} {
+      set model [$mterm createDefaultAntennaModel]
+    }
+    $model addGateAreaEntry $SRAM_GATE_AREA
+    incr antenna_pins
+  }
+}
+puts "gave $antenna_pins memory input pins a gate area of $SRAM_GATE_AREA um2"
+
+# Route globally
+foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $RESULTS_DIR/reports/route_congestion.rpt
+
+# Repair on global-route parasitics at both corners.
+# The slew and capacitance margins stand for the wire that detailed routing and sign-off extraction add.
+estimate_parasitics -global_routing
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_pin_swap {*}$tool_repair_in_place
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
+join_fences
+detailed_placement
+global_route -congestion_report_file $RESULTS_DIR/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+puts "global route WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns,\
+  hold WNS [format %.3f [sta::worst_slack -min]] ns"
+
+# Repair antennas with margin, because later rerouting lengthens some wires
+repair_antennas $DIODE_CELL -iterations 5 -ratio_margin $ANTENNA_MARGIN
+check_antennas -report_file $RESULTS_DIR/reports/route_antenna_global.rpt
+
+# Route in detail
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+  -output_drc $RESULTS_DIR/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $RESULTS_DIR/reports/route_antenna.rpt
+
+# Fill the rows
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+save_stage route

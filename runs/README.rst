@@ -1,0 +1,177 @@
+Layout runs
+===========
+
+Each run below is named by the working state it used. The integrator adds the commit of each state. All runs use the current netlist (86,556 cells) and the floorplan of ``flow/floorplan.tcl``, which gives a die of 3072.3 x 2199.7 um (6.758 mm2). Timing is at the slow corner with the functional constraints and the grade's derates, and hold is at the fast corner. Before the clock tree the clocks are ideal and hold is not read. Overflow is the global router's count of tracks over the adjusted capacity (0.45, 0.35, 0.1 and 0.1 on met1 to met4). Utilisation is that of the open logic region, as the floorplan check measures it on the placed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (mm2)
+     - Utilisation
+   * - place-as-found
+     - 2026-12-23
+     - place
+     - -6.368
+     - -368.9
+     - not read
+     - 11,746
+     - not routed
+     - 6.758
+     - 55.8%
+   * - place-repair
+     - 2026-12-23
+     - place
+     - -10.861
+     - -283.1
+     - not read
+     - 9,750
+     - not routed
+     - 6.758
+     - 58.0%
+   * - place-clear-first
+     - 2026-12-23
+     - place
+     - +0.252
+     - 0.0
+     - not read
+     - 8,561
+     - not routed
+     - 6.758
+     - 58.3%
+   * - place-corrector-fence
+     - 2026-12-23
+     - place
+     - +0.345
+     - 0.0
+     - not read
+     - 12,342
+     - not routed
+     - 6.758
+     - 58.5%
+   * - place-band-blockage
+     - 2026-12-23
+     - place (stopped in legalisation on the second try)
+     - -22.062
+     - -2,822.7
+     - not read
+     - 112,787
+     - not routed
+     - 6.758
+     - 59.1%
+   * - place-splitter-fence
+     - 2026-12-23
+     - place
+     - -0.276
+     - -1.1
+     - not read
+     - 17,077
+     - not routed
+     - 6.758
+     - 58.8%
+   * - place-padded
+     - 2026-12-23
+     - place
+     - +0.260
+     - 0.0
+     - not read
+     - 2,056
+     - not routed
+     - 6.758
+     - 58.4%
+   * - cts-root-gates
+     - 2026-12-23
+     - cts
+     - -2.995
+     - -23.2
+     - -0.045
+     - not read
+     - not routed
+     - 6.758
+     - 58.4% at placement
+   * - cts-unit-gates
+     - 2026-12-23
+     - cts
+     - -1.066
+     - -72.4
+     - -0.384
+     - not read
+     - not routed
+     - 6.758
+     - 58.4% at placement
+   * - cts-final
+     - 2026-12-23
+     - cts
+     - -0.118
+     - -0.4
+     - +0.100
+     - not read
+     - not routed
+     - 6.758
+     - 58.4% at placement
+   * - route-first
+     - 2026-12-23
+     - eco (final DEF)
+     - -1.118
+     - -7.3
+     - +0.056
+     - 5,671 (none over the real capacity)
+     - 0
+     - 6.758
+     - 58.4% at placement
+   * - route-final
+     - 2026-12-24
+     - eco (sign-off run on its DEF)
+     - -1.000
+     - -6.5
+     - +0.076
+     - 5,673 (none over the real capacity)
+     - 0
+     - 6.758
+     - 58.4% at placement
+   * - route-ports
+     - 2026-12-24
+     - eco (final DEF and GDS)
+     - -1.551
+     - -8.2
+     - +0.130
+     - 3,795 (none over the real capacity)
+     - 0
+     - 6.758
+     - 58.2% at placement
+   * - cts-slew
+     - 2026-12-24
+     - cts (stopped in routing)
+     - -0.594
+     - -20.3
+     - +0.048
+     - not read
+     - not routed
+     - 6.758
+     - 58.2% at placement
+   * - route-margins
+     - 2026-12-24
+     - eco (stopped in the first repair round)
+     - -1.776
+     - not read
+     - +0.075
+     - 4,763 (none over the real capacity)
+     - 0
+     - 6.758
+     - 58.5% at placement
+
+The records:
+
+- ``place-closing.rst``: the placement runs, from the first one to place-padded.
+- ``cts-trees.rst``: the clock tree runs.
+- ``route-first.rst``: the first routed design and its ECO, and run route-margins.
+- ``route-final.rst``: runs route-final, with its sign-off lines, route-ports, which is the flow as it stands and gives the final DEF, GDS and pictures, and cts-slew.
+
+Report excerpts are kept beside them as text files. ``eru-layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF, with the supply grid left out.
