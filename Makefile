@@ -225,7 +225,8 @@ idle-ratio: eco
 latency:
 	bash tests/latency/run.sh
 
-xcheck:
+xcheck: synth
+	env NETLIST= bash tests/xcheck/run.sh
 	bash tests/xcheck/run.sh
 
 scan-check: place
