@@ -1,0 +1,55 @@
+# ERU: event reconstruction unit
+
+The ERU is the Compton event reconstructor of a CZT gamma camera's module controller. It takes hit packets from the front-end aggregator on `fe_clk` (62.5 MHz), groups each event's pixels into up to four interactions, corrects depth and energy from per-pixel tables, finds the most likely scatter sequence with four vertex-check lanes, and sends list-mode cone records to the head-link block on `core_clk` (104 MHz). It is one flat block on sky130hd with 14 sky130 SRAM macros, built for a 15-year long-life grade.
+
+![Placed layout](runs/eru-layout.png)
+
+**Status: not signed off.** The full-size design is synthesized, placed, clock-tree built, routed with no router violation, and merged to GDS, but setup misses by 1.55 ns after routing, and the clock, slew and shift-mode targets are open. `signoff/pending` lists every miss with its figure. The RTL is not frozen. The figures below come from commit `a25145c` (flow) and `2fc6759`, and name the run that made each one; the runs are recorded in [runs/](runs/README.rst).
+
+## Targets
+
+| Target | Limit | Measured | Run | State |
+| --- | --- | --- | --- | --- |
+| Cells at L = 4 | about 88,000 | 86,556 (L = 2: 59,132, 3: 72,872, 5: 102,484) | synthesis, `make synth` and `make lanes` | met, L = 4 |
+| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` | met |
+| Two-interaction latency | 30 cycles | 22 | latency bench `tests/latency/run.sh` | met |
+| Setup, aged ss, func | 0 ns | placed +0.26, routed -1.55 (TNS -8.2) | runs place-padded, route-ports | open |
+| Setup and hold, shift | 0 ns | setup -5.71, recovery -7.85, hold -0.49 | sign-off on run route-final | open |
+| Hold, ff | 0 ns | +0.13 (flow's own report) | run route-ports | met in the flow, not yet signed off |
+| Data transition | 0.75 ns | 550 pins over, worst 1.49 ns | sign-off on run route-final | open |
+| Clock-pin slew | 0.40 ns | 0.57 ns after routing | run route-final | open |
+| core_clk skew, insertion | 0.6 ns, 4.5 ns | 0.56 ns, 4.49 ns (tree builder, no derate); 4.58 ns late with derates | run route-ports, cts-final | open (not measured by the own script on the routed layout) |
+| Trunk wire on met4/met5 at double width | 100% | not measured; the router dropped the rule on 11 trunk nets | run route-ports | open |
+| Idle power ratio | 15% | 9.6% (estimate: clock-tree netlist, estimated parasitics) | `scripts/idle_ratio.sh` on run cts-final | estimate |
+| Static IR drop | 3% | not run | | open |
+| Outline | 7 mm2, 1.4:1 | 6.758 mm2, 3072.3 x 2199.7 um, 1.397 | floorplan check, run route-ports | met |
+| Open-region utilisation | 55% | 55% planned, 58.2% after repair | floorplan check | within the check's 4-point tolerance |
+| Router violations, antennas | 0 | 0, 0 | run route-ports | met |
+| Equivalence of the routed netlist to the RTL | proved | proved (scan held off) | `make equiv-final` on run route-final | met |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30, 19 of 20 | sign-off `coverage,mutants` | met |
+| DRC, LVS | clean | not run | | open |
+
+Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them. On the stitched netlist `scan_out[0]` stays unknown after reset in functional mode, because chain 0 ends on a flop without a reset. The scorer reads a six-entry queue with a three-bit index, so the equivalence check lets the RTL's unknown value there match any value.
+
+## Using the repository
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command: model self-test, bench, coverage and mutants, latency and reset X benches, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
+| `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views and the whole sign-off |
+| `make synth`, `make place`, `make route` | One stage and the stages before it; a stage reruns only when the content of its inputs changes |
+| `make signoff` | The sign-off command on the final layout, and the project's own target scripts |
+
+Results go to `build/`, which may be a link to a cache folder. `build/eru/` holds each stage's database and DEF.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (its configuration is `signoff/eru.toml`, which includes the specification's limits in `signoff/eru.limits.toml`), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge, Verilator, and Python 3 for the reference model. The sky130A kit is read from `$PDK_ROOT`.
+
+## Documents
+
+- [Specification](doc/specification.rst): function, arithmetic, pipeline, resets, modes
+- [Interface](doc/interface.rst): ports, formats, registers, order and outcome
+- [Floorplan](doc/floorplan.rst) and [constraints](doc/constraints.rst)
+- [Integration notes](doc/integration.rst) and the [design review](doc/design_review.rst)
+- [Runs](runs/README.rst): every run that decided something
