@@ -57,3 +57,11 @@ name = "out_*"
 modes = ["shift"]
 input_ns = [0.5, 4.8]
 output_ns = [0.0, 4.8]
+
+# Scan ports in functional mode
+# The functional constraints time the stitched chains' ports with the output stream's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.5, 4.8]
+output_ns = [0.0, 4.8]
