@@ -76,7 +76,7 @@ The plan was reviewed before design work by readers who had no part in it and we
      - A root gate driving a trunk alone exceeds 0.40 ns of clock slew above about 85 fF, and aged insertion may reach 4.7 ns.
      - moderate
      - A trunk buffer after each root gate, a shallow tree from a root near the middle of the south edge, targets counted at every corner.
-     - Clock slew, skew and insertion script on the final layout (not built yet)
+     - Clock slew, skew and insertion script on the final layout (open: listed with its figures)
    * - 14
      - A vertex-weight write applied at staging exit still reaches an earlier event in the precompute or lanes, so that event is scored with the new weight, or with a mix of both.
      - serious

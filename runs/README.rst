@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-Each run below is named by the working state it used. The integrator adds the commit of each state. All runs use the current netlist (86,556 cells) and the floorplan of ``flow/floorplan.tcl``, which gives a die of 3072.3 x 2199.7 um (6.758 mm2). Timing is at the slow corner with the functional constraints and the grade's derates, and hold is at the fast corner. Before the clock tree the clocks are ideal and hold is not read. Overflow is the global router's count of tracks over the adjusted capacity (0.45, 0.35, 0.1 and 0.1 on met1 to met4). Utilisation is that of the open logic region, as the floorplan check measures it on the placed design.
+Each run below is named by the working state it used. Runs up to route-final used working states between commits; the flow of run route-ports is the one committed in a25145c. All runs use the current netlist (86,556 cells) and the floorplan of ``flow/floorplan.tcl``, which gives a die of 3072.3 x 2199.7 um (6.758 mm2). Timing is at the slow corner with the functional constraints and the grade's derates, and hold is at the fast corner. Before the clock tree the clocks are ideal and hold is not read. Overflow is the global router's count of tracks over the adjusted capacity (0.45, 0.35, 0.1 and 0.1 on met1 to met4). Utilisation is that of the open logic region, as the floorplan check measures it on the placed design.
 
 .. list-table::
    :header-rows: 1
