@@ -4,7 +4,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Placed layout](runs/eru-layout.png)
 
-**Status: not signed off.** The full-size design is synthesized, placed, clock-tree built, routed with no router violation, and merged to GDS, but setup misses by 1.55 ns after routing, and the clock, slew and shift-mode targets are open. `signoff/pending` lists every miss with its figure. The RTL is not frozen. The figures below come from commit `a25145c` (flow) and `2fc6759`, and name the run that made each one; the runs are recorded in [runs/](runs/README.rst).
+**Status: not signed off.** The full-size design is synthesized, placed, clock-tree built, routed with no router violation, and merged to GDS, but setup misses by 1.71 ns after routing in the sign-off timing check, and the clock, slew and shift-mode targets are open. `signoff/pending` lists every miss with its figure. The RTL is not frozen. The figures below come from the flow of commit `a25145c`, rebuilt from a clean clone at commit `fef1737` by `.ci/run` (which passed), and name the run that made each one; the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets
 
@@ -13,8 +13,8 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 | Cells at L = 4 | about 88,000 | 86,556 (L = 2: 59,132, 3: 72,872, 5: 102,484) | synthesis, `make synth` and `make lanes` | met, L = 4 |
 | Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` | met |
 | Two-interaction latency | 30 cycles | 22 | latency bench `tests/latency/run.sh` | met |
-| Setup, aged ss, func | 0 ns | placed +0.26, routed -1.55 (TNS -8.2) | runs place-padded, route-ports | open |
-| Setup and hold, shift | 0 ns | setup -5.71, recovery -7.85, hold -0.49 | sign-off on run route-final | open |
+| Setup, aged ss, func | 0 ns | placed +0.26; routed -1.55 in the flow, -1.71 in sign-off (11 endpoints, reset synchroniser to unit clock-gate enables) | runs place-padded, route-ports; sign-off slack check on the CI flow of commit fef1737 | open |
+| Setup and hold, shift | 0 ns | setup -5.37, recovery -6.03, hold -0.70 | sign-off slack check on the CI flow of commit fef1737 | open |
 | Hold, ff | 0 ns | +0.13 (flow's own report) | run route-ports | met in the flow, not yet signed off |
 | Data transition | 0.75 ns | 550 pins over, worst 1.49 ns | sign-off on run route-final | open |
 | Clock-pin slew | 0.40 ns | 0.57 ns after routing | run route-final | open |
