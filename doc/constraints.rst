@@ -47,7 +47,7 @@ Both clocks have 0.3 ns of setup uncertainty and 0.05 ns of hold uncertainty in 
 Ports
 -----
 
-Every input, the clocks included, is driven by ``sky130_fd_sc_hd__buf_4``, and every port has a load of 20 fF. Port delays count from the mean arrival of the port's clock at its registers, through ``at_mean_arrival`` of the sign-off helper. Before the clock tree is built that is the clock's ideal edge.
+Every input, the clocks included, is driven by ``sky130_fd_sc_hd__buf_4``, and every port has a load of 20 fF. Port delays count from the mean arrival of the port's clock at its registers, through the sign-off command's ``at_mean_arrival``. Before the clock tree is built that is the clock's ideal edge.
 
 .. list-table::
    :header-rows: 1

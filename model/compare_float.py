@@ -72,8 +72,8 @@ def sample_klein_nishina(energy, rng):
 def rotate(direction, cosine, rng):
     sine = np.sqrt(np.maximum(0.0, 1.0 - cosine * cosine))
     azimuth = rng.uniform(0.0, 2 * np.pi, cosine.size)
-    helper = np.where(np.abs(direction[:, :1]) < 0.9, [[1.0, 0.0, 0.0]], [[0.0, 1.0, 0.0]])
-    u = np.cross(direction, helper)
+    reference_axis = np.where(np.abs(direction[:, :1]) < 0.9, [[1.0, 0.0, 0.0]], [[0.0, 1.0, 0.0]])
+    u = np.cross(direction, reference_axis)
     u /= np.linalg.norm(u, axis=1, keepdims=True)
     v = np.cross(direction, u)
     turned = (cosine[:, None] * direction
