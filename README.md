@@ -4,7 +4,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Placed layout](runs/eru-layout.png)
 
-**Status: not signed off.** The full-size design is synthesized, placed, clock-tree built, routed with no router violation, and merged to GDS, but setup misses by 1.71 ns after routing in the sign-off timing check, and the clock, slew and shift-mode targets are open. `signoff/pending` lists every miss with its figure. The RTL is not frozen. The figures below come from the flow of commit `a25145c`, rebuilt from a clean clone at commit `fef1737` by `.ci/run` (which passed), and name the run that made each one; the runs are recorded in [runs/](runs/README.rst).
+**Status: not signed off.** The full-size design is synthesized, placed, clock-tree built, routed with no router violation, and merged to GDS, but setup misses by 1.71 ns after routing in the sign-off timing check, and the clock, slew and shift-mode targets are open. `signoff/pending` lists every miss with its figure. The RTL is not frozen. The figures below come from the flow of commit `a25145c`, rebuilt from a clean clone at commit `fef1737` by `.ci/run` (which passed), and name the run that made each one; the runs are recorded in [runs/](runs/README.rst), with the sign-off excerpt of the latest layout in `runs/ci-layout-signoff.txt`.
 
 ## Targets
 
@@ -29,7 +29,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30, 19 of 20 | sign-off `coverage,mutants` | met |
 | DRC, LVS | clean | not run | | open |
 
-Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them. On the stitched netlist `scan_out[0]` stays unknown after reset in functional mode, because chain 0 ends on a flop without a reset. The scorer reads a six-entry queue with a three-bit index, so the equivalence check lets the RTL's unknown value there match any value.
+Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them. On the stitched netlist `scan_out[0]` stays unknown after reset in functional mode, because chain 0 ends on a flop without a reset. Some code is repeated between the testbench, the latency and X-check benches, and between the layout procedures and the floorplan check; it has not been factored out yet. The scorer reads a six-entry queue with a three-bit index, so the equivalence check lets the RTL's unknown value there match any value.
 
 ## Using the repository
 
