@@ -14,3 +14,22 @@ module eru_clock_gate (
   );
 
 endmodule
+
+// Reset term of a unit's clock enable.
+// The gate's clock pin sits early in the tree, so an enable taken straight from the reset tree misses setup.
+// This register, placed beside the gate, asserts with the reset and releases one cycle after it.
+module eru_gate_reset (
+  input  logic clk,
+  input  logic rst_n,
+  output logic gate_reset
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_reset <= 1'b1;
+    end else begin
+      gate_reset <= 1'b0;
+    end
+  end
+
+endmodule

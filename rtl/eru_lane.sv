@@ -78,10 +78,19 @@ module eru_lane
   logic [STAGES:1] valid;
   meta_t [STAGES:1] meta;
 
+  // Reset term of the clock enable, registered beside the gate
+  logic gate_reset;
+
+  eru_gate_reset u_gate_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .gate_reset(gate_reset)
+  );
+
   // Unit clock gate
   eru_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(order_valid || load_valid || busy || !rst_n),
+    .enable(order_valid || load_valid || busy || gate_reset),
     .test_mode(test_mode),
     .gated_clk(gated_clk)
   );

@@ -44,10 +44,19 @@ module eru_precompute
   logic [DEPTH:1] valid;
   lane_entry_t [DEPTH:1] payload;
 
+  // Reset term of the clock enable, registered beside the gate
+  logic gate_reset;
+
+  eru_gate_reset u_gate_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .gate_reset(gate_reset)
+  );
+
   // Unit clock gate
   eru_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(in_valid || (|valid) || !rst_n),
+    .enable(in_valid || (|valid) || gate_reset),
     .test_mode(test_mode),
     .gated_clk(gated_clk)
   );

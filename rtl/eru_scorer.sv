@@ -459,8 +459,20 @@ module eru_scorer
   logic [14:0] record_total;
   logic [30:0] record_score;
 
-  assign head = orders[order_read];
-  assign head_key = results[result_read];
+  // Read the queues with every pointer value defined: the pointers wrap at ORDERS, and a value past it,
+  // which never occurs, reads the last entry rather than an unknown one
+  always_comb begin
+    head = orders[ORDERS-1];
+    head_key = results[ORDERS-1];
+    for (int entry = 0; entry < ORDERS - 1; entry++) begin
+      if (order_read == ($bits(order_read))'(entry)) begin
+        head = orders[entry];
+      end
+      if (result_read == ($bits(result_read))'(entry)) begin
+        head_key = results[entry];
+      end
+    end
+  end
   assign head_ready = order_count != '0 && (head.response || result_count != '0);
   assign order_pop = head_ready && (!lane_record_valid || lane_record_ready);
   assign result_pop = order_pop && !head.response;
@@ -501,9 +513,18 @@ module eru_scorer
     lane_record.beats[2] = {1'b0, record_score, 16'd0, 1'b0, record_total};
   end
 
+  // Reset term of the clock enable, registered beside the gate
+  logic gate_reset;
+
+  eru_gate_reset u_gate_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .gate_reset(gate_reset)
+  );
+
   // Keep the unit clock running while anything is in flight
   assign clock_enable = pre_valid || kin_valid || kinematic_busy || repeater_valid || current_valid || queued_valid
       || (|draining) || (|order_valid) || (|lane_busy) || (|level_busy) || (|held_valid) || order_count != '0
-      || lane_record_valid || !rst_n;
+      || lane_record_valid || gate_reset;
 
 endmodule
