@@ -65,3 +65,39 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.5, 4.8]
 output_ns = [0.0, 4.8]
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.write_gray", "u_ingress.u_fifo.read_gray"]
+reason = "FIFO pointers cross in Gray code through three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.write_open", "u_ingress.u_fifo.read_open"]
+reason = "flush handshake, one level flag each way, two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.memory"]
+reason = "FIFO words, read only at a slot that the synchronised write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n"]
+to = ["u_core_reset_sync.stage", "u_fe_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two stages in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_sync_reset.stage"]
+modes = ["func"]
+reason = "the table path's reset samples core_rst_n as data through two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fe_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronisers are bypassed, so the tester drives every reset pin from the port with the clocks stopped"
