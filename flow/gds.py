@@ -42,10 +42,21 @@ for path in gds_files:
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     layout.read(path, gds_options)
 
-# Drop the library cells that the design does not use
+# Drop the library cells that the design does not use.
+# Prune rather than delete, because the memories' libraries hold unused cells that share children with the design.
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
+
+# Check that every component of the DEF stands in the top cell
+with open(def_path) as stream:
+    components = next((int(line.split()[1]) for line in stream if line.startswith("COMPONENTS ")), None)
+if components is None:
+    sys.exit("gds: no COMPONENTS section in " + def_path)
+placed = top.child_instances()
+print("top cell holds", placed, "instances of", components, "components")
+if placed != components:
+    sys.exit("gds: the top cell holds %d instances, the DEF %d components" % (placed, components))
 
 # Copy the block's pin shapes to the drawing datatype, so that the wires reach them in the mask data
 copied = 0
