@@ -1,5 +1,6 @@
 """ERU layout stream"""
 
+import collections
 import os
 import sys
 
@@ -48,15 +49,25 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-# Check that every component of the DEF stands in the top cell
+# Check that every component of the DEF stands in the top cell, by master
+wanted = collections.Counter()
 with open(def_path) as stream:
-    components = next((int(line.split()[1]) for line in stream if line.startswith("COMPONENTS ")), None)
-if components is None:
-    sys.exit("gds: no COMPONENTS section in " + def_path)
-placed = top.child_instances()
-print("top cell holds", placed, "instances of", components, "components")
-if placed != components:
-    sys.exit("gds: the top cell holds %d instances, the DEF %d components" % (placed, components))
+    section = False
+    for line in stream:
+        if line.startswith("COMPONENTS "):
+            section = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif section and line.lstrip().startswith("- "):
+            wanted[line.split()[2]] += 1
+if not wanted:
+    sys.exit("gds: no components read from " + def_path)
+found = collections.Counter(instance.cell.name for instance in top.each_inst() if instance.cell.name in wanted)
+missing = sorted(name for name in wanted if found[name] != wanted[name])
+print("top cell holds", sum(found.values()), "instances of", sum(wanted.values()), "components")
+if missing:
+    sys.exit("gds: instance counts differ from the DEF for %d masters: %s" % (
+        len(missing), ", ".join("%s %d of %d" % (name, found[name], wanted[name]) for name in missing[:5])))
 
 # Copy the block's pin shapes to the drawing datatype, so that the wires reach them in the mask data
 copied = 0
