@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/eru_func.sdc"
+      "constraints/eru_flow.sdc"
     ]
   },
   "goal": {

@@ -42,9 +42,10 @@ set fe_scan_out [get_ports {scan_out[15]}]
 # Asynchronous resets
 # Bound each reset input to 9.0 ns without a hold check, because it asserts at any time.
 # The zero input delay only gives the port its domain's clock, since the bound replaces the clock relation.
+# It counts from the clock's edge, not from the registers' mean arrival, so that the bound is the path's own delay.
 # Release is timed inside each domain after its reset synchroniser.
-set_input_delay {*}$core_side 0.0 [get_ports core_rst_n]
-set_input_delay {*}$fe_side 0.0 [get_ports fe_rst_n]
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock fe_clk 0.0 [get_ports fe_rst_n]
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
 

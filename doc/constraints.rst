@@ -12,6 +12,8 @@ The ERU has two clocks, ``core_clk`` and ``fe_clk``, which are asynchronous to e
      - Functional mode: clocks, case analysis, scan port budgets
    * - ``constraints/eru_shift.sdc``
      - Scan shift mode: clocks, case analysis, scan port and scan enable budgets
+   * - ``constraints/eru_flow.sdc``
+     - Layout: functional clocks with the test controls free, so that one set of repairs covers both modes
    * - ``constraints/eru_common.sdc``
      - Uncertainty, port drivers and loads, the grade, stream port budgets, resets
    * - ``constraints/eru_crossings.sdc``
@@ -41,6 +43,8 @@ Modes and clocks
      - ``test_mode`` = 1
 
 In shift mode ``scan_en`` has no case analysis. It carries an input budget on both clocks instead, so that one session times both the shift paths and the capture paths at the scan clock. ``test_mode`` opens every unit clock gate and bypasses the reset synchronisers in that mode.
+
+Layout repairs against one file, ``eru_flow.sdc``. It has the functional clocks and budgets, gives ``scan_en`` a hold budget equal to the shift mode's and a setup budget of 2.0 ns, and leaves ``test_mode`` without a delay, so that its static paths stay untimed. The paths that only the shift mode has (the reset synchronisers' test bypass, the scan enable and the scan data between flops) are then repaired together with the functional ones. Synthesis reads ``eru_func.sdc``, and sign-off reads each mode's own file.
 
 Both clocks have 0.3 ns of setup uncertainty and 0.05 ns of hold uncertainty in both modes. Clock latency is propagated after the clock tree is built (``clock_tree_built`` set to 1).
 
@@ -135,10 +139,13 @@ Every exception is listed here with its reason. None is a full false path, and t
      - A word is held from its write until the write pointer has passed three synchroniser stages, so it is stable for at least two core cycles when it is read. The bound keeps its settling time inside one core cycle.
    * - ``core_rst_n`` and ``fe_rst_n`` to every endpoint
      - max delay 9.0 ns without clock latency, no hold check
-     - The resets assert at any time. Their release is timed inside each domain from the reset synchroniser, and in shift mode they reach the flops through the bypass as a scan-controlled input.
+     - The resets assert at any time. Their release is timed inside each domain from the reset synchroniser, and in shift mode they reach the flops through the bypass as a scan-controlled input. Their zero input delay counts from the clock's edge, not from the registers' mean arrival, so the bound is the path's own delay from the port.
    * - ``test_mode``, ``scan_en`` in func, ``test_mode`` in shift
      - case analysis
      - The mode's static settings.
+   * - ``scan_en`` from one clock's input delay to the other clock's registers, in ``eru_flow.sdc`` only
+     - false path through the port's net
+     - The port carries an input delay on each clock, because it reaches both domains. A launch on one clock and a capture on the other exists only in that description.
 
 The 9.0 ns bound is the largest that sign-off allows for ``set_max_delay``. It is shorter than the core period, so a crossing settles before the capturing register samples it a second time.
 

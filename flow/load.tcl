@@ -49,10 +49,11 @@ proc read_stage_corners {name} {
 
 # The grade's slow derates stand for both corners, because derates are not set by corner.
 # They are the larger, so fast-corner hold is judged with the longer capture clock.
+# The layout's constraints time both modes' paths at once: see their header.
 proc read_constraints {} {
-  require_file $::FUNC_SDC
+  require_file $::FLOW_SDC
   set ::grade_role slow
-  read_sdc $::FUNC_SDC
+  read_sdc $::FLOW_SDC
   source $::PLATFORM_DIR/setRC.tcl
 }
 

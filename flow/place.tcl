@@ -62,6 +62,11 @@ save_stage scan_stitch
 # Buffer the ports, so that every port meets a buffer before any logic
 buffer_ports
 
+# Build balanced buffer trees on the nets with thousands of loads.
+# Repair alone strings buffers along such a net in chains of forty, which took the resets 10 ns across the die.
+source [file join [file dirname [info script]] fanout_trees.tcl]
+build_fanout_trees $FANOUT_THRESHOLD $FANOUT_LEAF_BUFFER $FANOUT_BUFFER $FANOUT_SIZE $FANOUT_BRANCHES
+
 # Repair slew, capacitance and fanout, then legalise
 estimate_parasitics -placement
 repair_design

@@ -30,6 +30,7 @@ setting DESIGN eru
 setting RESULTS_DIR build/eru
 setting NETLIST $RESULTS_DIR/synth.v
 setting FUNC_SDC constraints/eru_func.sdc
+setting FLOW_SDC constraints/eru_flow.sdc
 setting THREADS 4
 
 # Floorplan
@@ -77,7 +78,7 @@ setting RAIL_WIDTH 0.48
 setting MET4_WIDTH 1.6
 setting MET4_PITCH 54.28
 setting MET4_OFFSET 27.14
-setting MET5_WIDTH 3.2
+setting MET5_WIDTH 4.8
 setting MET5_PITCH 27.2
 setting MET5_OFFSET 13.6
 
@@ -95,13 +96,18 @@ setting SCAN_EN_FANOUT 40
 setting PLACE_DENSITY 0.55
 setting PLACE_SETUP_MARGIN 0.0
 setting PLACE_ROUTABILITY 0
+setting FANOUT_THRESHOLD 100
+setting FANOUT_SIZE 16
+setting FANOUT_BRANCHES 4
+setting FANOUT_LEAF_BUFFER sky130_fd_sc_hd__buf_4
+setting FANOUT_BUFFER sky130_fd_sc_hd__buf_8
 setting ROUTE_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 setting DONT_USE {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* *_16}
 
 # Clock trees
 setting TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_8
 setting CLOCK_MAX_SKEW 0.4
-setting CLOCK_MAX_SLEW 0.3
+setting CLOCK_MAX_SLEW 0.16
 setting CTS_SETUP_MARGIN 0.0
 setting HOLD_MARGIN 0.1
 
