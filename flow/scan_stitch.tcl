@@ -113,34 +113,174 @@ if {$per_chain > $SCAN_MAX_LENGTH || [llength $fe_flops] > $SCAN_MAX_LENGTH} {
 set by_x [lmap item [lsort -integer -index 1 [lmap inst $core_flops {list $inst {*}[location $inst]}]] {lindex $item 0}]
 array set chain {}
 for {set index 0} {$index < $core_chains} {incr index} {
-  set chain($index) [u_order [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]]
+  set chain($index) [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
 }
-set chain($FE_CHAIN) [u_order $fe_flops]
+set chain($FE_CHAIN) $fe_flops
 
-# Keep falling-edge flops ahead of rising-edge ones, and no synchroniser first stage last
+proc is_falling {inst} {
+  return [regexp {__s?e?df[a-z]*n_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# Collect the ports and flops that reach a net through logic, stopping at flops
+proc net_sources {net} {
+  set sources {}
+  set pending [list $net]
+  array set seen [list $net 1]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[array size seen] > 64} {
+      return {deep}
+    }
+    foreach term [$net getBTerms] {
+      lappend sources "port [$term getName]"
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[info exists ::domain($inst)]} {
+      lappend sources "flop $::domain($inst)"
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend sources "macro"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && ![info exists seen($input)]} {
+        set seen($input) 1
+        lappend pending $input
+      }
+    }
+  }
+  return [lsort -unique $sources]
+}
+
+# A chain may end only on a flop whose asynchronous reset or set comes from its own domain's reset,
+# through its synchroniser or the test bypass, so that scan_out is defined from reset on.
+array set reset_port [list $CORE_CLOCK $CORE_RESET $FE_CLOCK $FE_RESET]
+array set net_domain {}
+proc reset_domain {net} {
+  if {[info exists ::net_domain($net)]} {
+    return $::net_domain($net)
+  }
+  set result none
+  set sources [net_sources $net]
+  foreach clock [array names ::reset_port] {
+    set allowed [list "port $::reset_port($clock)" "port $::TEST_MODE_PORT" "flop $clock"]
+    if {[lsearch -exact $sources "port $::reset_port($clock)"] < 0} {
+      continue
+    }
+    set own 1
+    foreach source $sources {
+      if {[lsearch -exact $allowed $source] < 0} {
+        set own 0
+      }
+    }
+    if {$own} {
+      set result $clock
+    }
+  }
+  set ::net_domain($net) $result
+  return $result
+}
+
+proc can_end_chain {inst} {
+  if {[lsearch -exact $::first_stages $inst] >= 0} {
+    return 0
+  }
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [reset_domain [$iterm getNet]] eq $::domain($inst)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance {inst x y} {
+  lassign [location $inst] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+set tail_flops [lmap inst $flops {expr {[can_end_chain $inst] ? $inst : [continue]}}]
+puts "flops that can end a chain: [llength $tail_flops]"
+
+array set port_x {}
+array set port_y {}
+for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
+  set term [$block findBTerm "scan_out\[$index\]"]
+  if {$term eq "NULL" || ![llength [$term getBPins]]} {
+    puts "ERROR: scan_out\[$index\] has no placed pin"
+    exit 1
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set port_x($index) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y($index) [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Give each chain the free flop of its domain nearest its scan_out that can end it, even from another slab.
+# The long hop then lies on the shift path into the tail, not on the functional path from the tail to the port.
+set pairs {}
+for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
+  set clock [expr {$index == $FE_CHAIN ? $FE_CLOCK : $CORE_CLOCK}]
+  set rising 0
+  foreach inst $chain($index) {
+    if {![is_falling $inst]} {
+      set rising 1
+    }
+  }
+  foreach inst $tail_flops {
+    if {$domain($inst) eq $clock && !($rising && [is_falling $inst])} {
+      lappend pairs [list $index $inst [distance $inst $port_x($index) $port_y($index)]]
+    }
+  }
+}
+array set tail {}
+array set taken {}
+foreach pair [lsort -integer -index 2 $pairs] {
+  lassign $pair index inst cost
+  if {![info exists tail($index)] && ![info exists taken($inst)]} {
+    set tail($index) [list $inst $cost]
+    set taken($inst) 1
+  }
+}
+for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
+  if {![info exists tail($index)]} {
+    puts "ERROR: no flop with a reset of its own domain is left to end chain $index"
+    exit 1
+  }
+}
+
+# Run each chain up and down its slab, falling-edge flops first, then its tail
 set falling_edge 0
+array set tail_note {}
 for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   set falling {}
   set rising {}
-  foreach inst $chain($index) {
-    if {[regexp {__s?e?df[a-z]*n_[0-9]+$} [[$inst getMaster] getName]]} {
+  foreach inst [u_order $chain($index)] {
+    if {[info exists taken($inst)]} {
+      continue
+    }
+    if {[is_falling $inst]} {
       lappend falling $inst
     } else {
       lappend rising $inst
     }
   }
   incr falling_edge [llength $falling]
-  set order [concat $falling $rising]
-  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-    if {[lsearch -exact $first_stages [lindex $order $last]] < 0} {
-      break
-    }
-  }
-  if {$last < 0} {
-    puts "ERROR: chain $index holds only synchroniser stages"
+  lassign $tail($index) last cost
+  set chain($index) [concat $falling $rising [list $last]]
+  set tail_note($index) [format "ends on %s, %.0f um from scan_out\[%d\]" [$last getName] [microns $cost] $index]
+}
+foreach index [array names chain] {
+  if {[llength $chain($index)] > $SCAN_MAX_LENGTH} {
+    puts "ERROR: chain $index holds [llength $chain($index)] flops, over $SCAN_MAX_LENGTH"
     exit 1
   }
-  set chain($index) [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 }
 
 proc output_net {inst} {
@@ -193,7 +333,7 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   foreach inst $chain($index) {
     puts $chain_file [$inst getName]
   }
-  puts [format "chain %2d: %4d flops on %s" $index [llength $chain($index)] $clock]
+  puts [format "chain %2d: %4d flops on %s, %s" $index [llength $chain($index)] $clock $tail_note($index)]
 }
 close $chain_file
 puts "falling-edge flops: $falling_edge; lockup latches: 0, since every chain stays in one clock domain"

@@ -87,6 +87,9 @@ setting SCAN_MAX_LENGTH 1300
 setting FE_CHAIN 15
 setting FE_CLOCK fe_clk
 setting CORE_CLOCK core_clk
+setting FE_RESET fe_rst_n
+setting CORE_RESET core_rst_n
+setting TEST_MODE_PORT test_mode
 setting SYNC_PATTERN {*sync*stage*}
 setting SCAN_EN_BUFFER sky130_fd_sc_hd__buf_8
 setting SCAN_EN_FANOUT 40
