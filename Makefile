@@ -229,8 +229,10 @@ xcheck: synth
 	env NETLIST= bash tests/xcheck/run.sh
 	bash tests/xcheck/run.sh
 
+# Shift the stitched chains, then check that every output of the stitched netlist is defined after reset
 scan-check: place
 	bash tests/scan/run.sh
+	env NETLIST=$(BUILD)/scan/eru_scan.v BUILD_DIR=$(BUILD)/xcheck-stitched bash tests/xcheck/run.sh
 
 # Each target script runs, and make goes on past a miss so that every figure is printed
 targets: latency xcheck scan-check equiv-final

@@ -46,6 +46,8 @@ module eru_xcheck_tb;
 
   int errors = 0;
   int checks = 0;
+  int scan_checks = 0;
+  logic [15:0] scan_unknown = '0;
   bit fe_armed = 0;
   bit core_armed = 0;
   logic [63:0] record[$];
@@ -92,6 +94,8 @@ module eru_xcheck_tb;
     if (core_armed || (core_rst_n === 1'b1 && core_clk === 1'b1)) begin
       checks++;
       if ($isunknown(out_valid)) fail($sformatf("out_valid is %b", out_valid));
+      scan_checks++;
+      foreach (scan_out[i]) if ($isunknown(scan_out[i])) scan_unknown[i] = 1;
       if ($isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
       if (out_valid === 1'b1 && $isunknown(out_data)) fail($sformatf("out_data is %h while out_valid is high", out_data));
     end
@@ -180,9 +184,12 @@ module eru_xcheck_tb;
     repeat (50) @(posedge core_clk);
 
     $display("eru_xcheck_tb: %0d records, %0d output checks", records_seen, checks);
+    $display("eru_xcheck_tb: scan_out checked at %0d core_clk edges in functional mode, bits ever unknown %b, last value %b",
+             scan_checks, scan_unknown, scan_out);
     if (records_seen != records_expected || records_expected < 8)
       fail($sformatf("%0d records left, expected %0d", records_seen, records_expected));
     if (checks == 0) fail("no output was checked");
+    if (scan_checks == 0) fail("scan_out was not checked");
     if (errors == 0) begin
       $display("PASS");
       $finish;

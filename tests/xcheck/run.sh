@@ -58,7 +58,8 @@ grep "^eru_xcheck_tb" "$build/sim.log" || true
 
 # Pass only on a clean exit with the summary and the verdict as the last bench line
 verdict=$(grep -E "^(PASS|FAIL)$" "$build/sim.log" | tail -n 1 || true)
-if [ $status -ne 0 ] || [ "$verdict" != "PASS" ] || ! grep -q "^eru_xcheck_tb: [0-9]* records, [1-9][0-9]* output checks" "$build/sim.log"; then
+if [ $status -ne 0 ] || [ "$verdict" != "PASS" ] || ! grep -q "^eru_xcheck_tb: [0-9]* records, [1-9][0-9]* output checks" "$build/sim.log" ||
+  ! grep -q "^eru_xcheck_tb: scan_out checked at [1-9][0-9]* core_clk edges" "$build/sim.log"; then
   [ $status -ne 0 ] && tail -n 5 "$build/sim.log"
   fail "the simulation did not pass (exit $status)"
 fi
