@@ -289,8 +289,33 @@ proc source_net {net} {
   }
   return $net
 }
+
+# An asynchronous reset or set pin driven by logic, not by a tie cell
+proc has_reset {inst} {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [lindex [source_net [$iterm getNet]] end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set listed 0
 set broken {}
+set reset_tails 0
+set unreset {}
 set longest 0
 foreach index $chains {
   set members $chain_members($index)
@@ -322,7 +347,15 @@ foreach index $chains {
   if {[llength $members] > 0 && [regexp {sync.*stage.*\\?\[0\\?\]} [lindex $members end]]} {
     lappend broken "chain $index ends on synchroniser stage [lindex $members end]"
   }
+  set last [$block findInst [lindex $members end]]
+  if {$last ne "NULL" && [has_reset $last]} {
+    incr reset_tails
+  } else {
+    lappend unreset "chain $index ends on [lindex $members end]"
+  }
 }
+verdict [expr {[llength $unreset] == 0}] \
+  "chains ending on a flop with an asynchronous reset or set: $reset_tails of [llength $chains] [join [lrange $unreset 0 4] {, }]"
 verdict [expr {$listed == $scan_flops}] "$listed flops in chains, $scan_flops scan flops in the design"
 verdict [expr {[llength $broken] == 0}] \
   "chains stitched from scan_in to scan_out, longest $longest (at most $SCAN_MAX_LENGTH): [llength $broken] faults [join [lrange $broken 0 4] {, }]"
