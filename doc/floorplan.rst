@@ -105,7 +105,9 @@ The grid (``flow/pdn.tcl``) has met1 rails, met4 straps (1.6 um every 54.28 um, 
 Scan
 ----
 
-Every flop is swapped to its muxed-scan twin after the floorplan (``flow/scan_swap.tcl``). After the first global placement the flops are stitched by location (``flow/scan_stitch.tcl``). Chain 15 holds the ``fe_clk`` domain. The ``core_clk`` flops are cut into 15 slabs from west to east, and each chain runs north along the west half of its slab and back south along the east half, so that both ends lie near the south edge. No chain ends on a synchroniser stage, and no chain crosses between clocks, so no lockup latch is needed. ``scan_en`` drives a root buffer, one branch buffer per chain and one leaf buffer per 40 flops. The chain order is written to ``build/eru/scan_chains.txt``.
+Every flop is swapped to its muxed-scan twin after the floorplan (``flow/scan_swap.tcl``). After the first global placement the flops are stitched by location (``flow/scan_stitch.tcl``). Chain 15 holds the ``fe_clk`` domain. The ``core_clk`` flops are cut into 15 slabs from west to east, and each chain runs north along the west half of its slab and back south along the east half, so that both ends lie near the south edge. No chain crosses between clocks, so no lockup latch is needed.
+
+Each chain ends on a flop whose asynchronous reset or set comes from its own domain's reset, so that ``scan_out`` is defined from reset on in functional mode. A flop qualifies when the logic ahead of its reset pin starts from its own reset port, and otherwise only from ``test_mode`` and flops of its own clock. Synchroniser stages never qualify. Each chain takes the free qualifying flop nearest its ``scan_out`` pin, even from another slab, and ends on it. The long hop to that flop is then a shift path, and the functional path from it to the port stays as short as the placement allows. The core chains therefore differ by a few flops in length (1,060 to 1,073 in run scan-tail). ``scan_en`` drives a root buffer, one branch buffer per chain and one leaf buffer per 40 flops. The chain order is written to ``build/eru/scan_chains.txt``.
 
 Placement
 ---------
@@ -155,6 +157,6 @@ Floorplan check
    * - Routing layers
      - signals on met1 to met4, none on met5
    * - Scan
-     - 16 chains of at most 1,300 flops, chain 15 on ``fe_clk``, every flop in a chain, each chain connected from ``scan_in`` to ``scan_out`` through buffers and pairs of inverters
+     - 16 chains of at most 1,300 flops, chain 15 on ``fe_clk``, every flop in a chain, each chain connected from ``scan_in`` to ``scan_out`` through buffers and pairs of inverters, and ending on a flop with an asynchronous reset or set that no tie cell drives
 
-It was run on a copy of the placed DEF with one gain bank turned to R90, and failed on the orientation and on the channel to its neighbour, as it should. It was also run on a copy of the placed DEF with one inverter put in front of a flop's scan input in chain 0, and failed on that chain, as it should.
+It was run on a copy of the placed DEF with one gain bank turned to R90, and failed on the orientation and on the channel to its neighbour, as it should. It was also run on a copy of the placed DEF with one inverter put in front of a flop's scan input in chain 0, and failed on that chain, as it should. On the global placement of run scan-tail with the earlier stitch, whose chains ended on flops without a reset, it failed on the chain tails with 0 of 16 (``runs/scan-tail.rst``).

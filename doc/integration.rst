@@ -45,7 +45,7 @@ Both resets are asynchronous, active low, and at least 8 fe_clk cycles (128 ns) 
 Test
 ----
 
-``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz. Chains 0 to 14 are clocked by core_clk and chain 15 by fe_clk, each at most 1,300 flops long. The chain order is written to ``build/eru/scan_chains.txt``.
+``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz. Chains 0 to 14 are clocked by core_clk and chain 15 by fe_clk, each at most 1,300 flops long. The chain order is written to ``build/eru/scan_chains.txt``. Each chain ends on a flop with a reset, so ``scan_out`` is defined after reset in operation.
 
 Power
 -----

@@ -83,7 +83,7 @@ Ports
      - out
      - 16
      - shift clock
-     - Scan chain outputs, low in the RTL until the chains are stitched
+     - Scan chain outputs, low in the RTL until the chains are stitched, then each driven by a flop with a reset
 
 A beat is transferred at a rising clock edge at which valid and ready are both high. Valid does not wait for ready. Once valid is high it stays high, with the beat unchanged, until the beat is transferred; the ERU keeps this rule on ``out_*`` and expects it on ``in_*``. Packets are framed by the length that their first beat gives, so there is no last signal.
 

@@ -314,7 +314,7 @@ Modes
      - 50 ns
      - test_mode = 1, scan_en free
 
-``test_mode`` is static. It opens every clock gate and bypasses the reset synchronisers. Scan uses muxed scan flops in 16 chains of at most 1,300 flops, one of them for the fe_clk domain. Flops are swapped after the floorplan and stitched by location after global placement. No chain ends on the first stage of a synchroniser.
+``test_mode`` is static. It opens every clock gate and bypasses the reset synchronisers. Scan uses muxed scan flops in 16 chains of at most 1,300 flops, one of them for the fe_clk domain. Flops are swapped after the floorplan and stitched by location after global placement. No chain ends on a synchroniser stage. Every chain ends on a flop that its own domain's reset clears or sets, so ``scan_out`` is defined from reset on in functional mode.
 
 Clock gating
 ------------

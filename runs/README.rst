@@ -166,12 +166,23 @@ Each run below is named by the working state it used. Runs up to route-final use
      - 0
      - 6.758
      - 58.5% at placement
+   * - scan-tail
+     - 2026-12-24
+     - place
+     - -0.239
+     - -0.2
+     - not read
+     - 2,820
+     - not routed
+     - 6.760
+     - 58.4%
 
 The records:
 
 - ``place-closing.rst``: the placement runs, from the first one to place-padded.
 - ``cts-trees.rst``: the clock tree runs.
 - ``route-first.rst``: the first routed design and its ECO, and run route-margins.
-- ``route-final.rst``: runs route-final, with its sign-off lines, route-ports, which is the flow as it stands and gives the final DEF, GDS and pictures, and cts-slew.
+- ``route-final.rst``: runs route-final, with its sign-off lines, route-ports, which gives the final DEF, GDS and pictures, and cts-slew.
+- ``scan-tail.rst``: the scan stitch that ends every chain on a reset flop, through placement only.
 
 Report excerpts are kept beside them as text files. ``eru-layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF, with the supply grid left out.

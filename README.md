@@ -27,9 +27,10 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 | Router violations, antennas | 0 | 0, 0 | run route-ports | met |
 | Equivalence of the routed netlist to the RTL | proved | proved (scan held off) | `make equiv-final` on run route-final | met |
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30, 19 of 20 | sign-off `coverage,mutants` | met |
+| `scan_out` after reset, functional mode | defined | defined at all 1,484 core_clk edges of the reset X check, on every chain | `make scan-check` (reset X check on the stitched netlist) on run scan-tail, the placement of commit 8d63433 | met at placement |
 | DRC, LVS | clean | not run | | open |
 
-Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them. On the stitched netlist `scan_out[0]` stays unknown after reset in functional mode, because chain 0 ends on a flop without a reset. Some code is repeated between the testbench, the latency and X-check benches, and between the layout procedures and the floorplan check; it has not been factored out yet. The scorer reads a six-entry queue with a three-bit index, so the equivalence check lets the RTL's unknown value there match any value.
+Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them. Some code is repeated between the testbench, the latency and X-check benches, and between the layout procedures and the floorplan check; it has not been factored out yet. The scorer reads a six-entry queue with a three-bit index, so the equivalence check lets the RTL's unknown value there match any value.
 
 ## Using the repository
 
