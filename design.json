@@ -55,6 +55,7 @@
     "files": [
       "tb/eru_ref_pkg.sv",
       "tb/eru_stimulus_pkg.sv",
+      "tb/eru_bench_pkg.sv",
       "tb/eru_tb.sv"
     ],
     "inc": [],

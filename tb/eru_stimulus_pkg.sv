@@ -3,6 +3,7 @@ package eru_stimulus_pkg;
 
   typedef logic [63:0] beat_queue_t[$];
   typedef logic [31:0] hit_queue_t[$];
+  typedef beat_queue_t packet_queue_t[$];
 
   class eru_stimulus;
 
@@ -76,6 +77,14 @@ package eru_stimulus_pkg;
 
     function logic [31:0] gain_word();
       return {16'(random_range(-8, 8)), 16'(random_range(14700, 18000))};
+    endfunction
+
+    // Depth word and the 16 gain words of one pixel
+    function packet_queue_t table_writes(int pixel);
+      packet_queue_t packet;
+      packet.push_back(write_packet(1, pixel, depth_word()));
+      for (int b = 0; b < 16; b++) packet.push_back(write_packet(2, pixel * 16 + b, gain_word()));
+      return packet;
     endfunction
 
     // Energy of one gamma ray in keV

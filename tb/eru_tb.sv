@@ -4,6 +4,7 @@
 module eru_tb;
   import eru_ref_pkg::*;
   import eru_stimulus_pkg::*;
+  import eru_bench_pkg::*;
 
   // The model and the packet builders are classes, because Verilator inlines every module task and function
   // into each call site, and the C++ of this bench then grows past what the compiler takes in reasonable time.
@@ -36,34 +37,13 @@ module eru_tb;
   localparam int CORE_FLUSH_GRACE = 4;
 
   // Ports
-  logic core_clk = 0;
-  logic fe_clk = 0;
-  logic core_rst_n = 1;
-  logic fe_rst_n = 1;
-  logic in_valid = 0;
-  logic in_ready;
-  logic [63:0] in_data = 0;
-  logic out_valid;
-  logic out_ready = 0;
-  logic [63:0] out_data;
+  logic core_clk = 0, fe_clk = 0;
+  logic core_rst_n = 1, fe_rst_n = 1;
+  logic in_valid = 0, in_ready, out_valid, out_ready = 0;
+  logic [63:0] in_data = 0, out_data;
   logic [15:0] scan_out;
 
-  eru dut (
-    .fe_clk(fe_clk),
-    .fe_rst_n(fe_rst_n),
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_data(in_data),
-    .out_valid(out_valid),
-    .out_ready(out_ready),
-    .out_data(out_data),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out)
-  );
+  eru dut (.*, .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0000));
 
   // Run settings
   string test_name = "workload";
@@ -75,6 +55,7 @@ module eru_tb;
 
   eru_model model = new();
   eru_stimulus stim = new();
+  eru_source source = new();
 
   function automatic int unsigned random32();
     return stim.random32();
@@ -90,13 +71,7 @@ module eru_tb;
   endtask
 
   // Source state
-  logic [63:0] send_beats[$];
-  int send_lengths[$];
-  int send_gaps[$];
   int packet_gap = 0;
-  int source_packets_done = 0;
-  int sent_in_packet = 0;
-  int source_gap = 0;
   int source_gap_percent = 0;
   int source_inner_gap_percent = 0;
   int next_seq = 0;
@@ -172,9 +147,7 @@ module eru_tb;
 
   // Packet builders
   task automatic send_packet(logic [63:0] beat[$]);
-    foreach (beat[i]) send_beats.push_back(beat[i]);
-    send_lengths.push_back(beat.size());
-    send_gaps.push_back(packet_gap);
+    source.add(beat, packet_gap);
   endtask
 
   task automatic send_write(int target, int address, logic [31:0] data);
@@ -198,10 +171,11 @@ module eru_tb;
   endfunction
 
   task automatic write_pool_tables();
+    packet_queue_t packet;
     for (int r = 0; r < stim.pool_rows; r++)
       for (int c = 0; c < stim.pool_columns; c++) begin
-        send_write(1, pool_pixel(r, c), stim.depth_word());
-        for (int b = 0; b < 16; b++) send_write(2, pool_pixel(r, c) * 16 + b, stim.gain_word());
+        packet = stim.table_writes(pool_pixel(r, c));
+        foreach (packet[i]) send_packet(packet[i]);
       end
   endtask
 
@@ -217,28 +191,20 @@ module eru_tb;
       fe_reset_handled = 0;
       if (in_valid && in_ready) begin
         take_beat(in_data);
-        void'(send_beats.pop_front());
-        sent_in_packet++;
-        if (sent_in_packet == send_lengths[0]) begin
-          void'(send_lengths.pop_front());
-          void'(send_gaps.pop_front());
-          source_packets_done++;
-          sent_in_packet = 0;
-          if (source_gap_percent > 0 && random_range(1, 100) <= source_gap_percent)
-            source_gap = random_range(1, 6);
-          if (send_gaps.size() > 0 && send_gaps[0] > source_gap) source_gap = send_gaps[0];
+        if (source.take()) begin
+          // Keep the next packet's own gap where it is the longer
+          if (source_gap_percent > 0 && random_range(1, 100) <= source_gap_percent) begin
+            int extra;
+            extra = random_range(1, 6);
+            if (extra > source.gap) source.gap = extra;
+          end
         end else if (source_inner_gap_percent > 0 && random_range(1, 100) <= source_inner_gap_percent) begin
-          source_gap = random_range(1, 3);
+          source.gap = random_range(1, 3);
         end
       end
-      if (in_valid && !in_ready) begin
+      if (source.next_valid(in_valid, in_ready)) begin
         in_valid <= 1;
-      end else if (source_gap > 0) begin
-        source_gap--;
-        in_valid <= 0;
-      end else if (send_beats.size() > 0) begin
-        in_valid <= 1;
-        in_data <= send_beats[0];
+        in_data <= source.beats[0];
       end else begin
         in_valid <= 0;
       end
@@ -259,14 +225,14 @@ module eru_tb;
 
   // Take one accepted beat into the model
   task automatic take_beat(logic [63:0] beat);
-    if (sent_in_packet == 0) begin
+    if (source.sent == 0) begin
       taking_beats.delete();
       header_time = $realtime;
       header_live = core_rst_n;
       header_epoch = core_epoch;
     end
     taking_beats.push_back(beat);
-    if (sent_in_packet + 1 == send_lengths[0]) begin
+    if (source.sent + 1 == source.lengths[0]) begin
       packets_accepted++;
       if (header_live && header_epoch == core_epoch && core_rst_n && model_enabled) take_packet_model();
     end
@@ -296,18 +262,10 @@ module eru_tb;
   task automatic fe_reset_take();
     int maybe;
     bit partial, partial_old;
-    partial = sent_in_packet > 0;
+    partial = source.sent > 0;
     partial_old = partial && ($realtime - header_time) > PARSE_NS && header_live && header_epoch == core_epoch;
 
-    // Drop the rest of a cut packet, the aggregator restarts at a header
-    if (partial) begin
-      repeat (send_lengths[0] - sent_in_packet) void'(send_beats.pop_front());
-      void'(send_lengths.pop_front());
-      void'(send_gaps.pop_front());
-      source_packets_done++;
-      sent_in_packet = 0;
-    end
-    source_gap = 0;
+    source.restart();
     if (!core_rst_n || !model_enabled) return;
 
     maybe = 0;
@@ -387,7 +345,7 @@ module eru_tb;
       pending_first_cycle = -1;
     end
     record_beats.push_back(beat);
-    length = (record_beats[0][63:60] == 4'h1) ? 3 : 1;
+    length = record_length(record_beats[0]);
     if (record_beats.size() == length) begin
       if (record_beats[0][63:60] != 4'h1 && record_beats[0][63:60] != 4'h2)
         fail($sformatf("record of unknown type: %h", record_beats[0]));
@@ -396,24 +354,17 @@ module eru_tb;
     end
   endtask
 
-  function automatic bit record_matches(expect_t entry);
-    result_t r;
-    r = entry.result;
-    if (r.response != (record_beats[0][63:60] == 4'h2)) return 0;
-    if (r.response) return record_beats[0][63:32] == r.beat[0][63:32];
-    for (int i = 0; i < 3; i++) if (record_beats[i] !== r.beat[i]) return 0;
+  // Next expected record of a path, past those that a reset may have lost
+  function automatic bit next_expected(ref expect_t queue[$], output expect_t entry);
+    while (queue.size() > 0 && queue[0].optional && !record_matches(queue[0].result, record_beats))
+      void'(queue.pop_front());
+    if (queue.size() == 0) return 0;
+    entry = queue.pop_front();
     return 1;
   endfunction
 
-  function automatic string record_text();
-    string text;
-    text = "";
-    foreach (record_beats[i]) text = {text, $sformatf(" %h", record_beats[i])};
-    return text;
-  endfunction
-
   task automatic check_record();
-    bit kinematic;
+    bit kinematic, found;
     string path_name;
     expect_t entry;
     kinematic = record_beats[0][63:60] == 4'h1 && record_beats[0][35] == 1'b0;
@@ -428,32 +379,20 @@ module eru_tb;
     end
     if (!model_enabled && !vector_mode) return;
 
-    // Skip records that a reset may have lost
-    if (kinematic) begin
-      while (kinematic_queue.size() > 0 && kinematic_queue[0].optional && !record_matches(kinematic_queue[0]))
-        void'(kinematic_queue.pop_front());
-      if (kinematic_queue.size() == 0) begin
-        fail({"unexpected kinematic-path record:", record_text()});
-        return;
-      end
-      entry = kinematic_queue.pop_front();
-    end else begin
-      while (lane_queue.size() > 0 && lane_queue[0].optional && !record_matches(lane_queue[0]))
-        void'(lane_queue.pop_front());
-      if (lane_queue.size() == 0) begin
-        fail({"unexpected lane-path record:", record_text()});
-        return;
-      end
-      entry = lane_queue.pop_front();
+    if (kinematic) found = next_expected(kinematic_queue, entry);
+    else found = next_expected(lane_queue, entry);
+    if (!found) begin
+      fail({"unexpected ", path_name, "-path record:", record_text(record_beats)});
+      return;
     end
     if (entry.seq > confirmed_seq) confirmed_seq = entry.seq;
     while (taken_log.size() > 0 && taken_log[0].seq <= confirmed_seq) void'(taken_log.pop_front());
 
-    if (!record_matches(entry)) begin
+    if (!record_matches(entry.result, record_beats)) begin
       fail({$sformatf("record mismatch on the %s path, packet %0d\n    expected:", path_name, entry.seq),
             $sformatf(" %h", entry.result.beat[0]),
             entry.result.response ? "" : $sformatf(" %h %h", entry.result.beat[1], entry.result.beat[2]),
-            "\n    received:", record_text()});
+            "\n    received:", record_text(record_beats)});
       return;
     end
     if (entry.result.response) check_response(entry.result);
@@ -502,7 +441,7 @@ module eru_tb;
   task automatic wait_sent(int limit = 400000);
     int waited;
     waited = 0;
-    while ((send_beats.size() > 0 || in_valid) && waited < limit) begin
+    while ((source.beats.size() > 0 || in_valid) && waited < limit) begin
       @(posedge fe_clk);
       waited++;
     end
@@ -548,29 +487,15 @@ module eru_tb;
   // Count releases with a beat waiting, so that in_valid is high in the first cycle after the reset
   task automatic count_release();
     resets_released++;
-    if (send_beats.size() > 0) resets_with_access++;
+    if (source.beats.size() > 0) resets_with_access++;
   endtask
 
-  task automatic core_reset_pulse(realtime length_ns);
-    core_rst_n = 0;
+  task automatic reset_pulse(bit core, bit fe, realtime length_ns);
+    if (core) core_rst_n = 0;
+    if (fe) fe_rst_n = 0;
     #(length_ns);
-    core_rst_n = 1;
-    count_release();
-  endtask
-
-  task automatic fe_reset_pulse(realtime length_ns);
-    fe_rst_n = 0;
-    #(length_ns);
-    fe_rst_n = 1;
-    count_release();
-  endtask
-
-  task automatic both_resets(realtime length_ns);
-    core_rst_n = 0;
-    fe_rst_n = 0;
-    #(length_ns);
-    core_rst_n = 1;
-    fe_rst_n = 1;
+    if (core) core_rst_n = 1;
+    if (fe) fe_rst_n = 1;
     count_release();
   endtask
 
@@ -582,7 +507,7 @@ module eru_tb;
     stim.pool_column = random_range(0, 22 - stim.pool_columns);
     write_pool_tables();
     #(20.0 + random_range(0, 4000) / 100.0);
-    both_resets(128.0 + random_range(0, 3) * 16.0 + 0.25);
+    reset_pulse(1, 1, 128.0 + random_range(0, 3) * 16.0 + 0.25);
   endtask
 
   // Read back every listed register and a few unlisted addresses
@@ -867,6 +792,14 @@ module eru_tb;
     drain(400000);
   endtask
 
+  // Two-hit event with the given amplitudes
+  task automatic send_pair(int first_pixel, int first_amplitude, int second_pixel, int second_amplitude);
+    logic [31:0] hit[$];
+    hit.push_back(stim.hit_word(first_pixel, first_amplitude, random_range(0, 4095)));
+    hit.push_back(stim.hit_word(second_pixel, second_amplitude, random_range(0, 4095)));
+    send_event(hit);
+  endtask
+
   // Malformed packets, drops and their counters
   task automatic test_malformed();
     logic [63:0] beat[$];
@@ -934,18 +867,12 @@ module eru_tb;
     read_counters();
 
     $display("eru_tb: kinematic test both ways");
-    hit = '{stim.hit_word(near_pixel, 300, random_range(0, 4095)), stim.hit_word(far_pixel, 362, random_range(0, 4095))};
-    send_event(hit);
-    hit = '{stim.hit_word(near_pixel, 362, random_range(0, 4095)), stim.hit_word(far_pixel, 300, random_range(0, 4095))};
-    send_event(hit);
-    hit = '{stim.hit_word(near_pixel, 70, random_range(0, 4095)), stim.hit_word(far_pixel, 70, random_range(0, 4095))};
-    send_event(hit);
-    hit = '{stim.hit_word(far_pixel, 400, random_range(0, 4095)), stim.hit_word(near_pixel, 400, random_range(0, 4095))};
-    send_event(hit);
-    hit = '{stim.hit_word(near_pixel, 40, random_range(0, 4095)), stim.hit_word(far_pixel, 1000, random_range(0, 4095))};
-    send_event(hit);
-    hit = '{stim.hit_word(near_pixel, 100, random_range(0, 4095)), stim.hit_word(far_pixel, 60, random_range(0, 4095))};
-    send_event(hit);
+    send_pair(near_pixel, 300, far_pixel, 362);
+    send_pair(near_pixel, 362, far_pixel, 300);
+    send_pair(near_pixel, 70, far_pixel, 70);
+    send_pair(far_pixel, 400, near_pixel, 400);
+    send_pair(near_pixel, 40, far_pixel, 1000);
+    send_pair(near_pixel, 100, far_pixel, 60);
     drain();
     read_all_registers();
     drain();
@@ -1006,10 +933,24 @@ module eru_tb;
     return entry;
   endfunction
 
+  // Compare a record of the bench's model with the next of its path in the file
+  function automatic void compare_file_record(string path_name, result_t r, ref expect_t file[$], ref int index,
+                                              ref int disagree);
+    if (index >= file.size() || file[index].result.beat[0] != r.beat[0] ||
+        (!r.response && file[index].result.beat != r.beat)) begin
+      if (disagree < 6 && index < file.size())
+        $display("    %s record %0d: file %h %h %h, bench model %h %h %h", path_name, index, file[index].result.beat[0],
+                 file[index].result.beat[1], file[index].result.beat[2], r.beat[0], r.beat[1], r.beat[2]);
+      disagree++;
+    end
+    index++;
+  endfunction
+
   task automatic test_vectors();
     logic [67:0] input_word[$], output_word[$];
     bit found_in, found_out;
     logic [63:0] packet[$];
+    packet_queue_t stream;
     logic [63:0] beat[3];
     int position, disagree, model_kinematic, model_lane;
     expect_t file_kinematic[$], file_lane[$];
@@ -1031,7 +972,7 @@ module eru_tb;
     while (position < output_word.size()) begin
       int beats, path;
       path = output_word[position][67:64];
-      beats = output_word[position][63:60] == 4'h1 ? 3 : 1;
+      beats = record_length(output_word[position][63:0]);
       for (int i = 0; i < 3; i++) beat[i] = 0;
       for (int i = 0; i < beats; i++) begin
         if (position + i >= output_word.size() || output_word[position + i][67:64] != 4'(path))
@@ -1060,27 +1001,10 @@ module eru_tb;
         fail("vectors: the last packet of model_in.hex is cut");
         break;
       end
+      stream.push_back(packet);
       r = model.take_packet(packet);
-      if (r.outcome == OUTCOME_KINEMATIC) begin
-        if (model_kinematic >= file_kinematic.size() || file_kinematic[model_kinematic].result.beat != r.beat) begin
-          if (disagree < 6 && model_kinematic < file_kinematic.size())
-            $display("    kinematic record %0d: file %h %h %h, bench model %h %h %h", model_kinematic,
-                     file_kinematic[model_kinematic].result.beat[0], file_kinematic[model_kinematic].result.beat[1],
-                     file_kinematic[model_kinematic].result.beat[2], r.beat[0], r.beat[1], r.beat[2]);
-          disagree++;
-        end
-        model_kinematic++;
-      end else if (r.outcome == OUTCOME_LANE) begin
-        if (model_lane >= file_lane.size() || file_lane[model_lane].result.beat[0] != r.beat[0] ||
-            (!r.response && file_lane[model_lane].result.beat != r.beat)) begin
-          if (disagree < 6 && model_lane < file_lane.size())
-            $display("    lane record %0d: file %h %h %h, bench model %h %h %h", model_lane,
-                     file_lane[model_lane].result.beat[0], file_lane[model_lane].result.beat[1],
-                     file_lane[model_lane].result.beat[2], r.beat[0], r.beat[1], r.beat[2]);
-          disagree++;
-        end
-        model_lane++;
-      end
+      if (r.outcome == OUTCOME_KINEMATIC) compare_file_record("kinematic", r, file_kinematic, model_kinematic, disagree);
+      else if (r.outcome == OUTCOME_LANE) compare_file_record("lane", r, file_lane, model_lane, disagree);
     end
     if (model_kinematic != file_kinematic.size() || model_lane != file_lane.size()) disagree++;
     if (disagree > 0) fail($sformatf("vectors: the bench's model disagrees with model_out.hex on %0d records", disagree));
@@ -1092,21 +1016,13 @@ module eru_tb;
     core_rst_n = 0;
     fe_rst_n = 0;
     #(30.0);
-    both_resets(160.25);
+    reset_pulse(1, 1, 160.25);
     wait_core(20);
     foreach (file_kinematic[i]) kinematic_queue.push_back(file_kinematic[i]);
     foreach (file_lane[i]) lane_queue.push_back(file_lane[i]);
     ready_mode = 1;
     ready_percent = 80;
-    foreach (input_word[i]) send_beats.push_back(input_word[i][63:0]);
-    position = 0;
-    while (position < input_word.size()) begin
-      int length;
-      length = stim.packet_length(input_word[position][63:0]);
-      send_lengths.push_back(length);
-      send_gaps.push_back(0);
-      position += length;
-    end
+    foreach (stream[i]) source.add(stream[i]);
     drain(400000);
   endtask
 
@@ -1117,11 +1033,11 @@ module eru_tb;
     forever begin
       @(posedge fe_clk);
       #0.1;
-      if (source_packets_done > index) begin
+      if (source.packets_done > index) begin
         fail($sformatf("bench: packet %0d left before beat %0d", index, position));
         return;
       end
-      if (source_packets_done == index && sent_in_packet == position) return;
+      if (source.packets_done == index && source.sent == position) return;
       waited++;
       if (waited > limit) begin
         fail("bench: the packet to cut never reached its position");
@@ -1190,18 +1106,14 @@ module eru_tb;
   task automatic cut_at(int which, int kind, int position);
     int index;
     repeat (2) send_mixed_event();
-    index = source_packets_done + send_lengths.size();
+    index = source.next_index();
     send_cut_packet(kind);
     repeat (3) send_mixed_event();
     if (random32() % 2) read_counters();
     wait_position(index, position);
     #(random_range(0, 140) / 10.0);
     queue_access();
-    case (which)
-      0: fe_reset_pulse(reset_length());
-      1: core_reset_pulse(reset_length());
-      default: both_resets(reset_length());
-    endcase
+    reset_pulse(which != 0, which != 1, reset_length());
   endtask
 
   task automatic after_reset();
@@ -1214,6 +1126,7 @@ module eru_tb;
 
   // Resets in mid-traffic, mid-packet and across the clock crossing
   task automatic test_resets();
+    string reset_title[3] = '{"fe reset alone", "core reset alone", "both resets"};
     int index;
     start_up();
 
@@ -1224,42 +1137,29 @@ module eru_tb;
     read_all_registers();
     drain();
 
-    $display("eru_tb: fe reset alone at every beat position");
-    for (int kind = 0; kind < 4; kind++)
-      for (int position = 0; position < cut_length(kind); position++) begin
-        cut_at(0, kind, position);
-        after_reset();
-      end
-
-    $display("eru_tb: core reset alone at every beat position");
-    for (int kind = 0; kind < 4; kind++)
-      for (int position = 0; position < cut_length(kind); position++) begin
-        set_weights();
-        cut_at(1, kind, position);
-        after_reset();
-      end
-
-    $display("eru_tb: both resets at every beat position");
-    for (int kind = 0; kind < 3; kind++)
-      for (int position = 0; position < cut_length(kind); position++) begin
-        cut_at(2, kind, position);
-        after_reset();
-      end
+    for (int which = 0; which < 3; which++) begin
+      $display("eru_tb: %s at every beat position", reset_title[which]);
+      for (int kind = 0; kind < (which == 2 ? 3 : 4); kind++)
+        for (int position = 0; position < cut_length(kind); position++) begin
+          if (which == 1) set_weights();
+          cut_at(which, kind, position);
+          after_reset();
+        end
+    end
 
     $display("eru_tb: resets in each cycle of a transfer between the clocks");
     for (int which = 0; which < 2; which++)
       for (int delay = 0; delay < 12; delay++) begin
         if (which == 1) set_weights();
         send_mixed_event();
-        index = source_packets_done + send_lengths.size();
+        index = source.next_index();
         send_cut_packet(random_range(0, 3));
         repeat (2) send_mixed_event();
         wait_position(index + 1, 0);
         wait_core(delay);
         #(random_range(1, 90) / 10.0);
         queue_access();
-        if (which == 0) fe_reset_pulse(reset_length());
-        else core_reset_pulse(reset_length());
+        reset_pulse(which == 1, which == 0, reset_length());
         after_reset();
       end
 
@@ -1276,13 +1176,13 @@ module eru_tb;
       send_write(target, address, target == 1 ? stim.depth_word() : random32());
       drain();
       send_write(target, address, target == 1 ? stim.depth_word() : random32());
-      index = source_packets_done + send_lengths.size() - 1;
+      index = source.next_index() - 1;
       send_read(0, 0);
       wait_position(index + 1, 0);
       wait_core(delay);
       #(random_range(1, 90) / 10.0);
       queue_access();
-      core_reset_pulse(reset_length());
+      reset_pulse(1, 0, reset_length());
       foreach (neighbour[i]) send_read(target, neighbour[i]);
       send_read(target, address);
       drain();
@@ -1291,13 +1191,13 @@ module eru_tb;
     $display("eru_tb: fe reset with the core busy, then a packet header");
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 6; j++) send_random_event(4, 8);
-      index = source_packets_done + send_lengths.size();
+      index = source.next_index();
       send_random_event(4, 8);
       repeat (4) send_mixed_event();
       wait_position(index, random_range(1, 4));
       #(random_range(0, 140) / 10.0);
       queue_access();
-      fe_reset_pulse(128.1);
+      reset_pulse(0, 1, 128.1);
       drain();
       read_counters();
       drain();
@@ -1316,7 +1216,7 @@ module eru_tb;
       read_counters();
       drain();
       wait_core(random_range(0, 30));
-      core_reset_pulse(reset_length());
+      reset_pulse(1, 0, reset_length());
       read_counters();
       repeat (random_range(1, 4)) send_mixed_event();
       read_all_registers();
@@ -1332,14 +1232,7 @@ module eru_tb;
     $display("eru_tb: %0d cone records (%0d kinematic, %0d lane), %0d responses, %0d packets taken", records_total,
              kinematic_records, lane_records, responses_total, packets_accepted);
     if (model.uncertain_reads > 0 && errors == 0) fail("bench: events read unknown table words");
-    if (errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("eru_tb: %0d errors", errors);
-      $display("BENCH FAIL");
-      $fatal(1, "eru_tb: %0d errors", errors);
-    end
+    finish_bench("eru_tb", errors);
   endtask
 
   initial begin
