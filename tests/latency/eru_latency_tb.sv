@@ -4,45 +4,25 @@
 module eru_latency_tb;
   import eru_ref_pkg::*;
   import eru_stimulus_pkg::*;
+  import eru_bench_pkg::*;
 
-  logic core_clk = 0;
-  logic fe_clk = 0;
-  logic core_rst_n = 0;
-  logic fe_rst_n = 0;
-  logic in_valid = 0;
-  logic in_ready;
-  logic [63:0] in_data = 0;
-  logic out_valid;
-  logic [63:0] out_data;
+  // Ports
+  logic core_clk = 0, fe_clk = 0;
+  logic core_rst_n = 0, fe_rst_n = 0;
+  logic in_valid = 0, in_ready, out_valid, out_ready = 1;
+  logic [63:0] in_data = 0, out_data;
   logic [15:0] scan_out;
 
-  eru dut (
-    .fe_clk(fe_clk),
-    .fe_rst_n(fe_rst_n),
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_data(in_data),
-    .out_valid(out_valid),
-    .out_ready(1'b1),
-    .out_data(out_data),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out)
-  );
+  eru dut (.*, .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0000));
 
   eru_model model = new();
   eru_stimulus stim = new();
+  eru_source source = new();
   real period_ns = 9.62;
   int seed = 1;
   int errors = 0;
 
   // Packets in send order
-  logic [63:0] send_beats[$];
-  int send_gaps[$];
-  int gap_left = 0;
   int packet_end[$];
   bit packet_measured[$];
   int packet_of_timestamp[int];
@@ -68,10 +48,7 @@ module eru_latency_tb;
   task automatic send(logic [63:0] beat[$], bit measure);
     result_t result;
     result = model.take_packet(beat);
-    foreach (beat[i]) begin
-      send_beats.push_back(beat[i]);
-      send_gaps.push_back(i == 0 ? packet_gap : 0);
-    end
+    source.add(beat, packet_gap);
     beats_queued += beat.size();
     packet_end.push_back(beats_queued);
     packet_measured.push_back(measure && result.outcome == OUTCOME_KINEMATIC);
@@ -85,26 +62,9 @@ module eru_latency_tb;
 
   // Source, beats back to back unless a gap is asked for
   always @(posedge fe_clk) begin
-    if (!fe_rst_n) begin
-      in_valid <= 0;
-    end else begin
-      if (in_valid && in_ready) begin
-        void'(send_beats.pop_front());
-        void'(send_gaps.pop_front());
-        if (send_gaps.size() > 0) gap_left = send_gaps[0];
-      end
-      if (in_valid && !in_ready) begin
-        in_valid <= 1;
-      end else if (gap_left > 0) begin
-        gap_left--;
-        in_valid <= 0;
-      end else if (send_beats.size() > 0) begin
-        in_valid <= 1;
-        in_data <= send_beats[0];
-      end else begin
-        in_valid <= 0;
-      end
-    end
+    if (fe_rst_n && in_valid && in_ready) void'(source.take());
+    in_valid <= fe_rst_n && source.next_valid(in_valid, in_ready);
+    if (source.beats.size() > 0) in_data <= source.beats[0];
   end
 
   // Last beat of each packet at the FIFO read port
@@ -138,13 +98,13 @@ module eru_latency_tb;
           end
         end
       end
-      if (record_beat == 0 && out_data[63:60] == 4'h1) record_beat = 2;
-      else if (record_beat > 0) record_beat--;
+      if (record_beat == 0) record_beat = record_length(out_data) - 1;
+      else record_beat--;
     end
   end
 
   task automatic wait_quiet(int cycles);
-    while (send_beats.size() > 0) @(posedge fe_clk);
+    while (source.beats.size() > 0) @(posedge fe_clk);
     repeat (cycles) @(posedge core_clk);
   endtask
 
@@ -168,8 +128,9 @@ module eru_latency_tb;
     $display("eru_latency_tb: writing the pool's table words");
     for (int r = 0; r < stim.pool_rows; r++)
       for (int c = 0; c < stim.pool_columns; c++) begin
-        send(stim.write_packet(1, stim.pool_pixel(r, c), stim.depth_word()), 0);
-        for (int b = 0; b < 16; b++) send(stim.write_packet(2, stim.pool_pixel(r, c) * 16 + b, stim.gain_word()), 0);
+        packet_queue_t packet;
+        packet = stim.table_writes(stim.pool_pixel(r, c));
+        foreach (packet[i]) send(packet[i], 0);
       end
     wait_quiet(200);
 
@@ -202,21 +163,14 @@ module eru_latency_tb;
       fail($sformatf("%0d two-interaction records measured, %0d expected", measured, expected_records));
     if (measured == 0) fail("no two-interaction record was measured");
     if (latency_max > 30) fail($sformatf("two-interaction latency %0d exceeds 30 cycles", latency_max));
-    if (errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL");
-      $fatal(1, "eru_latency_tb: %0d errors", errors);
-    end
+    finish_bench("eru_latency_tb", errors);
   end
 
   // Watchdog
   initial begin
     #2_000_000;
     fail("watchdog: the bench did not finish in 2 ms");
-    $display("BENCH FAIL");
-    $fatal(1, "eru_latency_tb: watchdog");
+    finish_bench("eru_latency_tb", errors);
   end
 
 endmodule

@@ -29,7 +29,8 @@ mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --top-module eru_latency_tb -Mdir "$build" -o eru_latency_tb \
   "${sources[@]}" "${models[@]}" \
-  "$root/tb/eru_ref_pkg.sv" "$root/tb/eru_stimulus_pkg.sv" "$root/tests/latency/eru_latency_tb.sv" \
+  "$root/tb/eru_ref_pkg.sv" "$root/tb/eru_stimulus_pkg.sv" "$root/tb/eru_bench_pkg.sv" \
+  "$root/tests/latency/eru_latency_tb.sv" \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "run.sh: build failed"; exit 1; }
 
 echo "run.sh: running"

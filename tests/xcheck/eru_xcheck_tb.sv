@@ -4,6 +4,7 @@
 module eru_xcheck_tb;
   import eru_ref_pkg::*;
   import eru_stimulus_pkg::*;
+  import eru_bench_pkg::*;
 
   localparam realtime CORE_HALF_NS = 4.81;
   localparam realtime FE_HALF_NS = 8.0;
@@ -12,37 +13,17 @@ module eru_xcheck_tb;
   localparam int RECORD_WAIT_CYCLES = 3000;
 
   // Ports
-  logic core_clk = 0;
-  logic fe_clk = 0;
-  logic core_rst_n;
-  logic fe_rst_n;
-  logic in_valid = 0;
-  logic in_ready;
-  logic [63:0] in_data = 0;
-  logic out_valid;
-  logic out_ready = 1;
-  logic [63:0] out_data;
+  logic core_clk = 0, fe_clk = 0;
+  logic core_rst_n, fe_rst_n;
+  logic in_valid = 0, in_ready, out_valid, out_ready = 1;
+  logic [63:0] in_data = 0, out_data;
   logic [15:0] scan_out;
 
-  eru dut (
-    .fe_clk(fe_clk),
-    .fe_rst_n(fe_rst_n),
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_data(in_data),
-    .out_valid(out_valid),
-    .out_ready(out_ready),
-    .out_data(out_data),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out)
-  );
+  eru dut (.*, .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0000));
 
   eru_model model = new();
   eru_stimulus stim = new();
+  eru_source source = new();
 
   int errors = 0;
   int checks = 0;
@@ -101,28 +82,31 @@ module eru_xcheck_tb;
   always @(posedge core_clk) begin
     if (core_armed && out_valid === 1'b1 && out_ready === 1'b1) begin
       record.push_back(out_data);
-      if (record[0][63:60] != 4'h1 || record.size() == 3) records_seen++;
+      if (record.size() == record_length(record[0])) records_seen++;
     end
+  end
+
+  // Source, holding each beat until it is taken
+  always @(posedge fe_clk) begin
+    if (fe_rst_n === 1'b1 && in_valid && in_ready === 1'b1) void'(source.take());
+    in_valid <= fe_rst_n === 1'b1 && source.next_valid(in_valid, in_ready === 1'b1);
+    if (source.beats.size() > 0) in_data <= source.beats[0];
   end
 
   // Send one packet and compare the record it gives, if any
   task automatic send(logic [63:0] beat[$]);
     result_t expected;
-    int waited;
+    logic [31:0] data;
+    int length, waited;
     expected = model.take_packet(beat);
-    foreach (beat[i]) begin
-      @(negedge fe_clk);
-      in_valid = 1;
-      in_data = beat[i];
-      do @(posedge fe_clk); while (in_ready !== 1'b1);
-    end
-    @(negedge fe_clk);
-    in_valid = 0;
+    source.add(beat);
+    while (source.beats.size() > 0 || in_valid) @(posedge fe_clk);
     if (expected.outcome == OUTCOME_NONE && !expected.response) return;
     records_expected++;
 
+    length = expected.response ? 1 : 3;
     waited = 0;
-    while (record.size() < (expected.response ? 1 : 3) && waited < RECORD_WAIT_CYCLES) begin
+    while (record.size() < length && waited < RECORD_WAIT_CYCLES) begin
       @(posedge core_clk);
       waited++;
     end
@@ -131,19 +115,13 @@ module eru_xcheck_tb;
       return;
     end
     #0.1;
-    if (expected.response) begin
-      logic [31:0] data;
-      data = expected.table_read ? expected.alternative[0] : expected.data_min[31:0];
-      if (record[0][63:32] !== expected.beat[0][63:32] || record[0][31:0] !== data)
-        fail($sformatf("response %h, expected data %h", record[0], data));
-      void'(record.pop_front());
-    end else begin
-      for (int i = 0; i < 3; i++) begin
-        if (record[0] !== expected.beat[i])
-          fail($sformatf("record beat %0d is %h, expected %h", i, record[0], expected.beat[i]));
-        void'(record.pop_front());
-      end
-    end
+    data = expected.table_read ? expected.alternative[0] : expected.data_min[31:0];
+    if (!record_matches(expected, record))
+      fail({"record", record_text(record), $sformatf(", expected %h %h %h", expected.beat[0], expected.beat[1],
+                                                      expected.beat[2])});
+    else if (expected.response && record[0][31:0] !== data)
+      fail($sformatf("response %h, expected data %h", record[0], data));
+    repeat (length) void'(record.pop_front());
   endtask
 
   // Write the tables of a few pixels, four columns apart, then send events and readbacks over them
@@ -183,22 +161,14 @@ module eru_xcheck_tb;
     if (records_seen != records_expected || records_expected < 8)
       fail($sformatf("%0d records left, expected %0d", records_seen, records_expected));
     if (checks == 0) fail("no output was checked");
-    if (errors == 0) begin
-      $display("PASS");
-      $finish;
-    end else begin
-      $display("eru_xcheck_tb: %0d errors", errors);
-      $display("FAIL");
-      $fatal(1, "eru_xcheck_tb: %0d errors", errors);
-    end
+    finish_bench("eru_xcheck_tb", errors, "PASS", "FAIL");
   end
 
   // Watchdog
   initial begin
     #(2_000_000);
     fail("watchdog: the run did not finish in 2 ms");
-    $display("FAIL");
-    $fatal(1, "eru_xcheck_tb: watchdog");
+    finish_bench("eru_xcheck_tb", errors, "PASS", "FAIL");
   end
 
 endmodule

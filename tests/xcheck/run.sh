@@ -26,7 +26,8 @@ cells=(
   "$kit/sky130_fd_sc_hd/verilog/primitives.v"
   "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 )
-bench=("$root/tb/eru_ref_pkg.sv" "$root/tb/eru_stimulus_pkg.sv" "$root/tests/xcheck/eru_xcheck_tb.sv")
+bench=("$root/tb/eru_ref_pkg.sv" "$root/tb/eru_stimulus_pkg.sv" "$root/tb/eru_bench_pkg.sv"
+  "$root/tests/xcheck/eru_xcheck_tb.sv")
 
 # List the design: the RTL, or the packages and the netlist, with the cell and memory models
 mkdir -p "$build"
