@@ -144,7 +144,7 @@ endef
 
 check_floorplan: place
 	$(STAGE) -name check_floorplan -stamp $(RESULTS)/check_floorplan.sha256 -outputs "" \
-	  -inputs "scripts/check_floorplan.tcl flow/settings.tcl $(RESULTS)/place.def $(RESULTS)/scan_chains.txt" \
+	  -inputs "scripts/check_floorplan.tcl flow/settings.tcl flow/geometry.tcl $(RESULTS)/place.def $(RESULTS)/scan_chains.txt" \
 	  -- $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 picture: picture-place

@@ -1,6 +1,7 @@
 # Shared stage procedures
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 
 proc require_file {path} {
   if {![file exists $path]} {
@@ -63,18 +64,6 @@ proc save_stage {name} {
   puts "saved $::RESULTS_DIR/$name.odb and $name.def"
 }
 
-proc microns {dbu} {
-  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-proc dbu {microns} {
-  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc is_macro {inst} {
-  return [string equal [[$inst getMaster] getType] BLOCK]
-}
-
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -82,10 +71,6 @@ proc master_area {master} {
 proc scan_twin {master_name} {
   regsub {__(e?df)} $master_name {__s\1} twin
   return $twin
-}
-
-proc is_flop {master} {
-  return [regexp {__e?df[a-z]+_[0-9]+$} [$master getName]]
 }
 
 proc matches_any {name patterns} {
@@ -156,44 +141,13 @@ proc macro_keepouts {} {
   return $keepouts
 }
 
-proc inside_any {x y boxes} {
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Cell area outside the keep-outs over the core area outside them
 proc open_region_utilisation {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set keepouts [macro_keepouts]
-  set xs [list [microns [$core xMin]] [microns [$core xMax]]]
-  set ys [list [microns [$core yMin]] [microns [$core yMax]]]
-  foreach box $keepouts {
-    lassign $box x1 y1 x2 y2
-    lappend xs $x1 $x2
-    lappend ys $y1 $y2
-  }
-  set xs [lsort -real -unique $xs]
-  set ys [lsort -real -unique $ys]
-  set blocked 0.0
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set x1 [lindex $xs $i]
-      set x2 [lindex $xs [expr {$i + 1}]]
-      set y1 [lindex $ys $j]
-      set y2 [lindex $ys [expr {$j + 1}]]
-      if {[inside_any [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $keepouts]} {
-        set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
-      }
-    }
-  }
-  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-  set open_area [expr {$core_area - $blocked}]
+  set open_area [open_area [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] \
+    [microns [$core yMax]]] $keepouts]
   set cell_area 0.0
   set channel_cells 0
   foreach inst [$block getInsts] {
@@ -273,21 +227,6 @@ proc join_fences {} {
     }
   }
   return $joined
-}
-
-proc on_macro_net {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[is_macro [$other getInst]]} {
-        return 1
-      }
-    }
-  }
-  return 0
 }
 
 # Nearest point outside every keep-out, straight out of the keep-outs around a point

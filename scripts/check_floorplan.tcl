@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow geometry.tcl]
 setting CHECK_DEF $RESULTS_DIR/place.def
 setting CHECK_CHAINS $RESULTS_DIR/scan_chains.txt
 
@@ -33,17 +34,13 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
   stop "no design in $CHECK_DEF"
 }
-set units [$block getDbUnitsPerMicron]
-proc um {value} {
-  return [expr {double($value) / $::units}]
-}
 puts "checking $CHECK_DEF and $CHECK_CHAINS"
 
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
 set die_area [expr {$die_width * $die_height / 1e6}]
 set aspect [expr {$die_width / $die_height}]
 verdict [expr {$die_area <= $MAX_DIE_AREA_MM2}] [format "outline %.1f x %.1f um, %.3f mm2 (at most %.1f)" \
@@ -54,7 +51,7 @@ verdict [expr {abs($aspect - $ASPECT) <= $ASPECT_TOLERANCE}] [format "aspect %.3
 # Macros, orientation and keep-outs
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[is_macro $inst]} {
     lappend macros $inst
   }
 }
@@ -70,11 +67,11 @@ set keepouts {}
 set crowded {}
 foreach inst $macros {
   set box [$inst getBBox]
-  set keepout [list [expr {[um [$box xMin]] - $CONTROL_CHANNEL}] [expr {[um [$box yMin]] - $DATA_CHANNEL}] \
-    [expr {[um [$box xMax]] + $CONTROL_CHANNEL}] [expr {[um [$box yMax]] + $DATA_CHANNEL}]]
+  set keepout [list [expr {[microns [$box xMin]] - $CONTROL_CHANNEL}] [expr {[microns [$box yMin]] - $DATA_CHANNEL}] \
+    [expr {[microns [$box xMax]] + $CONTROL_CHANNEL}] [expr {[microns [$box yMax]] + $DATA_CHANNEL}]]
   lassign $keepout x1 y1 x2 y2
-  if {$x1 < [um [$core xMin]] - 0.01 || $y1 < [um [$core yMin]] - 0.01 ||
-      $x2 > [um [$core xMax]] + 0.01 || $y2 > [um [$core yMax]] + 0.01} {
+  if {$x1 < [microns [$core xMin]] - 0.01 || $y1 < [microns [$core yMin]] - 0.01 ||
+      $x2 > [microns [$core xMax]] + 0.01 || $y2 > [microns [$core yMax]] + 0.01} {
     lappend crowded "[$inst getName] core edge"
   }
   foreach other $macros {
@@ -82,8 +79,8 @@ foreach inst $macros {
       continue
     }
     set other_box [$other getBBox]
-    set gap_x [expr {max([um [$other_box xMin]] - [um [$box xMax]], [um [$box xMin]] - [um [$other_box xMax]])}]
-    set gap_y [expr {max([um [$other_box yMin]] - [um [$box yMax]], [um [$box yMin]] - [um [$other_box yMax]])}]
+    set gap_x [expr {max([microns [$other_box xMin]] - [microns [$box xMax]], [microns [$box xMin]] - [microns [$other_box xMax]])}]
+    set gap_y [expr {max([microns [$other_box yMin]] - [microns [$box yMax]], [microns [$box yMin]] - [microns [$other_box yMax]])}]
     if {$gap_x < $CONTROL_CHANNEL - 0.01 && $gap_y < $DATA_CHANNEL - 0.01} {
       lappend crowded "[$inst getName] [$other getName]"
     }
@@ -93,47 +90,23 @@ foreach inst $macros {
 verdict [expr {[llength $crowded] == 0}] \
   "channels of $DATA_CHANNEL um (data) and $CONTROL_CHANNEL um (control): [llength $crowded] short [join $crowded {, }]"
 
-proc inside_any {x y boxes} {
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Cells in channels must belong to the macro interface
-proc on_macro_net {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getType] eq "BLOCK"} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
 set channel_cells 0
 set strangers {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK"} {
+  if {[is_macro $inst]} {
     continue
   }
   if {![$inst isPlaced]} {
     stop "[$inst getName] is not placed"
   }
   set box [$inst getBBox]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {![inside_any $x $y $keepouts]} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     continue
   }
   incr channel_cells
@@ -147,27 +120,8 @@ verdict [expr {[llength $strangers] == 0}] \
   "$channel_cells cells in channels, [llength $strangers] outside the macro interface [join [lrange $strangers 0 4] {, }]"
 
 # Utilisation of the open logic region
-set xs [list [um [$core xMin]] [um [$core xMax]]]
-set ys [list [um [$core yMin]] [um [$core yMax]]]
-foreach box $keepouts {
-  lassign $box x1 y1 x2 y2
-  lappend xs [expr {max($x1, [um [$core xMin]])}] [expr {min($x2, [um [$core xMax]])}]
-  lappend ys [expr {max($y1, [um [$core yMin]])}] [expr {min($y2, [um [$core yMax]])}]
-}
-set xs [lsort -real -unique $xs]
-set ys [lsort -real -unique $ys]
-set open_area 0.0
-for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-    set x1 [lindex $xs $i]
-    set x2 [lindex $xs [expr {$i + 1}]]
-    set y1 [lindex $ys $j]
-    set y2 [lindex $ys [expr {$j + 1}]]
-    if {![inside_any [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $keepouts]} {
-      set open_area [expr {$open_area + ($x2 - $x1) * ($y2 - $y1)}]
-    }
-  }
-}
+set open_area [open_area [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] \
+  [microns [$core yMax]]] $keepouts]
 set utilisation [expr {100.0 * $cell_area / $open_area}]
 verdict [expr {abs($utilisation - 100 * $TARGET_UTILISATION) <= 100 * $UTILISATION_TOLERANCE}] \
   [format "open logic region utilisation %.1f%% (%.0f um2 of cells over %.0f um2; %.0f +/- %.0f%%)" \
@@ -188,14 +142,14 @@ foreach term [$block getBTerms] {
   foreach pin $pins {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
       if {[string match in_* $name]} {
-        set ok [expr {$x < [um [$core xMin]] && abs($y - $die_height / 2) < $die_height / 4 && $layer eq "met3"}]
+        set ok [expr {$x < [microns [$core xMin]] && abs($y - $die_height / 2) < $die_height / 4 && $layer eq "met3"}]
       } elseif {[string match out_* $name]} {
-        set ok [expr {$x > [um [$core xMax]] && abs($y - $die_height / 2) < $die_height / 4 && $layer eq "met3"}]
+        set ok [expr {$x > [microns [$core xMax]] && abs($y - $die_height / 2) < $die_height / 4 && $layer eq "met3"}]
       } else {
-        set ok [expr {$y < [um [$core yMin]] && $layer in {met1 met2 met3 met4}}]
+        set ok [expr {$y < [microns [$core yMin]] && $layer in {met1 met2 met3 met4}}]
       }
       if {!$ok} {
         lappend misplaced "$name $layer [format %.1f,%.1f $x $y]"
@@ -256,7 +210,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
     incr scan_flops
-  } elseif {[regexp {__e?df[a-z]+_[0-9]+$} [$master getName]]} {
+  } elseif {[is_flop $master]} {
     incr plain_flops
   }
 }
