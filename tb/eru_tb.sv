@@ -542,11 +542,7 @@ module eru_tb;
   endtask
 
   task automatic read_counters();
-    send_read(0, 'h010);
-    send_read(0, 'h011);
-    send_read(0, 'h012);
-    send_read(0, 'h013);
-    send_read(0, 'h014);
+    for (int address = 'h010; address <= 'h014; address++) send_read(0, address);
   endtask
 
   // Sustained four-interaction events from a full staging FIFO

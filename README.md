@@ -29,7 +29,17 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30, 19 of 20 | sign-off `coverage,mutants` | met |
 | DRC, LVS | clean | not run | | open |
 
-Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them. On the stitched netlist `scan_out[0]` stays unknown after reset in functional mode, because chain 0 ends on a flop without a reset. Some code is repeated between the testbench, the latency and X-check benches, and between the layout procedures and the floorplan check; it has not been factored out yet. The scorer reads a six-entry queue with a three-bit index, so the equivalence check lets the RTL's unknown value there match any value.
+Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them. On the stitched netlist `scan_out[0]` stays unknown after reset in functional mode, because chain 0 ends on a flop without a reset. The scorer reads a six-entry queue with a three-bit index, so the equivalence check lets the RTL's unknown value there match any value.
+
+The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from `tb/eru_bench_pkg.sv`, and the layout stages and the floorplan check take their geometry procedures from `flow/geometry.tcl`. A scan of the tree for runs of six or more repeated lines still finds 77 pairs. Sixty-three of them lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL it pairs:
+
+- the port declarations of the latency and X benches, because every bench declares the ports itself and keeps the design at its top as `dut` with its own start values on the resets and `out_ready`
+- declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
+- the depth and gain branches of the reference model's cut-write bookkeeping, which fill two separate tables
+- the opening lines of the layout stage scripts and two Makefile rules
+- two walks over a cell's nets in `flow/load.tcl`, which set the placement regions and the channel moves and were left unchanged so that the placement stays the same
+- the pass and fail procedures of the floorplan check against those of the target scripts, which end with other exit codes
+- the scan shift bench against itself and against the X bench's opening lines
 
 ## Using the repository
 
