@@ -282,18 +282,18 @@ Latency is counted in core cycles from the cycle in which an event's last beat i
 Resets
 ------
 
-Each reset asserts asynchronously in its own domain and releases through eru_reset_sync. The other domain sees it as a synchronous flush through eru_sync, never as an asynchronous reset. The Gray pointer synchronisers have three stages and the flush synchronisers two, so a flush always reaches a side before the other side's pointer jump does.
+Each reset asserts asynchronously in its own domain and releases through eru_reset_sync. In the core, each unit then takes the reset through a register of its own (eru_reset_stage), placed among its flops, so the release reaches every unit one edge later and on the same edge. The other domain sees it as a synchronous flush through eru_sync, never as an asynchronous reset. The Gray pointer synchronisers have three stages and the flush synchronisers two, so a flush always reaches a side before the other side's pointer jump does.
 
 A core reset alone clears the whole core: events and configuration entries in flight are lost, the counters return to 0 and the weights to their reset values. The table contents are kept. The fe side sees a flush that empties the FIFO, and then discards the rest of a packet that was cut.
 
 An fe reset alone clears the fe side and the FIFO. The core's parser sees a flush and returns to idle. A packet that it had started is dropped and counted in MALFORMED. Entries that the parser had already emitted go on.
 
-Every register that can reach a table macro's inputs (chip select, write enable, address, data, and the stages before them from the parser on) takes a synchronously asserted reset from a two-stage synchroniser of ``core_rst_n``. A write that has reached the macro's port registers then completes, and a write behind it is cleared whole, since all its bits are cleared on one edge. The path from the FIFO to a table's port is at least five registers deep, more than the four edges the synchronised reset takes. The unit clock gates of the splitter and corrector are held open while that reset is asserted.
+Every register that can reach a table macro's inputs (chip select, write enable, address, data, and the stages before them from the parser on) takes a synchronously asserted reset from a two-stage synchroniser of ``core_rst_n`` and a register in each unit (eru_sync_reset_stage). A write that has reached the macro's port registers then completes, and a write behind it is cleared whole, since all its bits are cleared on one edge. The synchronised reset takes five core edges to reach those registers. The unit clock gates of the splitter and corrector are held open while that reset is asserted.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 8 fe_clk cycles (128 ns, 13.3 core cycles). The longest chain that a reset must clear is the core reset's flush into the fe side: two fe_clk edges through the flush synchroniser, one to clear the write pointer and in_ready, and one for the handshake in flight, plus the synchronously asserted reset of the table path (four core edges, 0.4 fe_clk cycles). With two cycles of margin for a synchroniser that resolves late, 8 fe_clk cycles clear every clock, pipeline and handshake.
+Each reset must stay low for at least 8 fe_clk cycles (128 ns, 13.3 core cycles). The longest chain that a reset must clear is the core reset's flush into the fe side: two fe_clk edges through the flush synchroniser, one to clear the write pointer and in_ready, and one for the handshake in flight, plus the synchronously asserted reset of the table path (five core edges, 0.5 fe_clk cycles). With two cycles of margin for a synchroniser that resolves late, 8 fe_clk cycles clear every clock, pipeline and handshake.
 
 Modes
 -----

@@ -25,6 +25,16 @@ module eru
   logic core_rst_sync_n;
   logic core_srst_n;
   logic fe_rst_sync_n;
+  logic ingress_rst_n;
+  logic staging_rst_n;
+  logic regs_rst_n;
+  logic precompute_rst_n;
+  logic scorer_rst_n;
+  logic formatter_rst_n;
+  logic ingress_srst_n;
+  logic splitter_srst_n;
+  logic corrector_srst_n;
+  logic staging_srst_n;
 
   logic entry_valid;
   parsed_entry_t entry;
@@ -83,13 +93,80 @@ module eru
     .rst_sync_n(fe_rst_sync_n)
   );
 
+  // Give each unit its own reset stage
+  eru_reset_stage u_ingress_reset (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_local_n(ingress_rst_n)
+  );
+
+  eru_reset_stage u_staging_reset (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_local_n(staging_rst_n)
+  );
+
+  eru_reset_stage u_regs_reset (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_local_n(regs_rst_n)
+  );
+
+  eru_reset_stage u_precompute_reset (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_local_n(precompute_rst_n)
+  );
+
+  eru_reset_stage u_scorer_reset (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_local_n(scorer_rst_n)
+  );
+
+  eru_reset_stage u_formatter_reset (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_local_n(formatter_rst_n)
+  );
+
+  eru_sync_reset_stage u_ingress_srst (
+    .clk(core_clk),
+    .srst_n(core_srst_n),
+    .srst_local_n(ingress_srst_n)
+  );
+
+  eru_sync_reset_stage u_splitter_srst (
+    .clk(core_clk),
+    .srst_n(core_srst_n),
+    .srst_local_n(splitter_srst_n)
+  );
+
+  eru_sync_reset_stage u_corrector_srst (
+    .clk(core_clk),
+    .srst_n(core_srst_n),
+    .srst_local_n(corrector_srst_n)
+  );
+
+  eru_sync_reset_stage u_staging_srst (
+    .clk(core_clk),
+    .srst_n(core_srst_n),
+    .srst_local_n(staging_srst_n)
+  );
+
   // Build entries from packets
   eru_ingress u_ingress (
     .fe_clk(fe_clk),
     .fe_rst_sync_n(fe_rst_sync_n),
     .core_clk(core_clk),
-    .core_rst_sync_n(core_rst_sync_n),
-    .core_srst_n(core_srst_n),
+    .core_rst_sync_n(ingress_rst_n),
+    .core_srst_n(ingress_srst_n),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -100,7 +177,7 @@ module eru
 
   eru_splitter u_splitter (
     .clk(core_clk),
-    .srst_n(core_srst_n),
+    .srst_n(splitter_srst_n),
     .test_mode(test_mode),
     .entry_valid(entry_valid),
     .entry(entry),
@@ -110,7 +187,7 @@ module eru
 
   eru_corrector u_corrector (
     .clk(core_clk),
-    .srst_n(core_srst_n),
+    .srst_n(corrector_srst_n),
     .test_mode(test_mode),
     .split_valid(split_valid),
     .split(split),
@@ -121,8 +198,8 @@ module eru
   // Stage entries and hold the weights
   eru_staging u_staging (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
-    .srst_n(core_srst_n),
+    .rst_n(staging_rst_n),
+    .srst_n(staging_srst_n),
     .test_mode(test_mode),
     .staged_valid(staged_valid),
     .staged(staged),
@@ -144,7 +221,7 @@ module eru
 
   eru_regs u_regs (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(regs_rst_n),
     .reg_write_valid(reg_write_valid),
     .reg_write_address(reg_write_address),
     .reg_write_data(reg_write_data),
@@ -157,7 +234,7 @@ module eru
   // Score orderings
   eru_precompute u_precompute (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(precompute_rst_n),
     .test_mode(test_mode),
     .in_valid(lane_valid),
     .in_ready(lane_ready),
@@ -169,7 +246,7 @@ module eru
 
   eru_scorer u_scorer (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(scorer_rst_n),
     .test_mode(test_mode),
     .pre_valid(pre_valid),
     .pre_ready(pre_ready),
@@ -189,7 +266,7 @@ module eru
   // Send records
   eru_formatter u_formatter (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(formatter_rst_n),
     .test_mode(test_mode),
     .kin_record_valid(kin_record_valid),
     .kin_record_ready(kin_record_ready),

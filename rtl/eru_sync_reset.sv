@@ -17,3 +17,17 @@ module eru_sync_reset (
   assign srst_n = test_mode ? rst_n : stage[1];
 
 endmodule
+
+// Local table path reset stage
+// Each unit on the table path takes the reset through a register of its own, placed among its flops.
+module eru_sync_reset_stage (
+  input  logic clk,
+  input  logic srst_n,
+  output logic srst_local_n
+);
+
+  always_ff @(posedge clk) begin
+    srst_local_n <= srst_n;
+  end
+
+endmodule
