@@ -97,7 +97,7 @@ equiv: synth
 
 # Constraints and taps before routing
 early: synth sram_lef
-	signoff run signoff/eru.toml --early $(NETLIST)
+	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) --early $(NETLIST)
 
 # Layout: stage NAME runs flow/NAME.tcl, which reads the database of the stage before it and writes $(RESULTS)/NAME.odb
 LAYOUT_INPUTS := flow/* $(PNR_HOOKS) $(CONSTRAINTS) $(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(MACRO_LIBS)
@@ -173,7 +173,7 @@ gds: eco sram_lef
 
 # Sign-off
 signoff: gds views
-	signoff run signoff/eru.toml
+	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS))
 	$(MAKE) targets
 
 # Netlist of the final layout and its equivalence to the sources, scan held off
@@ -245,13 +245,13 @@ targets: latency xcheck scan-check equiv-final
 # fail on a miss that signoff/pending doesn't list.
 function:
 	python3 model/test_model.py
-	signoff run signoff/eru.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
+	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
 
 early-place: place
-	signoff run signoff/eru.toml --early $(RESULTS)/place.def --out $(BUILD)/signoff/ci-early
+	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) --early $(RESULTS)/place.def --out $(BUILD)/signoff/ci-early
 
 layout-checks: eco sram_lef
-	signoff run signoff/eru.toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout -j $(THREADS)
+	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout -j $(THREADS)
 
 ci: function latency xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks
 

@@ -3,10 +3,14 @@ include = "signoff/eru.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout to judge: build/eru by default, another results folder with -D results=NAME
+[vars]
+results = "eru"
+
 [files]
-synth = "build/eru/synth.v"
-def = "build/eru/final.def"
-gds = "build/eru/final.gds"
+synth = "build/$results/synth.v"
+def = "build/$results/final.def"
+gds = "build/$results/final.gds"
 
 # Modes
 [[mode]]
@@ -20,11 +24,11 @@ sdc = ["constraints/eru_shift.sdc"]
 # Memories, with the gate area of their inputs added to their LEF by flow/sram_lef.py
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/eru/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/$results/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/eru/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/$results/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The memories' Liberty asks for 0.04 ns on address and mask pins, which no cell of the kit drives.
 # The SDC's 0.75 ns data limit holds these pins instead.
