@@ -100,7 +100,8 @@ early: synth sram_lef
 	signoff run signoff/eru.toml --early $(NETLIST)
 
 # Layout: stage NAME runs flow/NAME.tcl, which reads the database of the stage before it and writes $(RESULTS)/NAME.odb
-LAYOUT_INPUTS := flow/* $(PNR_HOOKS) $(CONSTRAINTS) $(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(MACRO_LIBS)
+# The views script reads only the final layout, so an edit of it reruns no layout stage
+LAYOUT_INPUTS := $(filter-out flow/views.tcl,$(wildcard flow/*)) $(PNR_HOOKS) $(CONSTRAINTS) $(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(MACRO_LIBS)
 FINAL_DEF := $(RESULTS)/final.def
 FINAL_GDS := $(RESULTS)/final.gds
 

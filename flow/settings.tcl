@@ -22,6 +22,10 @@ setting SLOW_LIBS [list \
   $GRADE_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $GRADE_DIR/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
   $GRADE_DIR/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
+setting TYPICAL_LIBS [list \
+  $GRADE_DIR/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $GRADE_DIR/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+  $GRADE_DIR/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
 setting FAST_LIBS [list \
   $GRADE_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $GRADE_DIR/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
