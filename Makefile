@@ -194,10 +194,23 @@ equiv-final: final-netlist
 	  -settings "$(SYNTH_VERSION) $(EQUIV_VERSION)" \
 	  -- env EQUIV_SCAN=1 $(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RESULTS)/equiv-final
 
-# Hand-off views, one corner a session
+# Hand-off views of the final layout
+# The abstract and netlist are written once, and each corner's parasitics and timing model in a session of their own.
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_INPUTS := flow/views.tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb
+VIEW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre
+VIEW_REFUSE := not found|does nothing|Error
+
 views: eco
-	env VIEW_ROLE=slow $(PNR_RUN) flow/views.tcl
-	env VIEW_ROLE=fast $(PNR_RUN) flow/views.tcl
+	$(STAGE) -name views-abstract -stamp $(VIEWS)/abstract.sha256 -outputs "$(VIEWS)/eru.lef $(VIEWS)/eru.v" \
+	  -inputs "$(VIEW_INPUTS)" -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" \
+	  -- env VIEW_ROLE=abstract $(PNR_RUN) flow/views.tcl
+	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-$(call timing_field,1,$(view)) \
+	  -stamp $(VIEWS)/eru_$(call timing_field,2,$(view)).sha256 \
+	  -outputs "$(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
+	  -inputs "$(VIEW_INPUTS) $(CONSTRAINTS) $(GRADE_OUTPUTS) $(VIEW_RC_RULES)" -settings "$(PNR_VERSION)" \
+	  -refuse "$(VIEW_REFUSE)" -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) flow/views.tcl &&) true
 
 # Own target scripts on the final layout
 TARGETS := $(RESULTS)/targets

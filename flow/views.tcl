@@ -2,61 +2,157 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-# Pick the corner
-# Each corner's views are written in a session of their own, because with several corners loaded the fast
-# view takes the slow corner's clock-to-output and hides hold misses at the chip level.
-setting VIEW_ROLE slow
-switch -- $VIEW_ROLE {
-  slow {
-    set corner_name ss_100C_1v60
-    set corner_libs $::env(SLOW_LIBS)
-    set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+proc fail {text} {
+  puts "ERROR: views: $text"
+  exit 1
+}
+
+proc read_text {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Temperature and supply named in a Liberty header
+proc liberty_corner {path} {
+  set channel [open $path r]
+  set header [read $channel 100000]
+  close $channel
+  if {![regexp {nom_temperature\s*:\s*([-+0-9.eE]+)} $header -> temperature] ||
+      ![regexp {nom_voltage\s*:\s*([-+0-9.eE]+)} $header -> voltage]} {
+    fail "$path names no nom_temperature or nom_voltage"
   }
-  fast {
-    set corner_name ff_n40C_1v95
-    set corner_libs $::env(FAST_LIBS)
-    set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-  }
-  default {
-    puts "ERROR: unknown view role $VIEW_ROLE"
-    exit 1
+  return [list $temperature $voltage]
+}
+
+proc require_corner {path temperature voltage} {
+  lassign [liberty_corner $path] found_temperature found_voltage
+  if {abs($found_temperature - $temperature) > 0.01 || abs($found_voltage - $voltage) > 0.001} {
+    fail "$path is for $found_temperature C and $found_voltage V, not the $::corner_name corner ($temperature C, $voltage V)"
   }
 }
-set views_dir $::RESULTS_DIR/views
+
+# Check that a view was written in this session, with the lines its head and tail must hold
+proc require_view {path head_patterns {tail_patterns {}}} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "$path was not written or is empty"
+  }
+  set channel [open $path r]
+  set head [read $channel 200000]
+  seek $channel [expr {max(0, [file size $path] - 4000)}] start
+  set tail [read $channel]
+  close $channel
+  foreach {text patterns} [list $head $head_patterns $tail $tail_patterns] {
+    foreach pattern $patterns {
+      if {![regexp -line -- $pattern $text]} {
+        fail "$path has no line matching '$pattern'"
+      }
+    }
+  }
+  puts "views: wrote $path ([file size $path] bytes)"
+}
+
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Pick the view
+# Each corner's parasitics and timing model are written in a session of their own, because with several corners
+# loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level.
+setting VIEW_ROLE slow
+set corners {
+  slow {ss_100C_1v60 SLOW_LIBS max 100 1.60}
+  typical {tt_025C_1v80 TYPICAL_LIBS nom 25 1.80}
+  fast {ff_n40C_1v95 FAST_LIBS min -40 1.95}
+}
+if {$VIEW_ROLE ne "abstract" && ![dict exists $corners $VIEW_ROLE]} {
+  fail "unknown view role '$VIEW_ROLE' (abstract, slow, typical or fast)"
+}
+set views_dir $RESULTS_DIR/views
 file mkdir $views_dir
 
 # Read the final layout
-foreach lef [concat [list $::TECH_LEF $::CELL_LEF] $::MACRO_LEFS] {
+foreach lef [concat [list $TECH_LEF $CELL_LEF] $MACRO_LEFS] {
   require_file $lef
   read_lef $lef
 }
+require_file $RESULTS_DIR/final.odb
+
+# Write the abstract and the netlist, which no corner changes
+if {$VIEW_ROLE eq "abstract"} {
+  read_db $RESULTS_DIR/final.odb
+  set block [ord::get_db_block]
+  set ports [llength [$block getBTerms]]
+  puts "views: abstract and netlist of [$block getName], $ports ports, [llength [$block getInsts]] instances"
+  file delete $views_dir/eru.lef $views_dir/eru.v
+  write_abstract_lef -bloat_occupied_layers $views_dir/eru.lef
+  require_view $views_dir/eru.lef {{^MACRO eru$}} {{^END eru$}}
+  set lef_pins [regexp -all -line {^\s*PIN } [read_text $views_dir/eru.lef]]
+  if {$lef_pins != $ports} {
+    fail "$views_dir/eru.lef has $lef_pins pins, the layout $ports ports"
+  }
+  write_verilog $views_dir/eru.v
+  require_view $views_dir/eru.v {{^module eru}} {{^endmodule}}
+  exit 0
+}
+
+# Read the corner's libraries, one corner only
+lassign [dict get $corners $VIEW_ROLE] corner_name libraries_setting rc_model temperature voltage
+set corner_libs [set ::$libraries_setting]
+puts "views: corner $corner_name from $libraries_setting: [join $corner_libs {, }]"
 foreach lib $corner_libs {
   require_file $lib
+}
+require_corner [lindex $corner_libs 0] $temperature $voltage
+foreach lib $corner_libs {
   read_liberty $lib
 }
-require_file $::RESULTS_DIR/final.odb
-read_db $::RESULTS_DIR/final.odb
+read_db $RESULTS_DIR/final.odb
+set spef $views_dir/eru_$corner_name.spef
+set model $views_dir/eru_$corner_name.lib
+file delete $spef $model
 
-# Extract parasitics
+# Extract with the kit's rules for the corner
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_model.calibre
 require_file $rc_rules
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
-write_spef $views_dir/eru_$corner_name.spef
-read_spef $views_dir/eru_$corner_name.spef
+write_spef $spef
+require_view $spef {{^\*DESIGN "eru"$} {^\*C_UNIT }}
+set spef_nets [exec grep -c {^\*D_NET } $spef]
+set wired_nets [routed_nets]
+if {$spef_nets != $wired_nets} {
+  fail "$spef holds $spef_nets nets, the layout $wired_nets routed nets"
+}
+read_spef $spef
 
-# Read the constraints without the port drivers
+# Read the functional constraints without the port drivers
 # A driving cell on the clock ports would be counted into every arc of the timing model.
+require_file $FUNC_SDC
 set ::grade_role $VIEW_ROLE
+set ::clock_tree_built 1
 set ::eru_timing_view 1
-read_sdc $::FUNC_SDC
+read_sdc $FUNC_SDC
 set_propagated_clock [all_clocks]
 
-# Write the timing model
-write_timing_model -library_name eru_$corner_name -cell_name eru $views_dir/eru_$corner_name.lib
-puts "views: wrote eru_$corner_name.spef and eru_$corner_name.lib"
-
-# Write the abstract and the netlist once
-if {$VIEW_ROLE eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/eru.lef
-  write_verilog $views_dir/eru.v
-  puts "views: wrote eru.lef and eru.v"
+# Stop on a second corner or a port driver
+if {[llength [sta::corners]] != 1} {
+  fail "[llength [sta::corners]] timing corners are loaded, not one"
 }
+foreach port [all_inputs] {
+  if {[get_property $port slew_max] != 0} {
+    fail "input [get_full_name $port] has a driver ([get_property $port slew_max] ns) in the constraints"
+  }
+}
+
+# Write the timing model
+write_timing_model -library_name eru_$corner_name -cell_name eru $model
+require_view $model {{^\s*cell\s*\(\s*"?eru"?\s*\)} {timing_type\s*:\s*"?rising_edge}}
+require_corner $model $temperature $voltage
