@@ -211,6 +211,9 @@ views: eco
 	  -outputs "$(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
 	  -inputs "$(VIEW_INPUTS) $(CONSTRAINTS) $(GRADE_OUTPUTS) $(VIEW_RC_RULES)" -settings "$(PNR_VERSION)" \
 	  -refuse "$(VIEW_REFUSE)" -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) flow/views.tcl &&) true
+	$(STAGE) -name views-check -stamp $(VIEWS)/check.sha256 -outputs "$(VIEWS)/check.txt" \
+	  -inputs "scripts/check_views.py $(foreach view,$(VIEW_CORNERS),$(addprefix $(VIEWS)/eru_$(call timing_field,2,$(view)),.lib .spef))" \
+	  -- python3 scripts/check_views.py $(VIEWS) --output $(VIEWS)/check.txt
 
 # Own target scripts on the final layout
 TARGETS := $(RESULTS)/targets
