@@ -6,7 +6,7 @@ The ERU is delivered as one hardened block, ``eru``, for the module controller's
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. The outputs are in ``build/eru/``:
+``make`` builds every view from the repository and the installed tools, and ``make views`` writes the block's own views from the final routed database (``build/eru/final.odb``) into ``build/eru/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -14,23 +14,56 @@ Hand-off views
    * - View
      - File
    * - Layout
-     - ``final.gds``
+     - ``build/eru/final.gds``
    * - Placed and routed database
-     - ``final.def`` (and ``final.odb``)
-   * - Netlist
-     - ``final.v``
+     - ``build/eru/final.def`` (and ``final.odb``)
    * - Abstract
-     - ``eru.lef``
-   * - Timing models
-     - ``eru_ss_100C_1v60.lib``, ``eru_ff_n40C_1v95.lib``
+     - ``views/eru.lef``
+   * - Netlist
+     - ``views/eru.v``, and ``build/eru/final.v``, which the equivalence check proves
+   * - Timing models, functional mode
+     - ``views/eru_ss_100C_1v60.lib``, ``views/eru_tt_025C_1v80.lib``, ``views/eru_ff_n40C_1v95.lib``
    * - Parasitics
-     - ``eru_ss_100C_1v60.spef``, ``eru_ff_n40C_1v95.spef``
+     - ``views/eru_ss_100C_1v60.spef``, ``views/eru_tt_025C_1v80.spef``, ``views/eru_ff_n40C_1v95.spef``
    * - Constraints
      - ``constraints/eru_func.sdc``, ``constraints/eru_shift.sdc`` with ``build/grade/grade.sdc``
    * - Grade script
      - ``scripts/grade.tcl``
 
-The README says which of these the current flow builds. Views that are not built yet are listed there as open.
+The abstract and the netlist are written once. Each corner's SPEF and timing model are written in a layout session of their own, with only that corner's graded cell library and the kit's RC rules for it (max rules for the slow corner, nom for typical, min for fast). You must not take the models from a session with several corners loaded, because the fast model then carries the slow corner's clock-to-output and hides hold misses at the chip level. The models are written from the functional constraints with ``::eru_timing_view`` set, which leaves out the port driving cells, since a driver on a clock port would be counted into every arc. There is no model of the shift mode.
+
+Each session stops with an error on a missing input, an empty or unwritten view, a second timing corner, an input port with a driver, or a model whose temperature and supply are not those of the corner asked for. ``scripts/check_views.py`` then compares the three corners and writes ``views/check.txt``. It fails unless every model has the same clock-to-output arcs, each shorter at the faster corner, and the total wire capacitance falls from the slow to the fast SPEF. The arcs are compared at an ideal clock edge and the constraints' 20 fF output load. Every view is written again whenever the final database, the constraints, the graded libraries or the scripts change.
+
+Run views-first (``make views`` at commit ``d8cd015``, on the layout that the flow of that commit builds, final setup WNS -0.604 ns at the slow corner) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst late clock-to-output (ns)
+     - Least early clock-to-output (ns)
+     - Total wire capacitance (pF)
+   * - ss_100C_1v60
+     - 7.951 (``scan_out[14]``)
+     - 4.261 (``in_ready``)
+     - 1206.1
+   * - tt_025C_1v80
+     - 4.177 (``scan_out[14]``)
+     - 2.238 (``in_ready``)
+     - 1077.6
+   * - ff_n40C_1v95
+     - 2.674 (``scan_out[14]``)
+     - 1.430 (``in_ready``)
+     - 953.3
+
+All 164 clock-to-output arcs (82 output ports, early and late) were shorter at each faster corner, and each SPEF holds the 117,809 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay.
+
+Note the following limits of the models:
+
+* The memories have a typical view only, which every corner's model uses.
+* The models leave out path exceptions with ``-to``, which are the crossing bounds inside the input FIFO. The layout tool warns that a model may then be tighter than the block.
+* The arcs do not carry the grade's derates in full. In a session of the fast corner on run views-first, the timer gave ``out_valid`` an arrival of 2.372 ns early and 2.634 ns late, where the model gives 2.471 and 2.496 ns. The grade's derates must therefore be applied to the block's arcs at the chip level.
+* ``views/eru.v`` is written from the same database as ``final.v``, but only ``final.v`` is run through the equivalence check.
 
 Clocks
 ------

@@ -173,5 +173,6 @@ The records:
 - ``cts-trees.rst``: the clock tree runs.
 - ``route-first.rst``: the first routed design and its ECO, and run route-margins.
 - ``route-final.rst``: runs route-final, with its sign-off lines, route-ports, which is the flow as it stands and gives the final DEF, GDS and pictures, and cts-slew.
+- ``views-first.rst``: the hand-off views of every corner and their check, with the check's failures on bad inputs.
 
 Report excerpts are kept beside them as text files. ``eru-layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF, with the supply grid left out.
