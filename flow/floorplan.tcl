@@ -69,11 +69,13 @@ set gain_block_height [expr {2 * $gain_height + 3 * $data + 2 * $SRAM_TOP_PITCH}
 set small_block_width [expr {2 * $small_width + 3 * $control}]
 set small_block_height [expr {3 * $small_height + 4 * $data + 3 * $SRAM_TOP_PITCH}]
 
-# Open area each region needs at the target, with taps counted as cells
+# Open area each region needs at the target, with taps counted as cells.
+# The target holds for the placed cells, which buffering and repair make larger than the scan netlist.
 set tap_width [microns [[$db findMaster $TAP_CELL] getWidth]]
 set tap_share [expr {$tap_width / (2.0 * $TAP_DISTANCE)}]
-set west_open [expr {($cell_area(west) + $cell_area(middle)) / ($TARGET_UTILISATION - $tap_share)}]
-set east_open [expr {$cell_area(east) / ($TARGET_UTILISATION - $tap_share)}]
+set placed_target [expr {($TARGET_UTILISATION - $tap_share) / $PLACEMENT_GROWTH}]
+set west_open [expr {($cell_area(west) + $cell_area(middle)) / $placed_target}]
+set east_open [expr {$cell_area(east) / $placed_target}]
 
 # Solve the core height for the aspect ratio
 proc core_shape {height} {
