@@ -132,7 +132,6 @@ report_trees $RESULTS_DIR/reports/cts_clocks.rpt
 repair_design
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -skip_pin_swap {*}$tool_repair_in_place
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
-join_fences
 detailed_placement
 
 check_placement -verbose

@@ -175,7 +175,6 @@ proc channel_allowed {inst} {
 # Legalise, then again with the channels closed, so that logic that landed in them moves out.
 # The cells that may stand in a channel are held where the first pass put them.
 proc legalise {} {
-  join_fences
   detailed_placement
   set block [ord::get_db_block]
   set keepouts [macro_keepouts]
@@ -204,30 +203,21 @@ proc legalise {} {
   }
 }
 
-# Add the cells that repair or the tree left inside a fence to its group,
-# because new buffers join no group and legalising would push them out
-proc join_fences {} {
+# Remove the placement fences and their groups
+proc lift_fences {} {
   set block [ord::get_db_block]
-  set joined 0
+  set lifted 0
   foreach region [$block getRegions] {
-    set groups [$region getGroups]
-    if {[llength $groups] == 0} {
-      continue
-    }
-    set group [lindex $groups 0]
-    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-    foreach inst [$block getInsts] {
-      if {[$inst isFixed] || [is_macro $inst] || [$inst getGroup] ne "NULL"} {
-        continue
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+        incr lifted
       }
-      set box [$inst getBBox]
-      if {[inside_any [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $boxes]} {
-        $group addInst $inst
-        incr joined
-      }
+      odb::dbGroup_destroy $group
     }
+    odb::dbRegion_destroy $region
   }
-  return $joined
+  return $lifted
 }
 
 # Nearest point outside every keep-out, straight out of the keep-outs around a point

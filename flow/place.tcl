@@ -55,6 +55,10 @@ set routability [expr {$PLACE_ROUTABILITY ? {-routability_driven} : {}}]
 global_placement -timing_driven {*}$routability -density $PLACE_DENSITY -skip_io
 save_stage global_place
 
+# Lift the fence, whose work is done once the cells are placed.
+# Left in place, it kept repair and clock buffers out of the strip, and they stacked up at its edges.
+puts "lifted the corrector fence from [lift_fences] cells"
+
 # Stitch the chains on the first placement
 source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage scan_stitch

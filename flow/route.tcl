@@ -39,7 +39,6 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_pin_swap {*}$tool_repair_in_place
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
-join_fences
 detailed_placement
 global_route -congestion_report_file $RESULTS_DIR/reports/route_congestion.rpt
 estimate_parasitics -global_routing
