@@ -255,13 +255,43 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   }
 }
 
-# Run each chain up and down its slab, falling-edge flops first, then its tail
+# Name the gate or port that clocks a flop, before the clock tree is built
+proc clock_group {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  return [expr {$driver eq "NULL" ? "root" : [[$driver getInst] getName]}]
+}
+
+# Order a slab's flops clock group by clock group, west to east, each group up and down.
+# Neighbours in a chain then share a branch of the clock tree, and their shift paths need little hold padding;
+# stitched by place alone, hops between gated branches took hold buffers that also slowed the functional paths.
+proc group_order {insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_group $inst] $inst
+  }
+  set ranked {}
+  dict for {group members} $groups {
+    set total 0.0
+    foreach inst $members {
+      set total [expr {$total + [lindex [location $inst] 0]}]
+    }
+    lappend ranked [list $group [expr {$total / [llength $members]}]]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 1 $ranked] {
+    lappend ordered {*}[u_order [dict get $groups [lindex $entry 0]]]
+  }
+  return $ordered
+}
+
+# Run each chain through its slab, falling-edge flops first, then its tail
 set falling_edge 0
+set group_hops 0
 array set tail_note {}
 for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   set falling {}
   set rising {}
-  foreach inst [u_order $chain($index)] {
+  foreach inst [group_order $chain($index)] {
     if {[info exists taken($inst)]} {
       continue
     }
@@ -274,6 +304,14 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   incr falling_edge [llength $falling]
   lassign $tail($index) last cost
   set chain($index) [concat $falling $rising [list $last]]
+  set previous_group ""
+  foreach inst $chain($index) {
+    set group [clock_group $inst]
+    if {$previous_group ne "" && $group ne $previous_group} {
+      incr group_hops
+    }
+    set previous_group $group
+  }
   set tail_note($index) [format "ends on %s, %.0f um from scan_out\[%d\]" [$last getName] [microns $cost] $index]
 }
 foreach index [array names chain] {
@@ -336,7 +374,7 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   puts [format "chain %2d: %4d flops on %s, %s" $index [llength $chain($index)] $clock $tail_note($index)]
 }
 close $chain_file
-puts "falling-edge flops: $falling_edge; lockup latches: 0, since every chain stays in one clock domain"
+puts "falling-edge flops: $falling_edge; lockup latches: 0, since every chain stays in one clock domain; $group_hops hops between clock groups"
 
 # Remove tie cells left without loads
 foreach inst [$block getInsts] {
