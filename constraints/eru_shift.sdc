@@ -26,3 +26,8 @@ set_input_delay {*}$core_side -min 0.5 [get_ports scan_en]
 set_input_delay {*}$core_side -max 20.0 [get_ports scan_en]
 set_input_delay {*}$fe_side -min 0.5 -add_delay [get_ports scan_en]
 set_input_delay {*}$fe_side -max 20.0 -add_delay [get_ports scan_en]
+
+# Time the scan enable against the capturing domain's own clock only.
+# A launch on one clock and a capture on the other appears only because the port carries both clocks' delays.
+set_false_path -from [get_clocks fe_clk] -through [get_nets scan_en] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through [get_nets scan_en] -to [get_clocks fe_clk]

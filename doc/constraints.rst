@@ -143,7 +143,7 @@ Every exception is listed here with its reason. None is a full false path, and t
    * - ``test_mode``, ``scan_en`` in func, ``test_mode`` in shift
      - case analysis
      - The mode's static settings.
-   * - ``scan_en`` from one clock's input delay to the other clock's registers, in ``eru_flow.sdc`` only
+   * - ``scan_en`` from one clock's input delay to the other clock's registers, in ``eru_flow.sdc`` and ``eru_shift.sdc``
      - false path through the port's net
      - The port carries an input delay on each clock, because it reaches both domains. A launch on one clock and a capture on the other exists only in that description.
 
