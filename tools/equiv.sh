@@ -51,8 +51,6 @@ cp "$grade"/*.lib "$work/in/"
 
 # Compare with both clocks from a reset of the specification's least length (8 fe_clk cycles).
 # Crossings and pulses are left to the crossing and timing checks (control_rule off).
-# An x of the sources may take any value (golden_x dont_care), because a few reads in the sources can pass the
-# end of an array, and the reference findings name them.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -61,7 +59,6 @@ verilog_design1_top: 'eru'
 verilog_design2_top: 'eru'
 liberty_files: ['in/sky130_fd_sc_hd__ss_100C_1v60.lib', 'in/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib', 'in/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib']
 mode: replace
-golden_x: dont_care
 reset: {core_rst_n: 0, fe_rst_n: 0}
 reset_cycles: 8
 coarse_cells: true
