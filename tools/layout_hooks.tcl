@@ -8,8 +8,10 @@ set ::tool_cts_options [list -max_skew $::CLOCK_MAX_SKEW -max_slew $::CLOCK_MAX_
 # which left a register 560 um from its leaf buffer.
 set ::tool_repair_in_place [list -skip_cell_moves -skip_placing_again]
 
-# Repair the routed design on extracted wires, routing each round and undoing rounds that lose
-proc tool_repair_routed {rules hold_margin} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+# Repair the routed design on extracted wires, routing each round and undoing rounds that lose.
+# Rounds are made for any gain, since the last misses are small and spread over a few paths.
+proc tool_repair_routed {rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
+    -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer met1 -top_routing_layer met5]
 }
