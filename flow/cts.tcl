@@ -94,8 +94,10 @@ foreach net [clock_network] {
 }
 puts "clock nets: $trunks trunks on $CLOCK_LAYERS with the wide rule, $leaves leaf nets"
 
-# Time with the built tree, whose latency sets the port budgets
+# Time with the built tree, whose latency sets the port budgets.
+# The constraints find the registers' mean clock arrival when they are read, so they are read with the tree's wires loaded.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 

@@ -9,11 +9,14 @@ set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 file mkdir $RESULTS_DIR/reports
 
-# Time the routed design on extracted parasitics
+# Time the routed design on extracted parasitics.
+# Read the constraints again once the wires are loaded, because the port budgets count from the registers'
+# mean clock arrival, which the constraints find when they are read.
 proc extract {} {
   extract_parasitics -ext_model_file $::RC_RULES
   write_spef $::RESULTS_DIR/eco.spef
   read_spef $::RESULTS_DIR/eco.spef
+  read_constraints
 }
 extract
 set setup_slack [sta::worst_slack -max]
@@ -28,7 +31,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
     puts "ERROR: the layout tool's hooks give no routed repair"
     exit 1
   }
-  tool_repair_routed $RC_RULES $ECO_HOLD_MARGIN
+  tool_repair_routed $RC_RULES $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN
   extract
 } else {
   puts "nothing to repair: the routed design is written through unchanged"

@@ -33,8 +33,10 @@ foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
 }
 global_route -allow_congestion -congestion_report_file $RESULTS_DIR/reports/route_congestion.rpt
 
-# Repair on global-route parasitics at both corners.
+# Repair on global-route parasitics at both corners, with the constraints read again on them for the port budgets.
 # The slew and capacitance margins stand for the wire that detailed routing and sign-off extraction add.
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_pin_swap {*}$tool_repair_in_place

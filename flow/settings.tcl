@@ -121,11 +121,14 @@ setting HOLD_MARGIN 0.1
 
 # Routing
 setting SRAM_GATE_AREA 0.06
-setting ROUTE_SETUP_MARGIN 0.0
-setting SLEW_MARGIN 30
+setting ROUTE_SETUP_MARGIN 0.2
+setting SLEW_MARGIN 50
 setting CAP_MARGIN 20
 setting ANTENNA_MARGIN 30
 setting DIODE_CELL sky130_fd_sc_hd__diode_2
 setting FILL_CELLS sky130_fd_sc_hd__fill_*
-setting RC_RULES $PLATFORM_DIR/rcx_patterns.rules
+# Extract the routed design with the kit's maximum rules, which sign-off takes for the slow corner.
+# The platform's rules read about a tenth less capacitance, and slews that the flow passed missed in sign-off.
+setting RC_RULES $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+setting ECO_SETUP_MARGIN 0.05
 setting ECO_HOLD_MARGIN 0.05
