@@ -251,11 +251,16 @@ scan-check: place
 	bash tests/scan/run.sh
 	env NETLIST=$(BUILD)/scan/eru_scan.v BUILD_DIR=$(BUILD)/xcheck-stitched bash tests/xcheck/run.sh
 
-# Each target script runs, and make goes on past a miss so that every figure is printed
+# Each target script runs, and make goes on past a miss so that every figure is printed, then fails if any missed
+TARGET_SCRIPTS := clock-targets trunk-report idle-ratio
+
 targets: latency xcheck scan-check equiv-final
-	-$(MAKE) clock-targets
-	-$(MAKE) trunk-report
-	-$(MAKE) idle-ratio
+	@failed=""; \
+	for target in $(TARGET_SCRIPTS); do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "targets: missed or could not run:$$failed"; exit 1; fi; \
+	echo "targets: all met"
 
 # Checks of every landing
 # Function first, then the full-size flow through detailed routing. The layout checks of the sign-off command
