@@ -21,13 +21,8 @@ set_output_delay {*}$fe_side -min 0.0 $fe_scan_out
 set_output_delay {*}$fe_side -max 20.0 $fe_scan_out
 
 # Scan enable
-# Time the enable to both clocks, because it reaches the flops of both domains.
+# Time the enable against core_clk alone. In this mode both clocks run at 50 ns from the tester, so the fe_clk
+# flops see it across the clocks with the full cycle. A second delay on fe_clk would pair fe_clk's early mean
+# arrival with core_clk's later registers, a hold check that the tester's single edge does not have.
 set_input_delay {*}$core_side -min 0.5 [get_ports scan_en]
 set_input_delay {*}$core_side -max 20.0 [get_ports scan_en]
-set_input_delay {*}$fe_side -min 0.5 -add_delay [get_ports scan_en]
-set_input_delay {*}$fe_side -max 20.0 -add_delay [get_ports scan_en]
-
-# Time the scan enable against the capturing domain's own clock only.
-# A launch on one clock and a capture on the other appears only because the port carries both clocks' delays.
-set_false_path -from [get_clocks fe_clk] -through [get_nets scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_nets scan_en] -to [get_clocks fe_clk]
