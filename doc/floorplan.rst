@@ -100,7 +100,7 @@ Pins
 Power grid
 ----------
 
-The grid (``flow/pdn.tcl``) has met1 rails, met4 straps (1.6 um every 54.28 um, shared with signals) and met5 straps (4.8 um every 27.2 um for each net). The met5 straps are wide because the supply enters at the ring alone: with 3.2 um every 27.2 um the drop at the centre memory was 3.21% against the 3% limit. A met4/met5 ring 4 um outside the core carries the block's supply pins, and only the ring, so that IR drop is computed with the ring as the only feed. The met5 straps pass over the SRAMs and are joined to their met4 ``vccd1`` and ``vssd1`` pins.
+The grid (``flow/pdn.tcl``) has met1 rails, met4 straps (1.6 um every 54.28 um, shared with signals) and met5 straps (4.8 um every 27.2 um for each net). The met5 straps were widened from 3.2 um for IR drop, which they barely moved (3.21% to 3.18% at the centre memory with the ring alone as the feed). A met4/met5 ring 4 um outside the core carries the block's supply pins, and so does the last 5 um of every met5 strap at the west and east die edges, where the straps end. The ring's met5 sides are the north and south ones, so with the ring alone as the feed the current reached the centre through the thin met4 straps, and the centre memory dropped 3.2%. The met5 straps pass over the SRAMs and are joined to their met4 ``vccd1`` and ``vssd1`` pins.
 
 Scan
 ----

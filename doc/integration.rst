@@ -83,4 +83,4 @@ Test
 Power
 -----
 
-The supply pins are the met4 and met5 core ring (``vccd1``, ``vssd1`` on the kit's standard cells and memories). The static IR drop inside the block stays within 3% of the supply with the ring as the only feed. The chip's own drop adds to it, so the chip's share of the limit must allow for the block's figure in the README.
+The supply pins (``VDD``, ``VSS``, joined to ``vccd1`` and ``vssd1`` of the kit's standard cells and memories) are the met4 and met5 core ring and a 5 um stub at each end of every met5 strap on the west and east die edges, 158 for ``VDD`` and 160 for ``VSS``. You must connect the chip's grid to the ring and to every strap end. The static IR drop inside the block is computed with these pins as the only feed. The chip's own drop adds to it, so the chip's share of the limit must allow for the block's figure in the README.

@@ -17,7 +17,7 @@ add_pdn_ring -grid core_grid -layers {met4 met5} -widths $RING_WIDTH -spacings $
 add_pdn_stripe -grid core_grid -layer met1 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $MET4_WIDTH -pitch $MET4_PITCH -offset $MET4_OFFSET
 add_pdn_stripe -grid core_grid -layer met5 -width $MET5_WIDTH -pitch $MET5_PITCH -offset $MET5_OFFSET \
-  -extend_to_core_ring
+  -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
@@ -28,8 +28,12 @@ add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
 
-# Make the ring alone the block pins, so that the supply enters only there
+# Make the ring and the met5 straps' ends on the west and east edges the block pins.
+# Fed at the ring alone, whose met5 sides are the north and south ones, the centre memory dropped 3.2%
+# through the thin met4 straps; every met5 strap now also takes the supply at both ends.
 set block [ord::get_db_block]
+set die [$block getDieArea]
+set edge_pin_length [dbu $EDGE_PIN_LENGTH]
 foreach {net_name kind} {VDD POWER VSS GROUND} {
   set net [$block findNet $net_name]
   set term [$block findBTerm $net_name]
@@ -40,18 +44,37 @@ foreach {net_name kind} {VDD POWER VSS GROUND} {
   $term setIoType INOUT
   $term setSpecial
   set pins 0
+  set edge_pins 0
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {[$shape getWireShapeType] ne "RING" || [$shape isVia]} {
+      if {[$shape isVia]} {
         continue
       }
-      set pin [odb::dbBPin_create $term]
-      odb::dbBox_create $pin [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-      $pin setPlacementStatus FIRM
-      incr pins
+      set boxes {}
+      if {[$shape getWireShapeType] eq "RING"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } elseif {[$shape getWireShapeType] eq "STRIPE" && [[$shape getTechLayer] getName] eq "met5"} {
+        if {[$shape xMin] <= [$die xMin]} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [expr {[$shape xMin] + $edge_pin_length}] [$shape yMax]]
+        }
+        if {[$shape xMax] >= [$die xMax]} {
+          lappend boxes [list [expr {[$shape xMax] - $edge_pin_length}] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        incr edge_pins [llength $boxes]
+      }
+      foreach box $boxes {
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [$shape getTechLayer] {*}$box
+        $pin setPlacementStatus FIRM
+        incr pins
+      }
     }
   }
-  puts "$net_name: $pins ring pins"
+  puts "$net_name: $pins pins, $edge_pins of them at met5 strap ends"
+  if {$edge_pins == 0} {
+    puts "ERROR: no met5 strap of $net_name reaches the west or east edge"
+    exit 1
+  }
   if {$pins == 0} {
     puts "ERROR: no ring found on $net_name"
     exit 1

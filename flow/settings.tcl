@@ -86,6 +86,7 @@ setting MET4_OFFSET 27.14
 setting MET5_WIDTH 4.8
 setting MET5_PITCH 27.2
 setting MET5_OFFSET 13.6
+setting EDGE_PIN_LENGTH 5.0
 
 # Scan
 setting SCAN_CHAINS 16
@@ -130,5 +131,6 @@ setting FILL_CELLS sky130_fd_sc_hd__fill_*
 # Extract the routed design with the kit's maximum rules, which sign-off takes for the slow corner.
 # The platform's rules read about a tenth less capacitance, and slews that the flow passed missed in sign-off.
 setting RC_RULES $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+setting ECO_ROUNDS 3
 setting ECO_SETUP_MARGIN 0.05
 setting ECO_HOLD_MARGIN 0.05
