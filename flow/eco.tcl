@@ -19,21 +19,31 @@ proc extract {} {
   read_constraints
 }
 extract
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-set limit_misses [regexp -all {VIOLATED} $limits]
-puts [format "routed WNS %.3f ns, hold WNS %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $limit_misses]
 
-# Repair the last misses, if any, and route the changes
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
-  if {[info commands tool_repair_routed] eq ""} {
-    puts "ERROR: the layout tool's hooks give no routed repair"
-    exit 1
-  }
+# Measure the slacks and the slew and capacitance misses
+proc misses {label} {
+  set ::setup_slack [sta::worst_slack -max]
+  set ::hold_slack [sta::worst_slack -min]
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+  set ::limit_misses [regexp -all {VIOLATED} $limits]
+  puts [format "%s WNS %.3f ns, hold WNS %.3f ns, %d slew or capacitance misses" $label $::setup_slack $::hold_slack $::limit_misses]
+  return [expr {$::setup_slack < 0 || $::hold_slack < 0 || $::limit_misses > 0}]
+}
+
+# Repair the misses and route the changes, in rounds.
+# Each round ends with the wires extracted and the constraints read again, which moves the port budgets with the
+# registers' mean clock arrival, so a round can leave a port path short that the repair inside it had closed.
+if {[info commands tool_repair_routed] eq ""} {
+  puts "ERROR: the layout tool's hooks give no routed repair"
+  exit 1
+}
+set round 0
+while {[misses [expr {$round == 0 ? "routed" : "after round $round,"}]] && $round < $ECO_ROUNDS} {
+  incr round
   tool_repair_routed $RC_RULES $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN
   extract
-} else {
+}
+if {$round == 0} {
   puts "nothing to repair: the routed design is written through unchanged"
 }
 
