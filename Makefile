@@ -246,9 +246,9 @@ xcheck: synth
 	env NETLIST= bash tests/xcheck/run.sh
 	bash tests/xcheck/run.sh
 
-# Shift the stitched chains, then check that every output of the stitched netlist is defined after reset
-scan-check: place
-	bash tests/scan/run.sh
+# Shift the chains of the final layout, then check that every output of its netlist is defined after reset
+scan-check: eco
+	env SCAN_DEF=$(FINAL_DEF) SCAN_CHAINS=$(RESULTS)/scan_chains.txt BUILD_DIR=$(BUILD)/scan bash tests/scan/run.sh
 	env NETLIST=$(BUILD)/scan/eru_scan.v BUILD_DIR=$(BUILD)/xcheck-stitched bash tests/xcheck/run.sh
 
 # Each target script runs, and make goes on past a miss so that every figure is printed, then fails if any missed
