@@ -132,5 +132,5 @@ setting FILL_CELLS sky130_fd_sc_hd__fill_*
 # The platform's rules read about a tenth less capacitance, and slews that the flow passed missed in sign-off.
 setting RC_RULES $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 setting ECO_ROUNDS 3
-setting ECO_SETUP_MARGIN 0.05
+setting ECO_SETUP_MARGIN 0.15
 setting ECO_HOLD_MARGIN 0.05
