@@ -222,13 +222,16 @@ CLOCK_RUNS := func:slow:ss_100C_1v60 shift:slow:ss_100C_1v60 func:fast:ff_n40C_1
 IDLE_INPUTS := scripts/idle_ratio.sh scripts/idle_power.tcl scripts/power_netlist.tcl scripts/power_window.sv \
 	scripts/clock_gate_models.v scripts/saif_window.py design.json rtl/*.sv tb/*.sv
 
+# Every mode and corner runs, and the step fails after the last if any missed
 clock-targets: eco
+	@status=0; \
 	$(foreach run,$(CLOCK_RUNS),$(STAGE) -name clock-$(call timing_field,1,$(run))-$(call timing_field,2,$(run)) \
 	  -stamp $(TARGETS)/clock_$(call timing_field,1,$(run))_$(call timing_field,3,$(run)).sha256 \
 	  -outputs "$(TARGETS)/clock_$(call timing_field,1,$(run))_$(call timing_field,3,$(run)).txt" \
 	  -inputs "scripts/clock_targets.tcl $(TARGET_INPUTS)" \
 	  -- env TARGET_MODE=$(call timing_field,1,$(run)) GRADE_ROLE=$(call timing_field,2,$(run)) \
-	  TARGET_LAYOUT=$(FINAL_DEF) $(OPENROAD_RUN) scripts/clock_targets.tcl &&) true
+	  TARGET_LAYOUT=$(FINAL_DEF) $(OPENROAD_RUN) scripts/clock_targets.tcl || status=1;) \
+	exit $$status
 
 trunk-report: eco
 	$(STAGE) -name trunk-report -stamp $(TARGETS)/trunk.sha256 -outputs "$(TARGETS)/trunk.txt" \
