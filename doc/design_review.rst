@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that they worked through. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found by reading the plan, follows as rows 14 to 19.
+Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19.
 
 .. list-table::
    :header-rows: 1

@@ -319,4 +319,4 @@ Modes
 Clock gating
 ------------
 
-Each unit (splitter, corrector with its macros, staging, precompute, each lane, the scorer's issue, minimum and kinematic logic, formatter) has a unit clock gate at the clock root, so its trunk stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and during reset. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.
+Each unit (splitter, corrector with its macros, staging, precompute, each lane, the scorer's issue, minimum and kinematic logic, formatter) has a unit clock gate, placed beside the unit with a trunk buffer after it, so its branch of the tree stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and during reset. The precompute, lane and scorer gates take the reset term from a register beside the gate (eru_gate_reset), which holds the gate open for one cycle after release. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.
