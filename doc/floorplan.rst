@@ -55,12 +55,14 @@ You read the die from west to east in data-flow order:
      - precompute, lanes, formatter
      - east strip and the area south of the array, one L-shaped region
 
-The corrector's cells are fenced into the corrector strip, over the full core height, so that the bank muxes and capture registers are placed where the inter-row channels and the band open onto the strip. The ingress, splitter and corrector cells carry three sites of padding on each side during placement, because the band cannot spread and timing repair grows its cells by about a third. Placement runs at a density of 0.55.
+The corrector's cells are fenced into the corrector strip, over the full core height, during global placement, so that the bank muxes and capture registers are placed where the inter-row channels and the band open onto the strip. The fence is lifted after global placement, because it kept repair and clock buffers out of the strip. The ingress, splitter and corrector cells carry three sites of padding on each side during placement, because the band cannot spread and timing repair grows its cells by about a third. Placement runs at a density of 0.55.
 
 Cells are assigned to a region by their unit. Synthesis keeps hierarchical names on registers only, so every other cell takes the unit of the nearest named register in the netlist. The open area of each region is its cell area divided by the target utilisation less the tap share (0.46 um of tap every 28 um of row, 1.6%). The core height is then solved so that the die is 1.4 times as wide as it is high, with a 20 um ring margin.
 
-Derivation from the first synthesis
------------------------------------
+Outline
+-------
+
+The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -68,29 +70,33 @@ Derivation from the first synthesis
    * - Item
      - Value
    * - Cells, registers
-     - 98,151, 19,426
+     - 86,422, 17,146
    * - Synthesized cell area
-     - 1.008 mm2
+     - 0.919 mm2
    * - Cell area with scan flops
-     - 1.129 mm2
+     - 1.026 mm2
    * - Band and corrector strip cells
-     - 0.245 mm2 (22%)
+     - 0.244 mm2 (24%)
    * - East region cells
-     - 0.885 mm2 (78%)
+     - 0.782 mm2 (76%)
+   * - Growth from buffering and repair to placement
+     - 7%, measured on run both-modes (58.6% placed against 55% planned)
    * - Macro area
      - 3.421 mm2
    * - Core
-     - 3077.4 x 2189.6 um
+     - 3065.4 x 2178.7 um
    * - Die
-     - 3117.4 x 2229.6 um, 6.951 mm2, aspect 1.398
+     - 3105.4 x 2218.7 um, 6.890 mm2, aspect 1.400
    * - Band height
-     - 135.8 um
+     - 125.0 um
    * - Corrector strip width
-     - 117.1 um
+     - 139.6 um
    * - East strip width
-     - 394.1 um
+     - 360.1 um
+   * - Open logic region utilisation, placed
+     - 55.2%
 
-The die is 0.7% inside the 7 mm2 outline. A larger netlist will not fit with this arrangement at 55%. In that case the arrangement has to change, not the utilisation.
+Each region's open area is its scan cell area times 1.07, divided by 55% less the tap share, so that the placed cells, with the buffers and repairs of placement, fill the region at the target. The core height is then solved for the 1.4 aspect ratio with the macro blocks and channels fixed. The die is 1.6% inside the 7 mm2 outline. A larger netlist will not fit with this arrangement at 55%. In that case the arrangement has to change, not the utilisation.
 
 Pins
 ----
@@ -112,7 +118,7 @@ Each chain ends on a flop whose asynchronous reset or set comes from its own dom
 Placement
 ---------
 
-Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run route-ports (``runs/route-final.rst``), at the slow corner with the functional constraints, the grade's derates and ideal clocks. The placement runs that led to it are recorded in ``runs/place-closing.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
+Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run final (``runs/route-signoff.rst``), at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
 
 .. list-table::
    :header-rows: 1
@@ -120,17 +126,15 @@ Placement (``flow/place.tcl``) places globally for timing, stitches the scan cha
    * - Figure
      - Value
    * - Open logic region utilisation
-     - 58.2%
+     - 55.2%
    * - Scan chains
-     - 16, longest 1,071 flops
+     - 16, longest 1,073 flops
    * - Setup WNS, TNS (slow corner)
-     - +0.214 ns, 0.0 ns
+     - +0.263 ns, 0.0 ns
    * - Global route overflow against the adjusted capacity
-     - 2,439 tracks (met1 1,677, met2 396, met3 357, met4 9)
+     - 1,434 tracks on 1,214 gcell edges
    * - Global route overflow against the real capacity
-     - none
-
-The remaining overflow lies at the mouths of the inter-row channels on the corrector strip and at the east end of the band. The picture is drawn by ``flow/picture.tcl`` (``make picture``) from ``build/eru/place.def`` and is not committed.
+     - none The picture is drawn by ``flow/picture.tcl`` (``make picture``) from ``build/eru/place.def`` and is not committed.
 
 Floorplan check
 ---------------

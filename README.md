@@ -2,33 +2,37 @@
 
 The ERU is the Compton event reconstructor of a CZT gamma camera's module controller. It takes hit packets from the front-end aggregator on `fe_clk` (62.5 MHz), groups each event's pixels into up to four interactions, corrects depth and energy from per-pixel tables, finds the most likely scatter sequence with four vertex-check lanes, and sends list-mode cone records to the head-link block on `core_clk` (104 MHz). It is one flat block on sky130hd with 14 sky130 SRAM macros, built for a 15-year long-life grade.
 
-![Placed layout](runs/eru-layout.png)
+![Routed layout](runs/eru-layout.png)
 
-**Status: not signed off.** The full-size design is synthesized, placed, clock-tree built, routed with no router violation, and merged to GDS, but setup misses by 1.71 ns after routing in the sign-off timing check, and the clock, slew and shift-mode targets are open. `signoff/pending` lists every miss with its figure. The RTL is not frozen. The figures below come from the flow of commit `a25145c`, rebuilt from a clean clone at commit `fef1737` by `.ci/run` (which passed), and name the run that made each one; the runs are recorded in [runs/](runs/README.rst), with the sign-off excerpt of the latest layout in `runs/ci-layout-signoff.txt`.
+**Status: signed off.** The whole sign-off run on the routed full-size design, run eco-margin, ends in SIGNOFF PASS: 29 checks pass in both modes at every corner, DRC, LVS, IR drop and the mutant bars included. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 3105.4 x 2218.7 um (6.890 mm2, aspect 1.400), as derived in the [floorplan](doc/floorplan.rst). Open: the project's own clock skew target misses by 27 ps at the slow corner, the clock trunks keep their wide rule on met4 only (44.7% of trunk wire against 100%), and the unit clock gates stand beside their units rather than at the clock root; `signoff/pending` gives each with its figure and reason.
+
+The figures below come from run eco-margin, the layout of the flow at commit `6b8f140`, and from the whole sign-off run on it (`build/signoff/whole2`). The runs are recorded in [runs/](runs/README.rst); `runs/route-signoff.rst` summarises the runs that closed the layout and both whole sign-off runs, and `runs/whole-signoff.txt` is the excerpt of the last one. `make` in `build/eru` builds the same flow at 8 threads: the CI rehearsal from a clean clone of commit `ed804c1`, with an empty home folder, rebuilt it and passed, and its layout sign-off checks read the same setup slack (+0.0077 ns) as the whole run.
 
 ## Targets
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Cells at L = 4 | about 88,000 | 86,556 (L = 2: 59,132, 3: 72,872, 5: 102,484) | synthesis, `make synth` and `make lanes` | met, L = 4 |
-| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` | met |
-| Two-interaction latency | 30 cycles | 22 | latency bench `tests/latency/run.sh` | met |
-| Setup, aged ss, func | 0 ns | placed +0.26; routed -1.55 in the flow, -1.71 in sign-off (11 endpoints, reset synchroniser to unit clock-gate enables) | runs place-padded, route-ports; sign-off slack check on the CI flow of commit fef1737 | open |
-| Setup and hold, shift | 0 ns | setup -5.37, recovery -6.03, hold -0.70 | sign-off slack check on the CI flow of commit fef1737 | open |
-| Hold, ff | 0 ns | +0.13 (flow's own report) | run route-ports | met in the flow, not yet signed off |
-| Data transition | 0.75 ns | 550 pins over, worst 1.49 ns | sign-off on run route-final | open |
-| Clock-pin slew | 0.40 ns | 0.57 ns after routing | run route-final | open |
-| core_clk skew, insertion | 0.6 ns, 4.5 ns | 0.56 ns, 4.49 ns (tree builder, no derate); 4.58 ns late with derates | run route-ports, cts-final | open (not measured by the own script on the routed layout) |
-| Trunk wire on met4/met5 at double width | 100% | not measured; the router dropped the rule on 11 trunk nets | run route-ports | open |
-| Idle power ratio | 15% | 9.6% (estimate: clock-tree netlist, estimated parasitics) | `scripts/idle_ratio.sh` on run cts-final | estimate |
-| Static IR drop | 3% | not run | | open |
-| Outline | 7 mm2, 1.4:1 | 6.758 mm2, 3072.3 x 2199.7 um, 1.397 | floorplan check, run route-ports | met |
-| Open-region utilisation | 55% | 55% planned, 58.2% after repair | floorplan check | within the check's 4-point tolerance |
-| Router violations, antennas | 0 | 0, 0 | run route-ports | met |
-| Equivalence of the routed netlist to the RTL | proved | proved (scan held off) | `make equiv-final` on run route-final | met |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30, 19 of 20 | sign-off `coverage,mutants` | met |
-| `scan_out` after reset, functional mode | defined | defined at all 1,484 core_clk edges of the reset X check, on every chain | `make scan-check` (reset X check on the stitched netlist) on run scan-tail, the placement of commit 8d63433 | met at placement |
-| DRC, LVS | clean | not run | | open |
+| Cells at L = 4 | about 88,000 | 86,422 (L = 2: 58,584, 3: 73,080, 5: 100,854) | `make synth`, `make lanes` on the frozen RTL | met, L = 4 |
+| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | sign-off bench, run `test=workload` | met |
+| Two-interaction latency | 30 cycles | 22 | `tests/latency/run.sh` | met |
+| Setup, aged ss, func and shift | 0 ns | +0.008 ns func, +0.881 ns shift (slow corner) | whole sign-off on eco-margin | met |
+| Hold, every corner and mode | 0 ns | +0.134 ns (fast corner, both modes) | whole sign-off on eco-margin | met |
+| Data transition | 0.75 ns | no pin over | whole sign-off on eco-margin | met |
+| Clock-pin slew at typical (sign-off) | 150 ps | 111 ps | whole sign-off on eco-margin | met |
+| Clock-pin slew, every tree pin, every corner and mode | 0.40 ns | 0.194 ns | `make clock-targets` on eco-margin | met |
+| core_clk skew over every sink | 0.6 ns | 0.627 ns at the slow corner, 0.211 ns at the fast one | `make clock-targets` on eco-margin | open, 27 ps over |
+| core_clk insertion delay | 4.5 ns | 3.27 ns | `make clock-targets` on eco-margin | met |
+| Trunk wire on met4/met5 at double width and spacing | 100% | 44.7% (the router takes the horizontal runs on met3) | `make trunk-report` on eco-margin | open |
+| Idle power ratio | 15% | 10.0% (8.94 of 89.40 mW) | `make idle-ratio` on eco-margin (final netlist, extracted wires) | met |
+| Static IR drop | 3% | 0.21% (3.8 mV) | whole sign-off on eco-margin | met |
+| Outline | 7 mm2, 1.4:1 | 6.890 mm2, 3105.4 x 2218.7 um, 1.400 | floorplan check on eco-margin | met |
+| Open-region utilisation | 55% | 55.2% placed | floorplan check on eco-margin | met |
+| DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on eco-margin | met |
+| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on eco-margin | met |
+| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off | met |
+| Scan shift through every chain | all chains | 16 of 16, 96 of 96 bits each | `make scan-check` on the final netlist of eco-margin | met |
+| `scan_out` after reset, functional mode | defined | never unknown in 1,496 core_clk edges | `make scan-check` on the final netlist of eco-margin | met |
 
 Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them.
 
@@ -38,24 +42,26 @@ The testbench, the latency bench and the reset X bench take their packet source,
 - declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
 - the depth and gain branches of the reference model's cut-write bookkeeping, which fill two separate tables
 - the opening lines of the layout stage scripts and two Makefile rules
-- two walks over a cell's nets in `flow/load.tcl`, which set the placement regions and the channel moves and were left unchanged so that the placement stays the same
+- two walks over a cell's nets in `flow/load.tcl`, which set the placement regions and the channel moves
 - the pass and fail procedures of the floorplan check against those of the target scripts, which end with other exit codes
 - the scan shift bench against itself and against the X bench's opening lines
+
+Known weaknesses: the hand-off timing models leave out the grade's derates on their early arcs (about 0.1 ns long on the one port compared) and the crossing bounds; the flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers; layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model self-test, bench, coverage and mutants, latency and reset X benches, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
-| `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views and the whole sign-off |
+| `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views, the whole sign-off and the project's target scripts |
 | `make synth`, `make place`, `make route` | One stage and the stages before it; a stage reruns only when the content of its inputs changes |
-| `make signoff` | The sign-off command on the final layout, and the project's own target scripts |
+| `make signoff` | The sign-off command on the final layout, then the project's own target scripts; it fails where a target script misses |
 
-Results go to `build/`, which may be a link to a cache folder. `build/eru/` holds each stage's database and DEF.
+Results go to `build/`, which may be a link to a cache folder. `build/eru/` holds each stage's database and DEF. `make RESULTS=build/NAME` builds into another folder, and `signoff run signoff/eru.toml -D results=NAME` judges it. Layout stages repeat exactly only at a fixed `THREADS` (8 by default); another count runs them again.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its configuration is `signoff/eru.toml`, which includes the specification's limits in `signoff/eru.limits.toml`), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge, Verilator, and Python 3 for the reference model. The sky130A kit is read from `$PDK_ROOT`.
+The project needs the installed sign-off command `signoff` (its configuration is `signoff/eru.toml`, which includes the specification's limits in `signoff/eru.limits.toml`), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, the GDS merge and the target scripts, Verilator, and Python 3 for the reference model. The sky130A kit is read from `$PDK_ROOT`.
 
 ## Documents
 
