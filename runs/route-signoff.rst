@@ -157,3 +157,13 @@ Two whole runs of ``signoff run signoff/eru.toml --record`` were made on the rou
    * - Mutants killed
      - 86.7% (control 95%)
      - 86.7% (control 95%)
+
+Other runs and probes
+---------------------
+
+- whole0: a whole sign-off run on the layout of the previous flow (commit ``fe8865b``), made first to find the checks never run before. It failed crossings (21,201 crossings without an entry), LVS and DRC (5,970 cells without layout in the GDS, since the merge deleted library cells that the design used, and the rule failures around them), IR drop (3.21%) and electrical (400 slew pins over). The crossing entries, the GDS merge's fix and its instance check followed from it.
+- Tree builder probes on the placement of run unit-resets: a skew limit of 0.6 and of 0.8 ns instead of 0.4 ns built the same tree (956 ps), and letting the builder copy clock gates changed nothing either. The same tree with the fence lifted gave 183 ps, which led to run fence-lift.
+- The tool's own clock tree repair on the routed design of run eco-rules made setup worse (-0.30 ns against +0.70 ns in that session) and was not taken into the flow.
+- Global route probes on the tree of run eco-margin: with met5 opened to all signal nets, and with the trunk nets held to met4-met5 one by one, the router still gave the trunks' horizontal runs met3 guides and no met5 (598 of 1.5 million guides on met5 in all). The trunk share stays open.
+- The X check on the placement of run scan-tail with the earlier stitch failed, as it should, with every ``scan_out`` bit unknown for a while after reset (``scan-tail.rst``).
+

@@ -12,9 +12,9 @@ The figures below come from run eco-margin, the layout of the flow at commit `6b
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Cells at L = 4 | about 88,000 | 86,422 (L = 2: 58,584, 3: 73,080, 5: 100,854) | `make synth`, `make lanes` on the frozen RTL | met, L = 4 |
-| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | sign-off bench, run `test=workload` | met |
-| Two-interaction latency | 30 cycles | 22 | `tests/latency/run.sh` | met |
+| Cells at L = 4 | about 88,000 | 86,422 (L = 2: 58,584, 3: 73,080, 5: 100,854) | `make synth`, `make lanes` on the RTL frozen at commit 14ff2c9 | met, L = 4 |
+| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` in the whole sign-off on eco-margin | met |
+| Two-interaction latency | 30 cycles | 22 | `tests/latency/run.sh` in `make targets` on eco-margin (commit 6b8f140) | met |
 | Setup, aged ss, func and shift | 0 ns | +0.008 ns func, +0.881 ns shift (slow corner) | whole sign-off on eco-margin | met |
 | Hold, every corner and mode | 0 ns | +0.134 ns (fast corner, both modes) | whole sign-off on eco-margin | met |
 | Data transition | 0.75 ns | no pin over | whole sign-off on eco-margin | met |
@@ -23,20 +23,21 @@ The figures below come from run eco-margin, the layout of the flow at commit `6b
 | core_clk skew over every sink | 0.6 ns | 0.627 ns at the slow corner, 0.211 ns at the fast one | `make clock-targets` on eco-margin | open, 27 ps over |
 | core_clk insertion delay | 4.5 ns | 3.27 ns | `make clock-targets` on eco-margin | met |
 | Trunk wire on met4/met5 at double width and spacing | 100% | 44.7% (the router takes the horizontal runs on met3) | `make trunk-report` on eco-margin | open |
+| Unit clock gates at the clock root, trunk buffer after each | at the root | beside their units, trunk buffer after each | run cts-root-gates (enable missed setup by 3 ns with the gates at the root) | open |
 | Idle power ratio | 15% | 10.0% (8.94 of 89.40 mW) | `make idle-ratio` on eco-margin (final netlist, extracted wires) | met |
 | Static IR drop | 3% | 0.21% (3.8 mV) | whole sign-off on eco-margin | met |
 | Outline | 7 mm2, 1.4:1 | 6.890 mm2, 3105.4 x 2218.7 um, 1.400 | floorplan check on eco-margin | met |
 | Open-region utilisation | 55% | 55.2% placed | floorplan check on eco-margin | met |
 | DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on eco-margin | met |
 | Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on eco-margin | met |
-| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off | met |
+| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on eco-margin | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on eco-margin | met |
 | Scan shift through every chain | all chains | 16 of 16, 96 of 96 bits each | `make scan-check` on the final netlist of eco-margin | met |
 | `scan_out` after reset, functional mode | defined | never unknown in 1,496 core_clk edges | `make scan-check` on the final netlist of eco-margin | met |
 
 Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them.
 
-The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from `tb/eru_bench_pkg.sv`, and the layout stages and the floorplan check take their geometry procedures from `flow/geometry.tcl`. A scan of the tree for runs of six or more repeated lines still finds 77 pairs. Sixty-three of them lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL it pairs:
+The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from `tb/eru_bench_pkg.sv`, and the layout stages and the floorplan check take their geometry procedures from `flow/geometry.tcl`. A scan of the tree for runs of six or more repeated lines still finds 77 pairs, and one more added with the frozen RTL: the register that holds a unit's clock gate open after reset (`eru_gate_reset`) has the shape of the unit reset register (`eru_reset_stage`) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of them lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL it pairs:
 
 - the port declarations of the latency and X benches, because every bench declares the ports itself and keeps the design at its top as `dut` with its own start values on the resets and `out_ready`
 - declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
