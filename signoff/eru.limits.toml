@@ -79,3 +79,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 figure = "lane_cycles_per_event"
 value = "bench_cycles_per_event * bench_lanes"
 max = 48.0
+
+# Outline fixed at RTL freeze: 3105.4 x 2218.7 um, 55% of the open logic region
+[[goal]]
+figure = "die_area_um2"
+max = 6890100.0

@@ -4,7 +4,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Routed layout](runs/eru-layout.png)
 
-**Status: signed off.** The whole sign-off run on the routed full-size design, run eco-margin, ends in SIGNOFF PASS: 29 checks pass in both modes at every corner, DRC, LVS, IR drop and the mutant bars included. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 3105.4 x 2218.7 um (6.890 mm2, aspect 1.400), as derived in the [floorplan](doc/floorplan.rst). Open: the project's own clock skew target misses by 27 ps at the slow corner, the clock trunks keep their wide rule on met4 only (44.7% of trunk wire against 100%), and the unit clock gates stand beside their units rather than at the clock root; `signoff/pending` gives each with its figure and reason.
+**Status: not signed off.** The sign-off command passes on the routed full-size design, run eco-margin: its whole run ends in SIGNOFF PASS, with 29 checks passing in both modes at every corner, DRC, LVS, IR drop and the mutant bars included. The design is signed off only when one `make signoff` run gives SIGNOFF PASS and every target script of the project passes too, and on eco-margin the trunk report and the clock skew script fail. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 3105.4 x 2218.7 um (6.890 mm2, aspect 1.400), as derived in the [floorplan](doc/floorplan.rst). Open: the project's own clock skew target misses by 27 ps at the slow corner, the clock trunks keep their wide rule on met4 only (44.7% of trunk wire against 100%), and the unit clock gates stand beside their units rather than at the clock root; `signoff/pending` gives each with its figure and reason.
 
 The figures below come from run eco-margin, the layout of the flow at commit `6b8f140`, and from the whole sign-off run on it (`build/signoff/whole2`). The runs are recorded in [runs/](runs/README.rst); `runs/route-signoff.rst` summarises the runs that closed the layout and both whole sign-off runs, and `runs/whole-signoff.txt` is the excerpt of the last one. `make` in `build/eru` builds the same flow at 8 threads: the CI rehearsal from a clean clone of commit `ed804c1`, with an empty home folder, rebuilt it and passed, and its layout sign-off checks read the same setup slack (+0.0077 ns) as the whole run.
 
