@@ -37,7 +37,7 @@ export GRADE_ROLE := slow
 
 .PHONY: all ci grade synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
 	check_floorplan picture picture-place picture-final \
-	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency xcheck scan-check targets function \
+	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency gate-check xcheck scan-check targets function \
 	early-place layout-checks readme-picture sram_lef
 
 all: synth-timing equiv signoff
@@ -245,6 +245,10 @@ idle-ratio: eco
 latency:
 	bash tests/latency/run.sh
 
+# Every bench run on the RTL with the unit clock gate and staging write checks bound inside the design
+gate-check:
+	bash tests/gates/run.sh
+
 xcheck: synth
 	env NETLIST= bash tests/xcheck/run.sh
 	bash tests/xcheck/run.sh
@@ -278,7 +282,7 @@ early-place: place
 layout-checks: eco sram_lef
 	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout -j $(THREADS)
 
-ci: function latency xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks
+ci: function latency gate-check xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks
 
 clean:
 	rm -rf $(RESULTS) $(GRADE_DIR) $(LANES_DIR)

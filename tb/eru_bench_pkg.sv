@@ -3,6 +3,21 @@ package eru_bench_pkg;
   import eru_ref_pkg::*;
   import eru_stimulus_pkg::*;
 
+  // Bench state that the clock gate and staging write checks of tests/gates read, and their results.
+  // The sign-off bench may not reach inside the design, so only the runs of tests/gates bind those checks.
+  bit idle_expected = 0;
+  int reset_edges = 0;
+  int probe_errors = 0;
+  int gate_probes = 0;
+  longint gate_checks = 0;
+  longint staging_writes[string];
+
+  // Count a failed design check and print the first few
+  function automatic void probe_fail(string message);
+    probe_errors++;
+    if (probe_errors <= 20) $display("ERROR %s", message);
+  endfunction
+
   // Beats of the record that starts with this header
   function automatic int record_length(logic [63:0] header);
     return header[63:60] == 4'h1 ? 3 : 1;

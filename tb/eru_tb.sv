@@ -36,6 +36,9 @@ module eru_tb;
   // core_rst_n falls, with one edge of margin.
   localparam int CORE_FLUSH_GRACE = 4;
 
+  // Every unit clock gate is closed this many core cycles after the last beat taken and the last record sent
+  localparam int IDLE_CYCLES = 32;
+
   // Ports
   logic core_clk = 0, fe_clk = 0;
   logic core_rst_n = 1, fe_rst_n = 1;
@@ -147,6 +150,7 @@ module eru_tb;
 
   // Packet builders
   task automatic send_packet(logic [63:0] beat[$]);
+    idle_expected = 0;
     source.add(beat, packet_gap);
   endtask
 
@@ -298,6 +302,9 @@ module eru_tb;
     held_valid = 0;
     pending_first_cycle = -1;
   end
+
+  // Count core_clk edges in a core reset away from the rising edges that the design checks sample
+  always @(negedge core_clk) reset_edges = core_rst_n ? 0 : reset_edges + 1;
 
   // Output ready patterns
   function automatic bit next_ready();
@@ -471,7 +478,9 @@ module eru_tb;
       foreach (kinematic_queue[i]) $display("    missing: %h", kinematic_queue[i].result.beat[0]);
       foreach (lane_queue[i]) $display("    missing: %h", lane_queue[i].result.beat[0]);
     end
-    wait_core(60);
+    wait_core(IDLE_CYCLES);
+    idle_expected = 1;
+    wait_core(60 - IDLE_CYCLES);
     kinematic_queue.delete();
     lane_queue.delete();
 
@@ -491,6 +500,7 @@ module eru_tb;
   endtask
 
   task automatic reset_pulse(bit core, bit fe, realtime length_ns);
+    idle_expected = 0;
     if (core) core_rst_n = 0;
     if (fe) fe_rst_n = 0;
     #(length_ns);
@@ -1007,6 +1017,7 @@ module eru_tb;
     else $display("eru_tb: the bench's model agrees with model_out.hex");
 
     // Run the stream through the design
+    idle_expected = 0;
     model_enabled = 0;
     vector_mode = 1;
     core_rst_n = 0;
@@ -1223,11 +1234,30 @@ module eru_tb;
     $display("eru_tb: %0d of %0d resets ended with a beat waiting on in_*", resets_with_access, resets_released);
   endtask
 
+  // Report the clock gate and staging write checks, which only the runs of tests/gates bind
+  task automatic report_design_checks();
+    longint first;
+    if (gate_probes == 0 && staging_writes.size() == 0) begin
+      $display("eru_tb: clock gate and staging write checks not bound, nothing checked inside the design");
+      return;
+    end
+    $display("eru_tb: %0d unit clock gates checked at %0d edges", gate_probes, gate_checks);
+    first = -1;
+    foreach (staging_writes[name]) begin
+      $display("eru_tb: %0d writes on port 0 of %s", staging_writes[name], name);
+      if (first < 0) first = staging_writes[name];
+      else if (staging_writes[name] != first)
+        probe_fail($sformatf("staging macros took %0d and %0d writes on port 0", first, staging_writes[name]));
+    end
+    if (probe_errors > 0) fail($sformatf("%0d failed clock gate or staging write checks", probe_errors));
+  endtask
+
   // Finish with the verdict as the last line
   task automatic finish_run();
     $display("eru_tb: %0d cone records (%0d kinematic, %0d lane), %0d responses, %0d packets taken", records_total,
              kinematic_records, lane_records, responses_total, packets_accepted);
     if (model.uncertain_reads > 0 && errors == 0) fail("bench: events read unknown table words");
+    report_design_checks();
     finish_bench("eru_tb", errors);
   endtask
 

@@ -1,0 +1,76 @@
+#!/bin/bash
+# Run every bench run of design.json on the RTL with the clock gate and staging write checks bound
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/gates}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
+
+# Unit clock gates and staging macros that the checks must find
+GATES=10
+STAGING_MACROS=5
+
+fail() {
+  echo "run.sh: $1"
+  echo "run.sh: FAIL"
+  exit 1
+}
+
+# Check the tools and the kit models
+command -v verilator > /dev/null || fail "verilator is not on PATH"
+command -v python3 > /dev/null || fail "python3 is not on PATH"
+models=(
+  "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+  "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  "$kit/sky130_fd_sc_hd/verilog/primitives.v"
+  "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
+)
+for model in "${models[@]}"; do
+  [ -f "$model" ] || fail "missing $model"
+done
+
+# Read the sources, the bench and its runs from design.json
+mapfile -t sources < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' \
+  "$root/design.json") || fail "cannot read the file list of design.json"
+mapfile -t bench < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]))' \
+  "$root/design.json") || fail "cannot read the bench files of design.json"
+mapfile -t runs < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["plusargs"]))' \
+  "$root/design.json") || fail "cannot read the bench runs of design.json"
+[ ${#runs[@]} -gt 0 ] || fail "design.json lists no bench runs"
+
+echo "run.sh: building in $build"
+mkdir -p "$build"
+(cd "$root" && verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module eru_tb -Mdir "$build/obj" -o eru_tb \
+  "${models[@]}" "${sources[@]}" "${bench[@]}" tests/gates/eru_gate_checks.sv) \
+  > "$build/build.log" 2>&1 || { tail -n 30 "$build/build.log"; fail "build failed"; }
+
+# Run each from the root, where the bench finds its vector files
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log="$build/$name.log"
+  echo "run.sh: $name"
+  # Keep the kit memory model's access lines out of the log
+  # shellcheck disable=SC2086
+  (cd "$root" && "$build/obj/eru_tb" +verilator+seed+1 $run +period_ns=9.62 2>&1) |
+    grep -vE '^ +[0-9]+ (Reading|Writing) ' > "$log" || true
+  status=${PIPESTATUS[0]}
+  grep -E "^(ERROR|eru_tb: [0-9]+ unit clock gates|eru_tb: clock gate)" "$log" | head -n 12 || true
+
+  # Pass only on a clean run whose checks found every gate and staging macro
+  gates=$(grep -E "^eru_tb: [0-9]+ unit clock gates checked at [0-9]+ edges" "$log" | awk '{print $2}' || true)
+  macros=$(grep -cE "^eru_tb: [0-9]+ writes on port 0 of " "$log" || true)
+  verdict=$(grep -v '^-' "$log" | tail -n 1)
+  if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
+    echo "run.sh: $name failed (exit $status, last line: $verdict)"
+    failed=1
+  elif [ "$gates" != "$GATES" ] || [ "$macros" != "$STAGING_MACROS" ]; then
+    echo "run.sh: $name bound ${gates:-no} clock gates and $macros staging macros, not $GATES and $STAGING_MACROS"
+    failed=1
+  fi
+done
+
+[ $failed -eq 0 ] || fail "a run failed or checked less than the whole design"
+echo "run.sh: PASS"
