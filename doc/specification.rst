@@ -176,7 +176,7 @@ A configuration entry has word 2 bits 11:0 as the address and bits 15:12 as the 
 Staging
 -------
 
-The staging FIFO holds 256 entries in five 256 x 32 macros, one word each. Port 0 writes and port 1 reads. A read and a write never address one row in the same cycle. The corrector's output register drives the staging write data, and the write chip select and row come from registers with the synchronously asserted reset, kept beside the pointers. A row stays occupied until its entry leaves the head register, and data that arrives while the head cannot leave is read again. Staging expects no entry while it is full, and an assertion checks it.
+The staging FIFO holds 256 entries in five 256 x 32 macros, one word each. Port 0 writes and port 1 reads. A read and a write never address one row in the same cycle. The corrector's output register drives the staging write data, and the write chip select and row come from registers with the synchronously asserted reset, kept beside the pointers. Port 0 of each of the five macros is selected only to write an entry, exactly once for each entry, and each write goes to the row after the one before (modulo 256). After a core reset the rows start again. A row stays occupied until its entry leaves the head register, and data that arrives while the head cannot leave is read again. Staging expects no entry while it is full, and an assertion checks it.
 
 The read side takes the entry at the head and sends it to one of two paths:
 
@@ -319,4 +319,32 @@ Modes
 Clock gating
 ------------
 
-Each unit (splitter, corrector with its macros, staging, precompute, each lane, the scorer's issue, minimum and kinematic logic, formatter) has a unit clock gate, placed beside the unit with a trunk buffer after it, so its branch of the tree stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and during reset. The precompute, lane and scorer gates take the reset term from a register beside the gate (eru_gate_reset), which holds the gate open for one cycle after release. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.
+Each unit (splitter, corrector with its macros, staging, precompute, each lane, the scorer's issue, minimum and kinematic logic, formatter) has a unit clock gate, placed beside the unit with a trunk buffer after it, so its branch of the tree stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and, for every unit but the formatter, during a core reset. The formatter's gate stays closed in a reset. The precompute, lane and scorer gates take the reset term from a register beside the gate (eru_gate_reset), which holds the gate open for one cycle after release. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.
+
+Every gate but the formatter's must be enabled from the sixth core_clk edge of a core reset until the reset is released, because the synchronised reset of the table path reaches the splitter and corrector on the fifth edge.
+
+Once the ERU is idle, every unit gate is closed. Count from the later of the last beat taken on ``in_*`` and the last beat sent on ``out_*``, with ``in_valid`` low and every record due sent. From the 32nd core cycle on, every unit clock enable must be low, and it stays low until ``in_valid`` rises or a reset is asserted. The last entry to pass is one that ends without a record (a configuration write or a dropped event), and it needs at most 24 of those cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - FIFO crossing and read
+     - 4
+   * - Parser
+     - 1
+   * - Splitter
+     - 3
+   * - Corrector, three or four interactions
+     - 10
+   * - Staging write, read address, read capture
+     - 3
+   * - Kinematic test
+     - 2
+   * - Clock gate latch
+     - 1
+   * - Total (bound 32)
+     - 24
+
+Note that entries which end without a record and wait in staging behind a record held by ``out_ready`` leave only after it, one after another, so each adds to the count.
