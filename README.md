@@ -30,12 +30,15 @@ The figures below come from run eco-margin, the layout of the flow at commit `6b
 | Open-region utilisation | 55% | 55.2% placed | floorplan check on eco-margin | met |
 | DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on eco-margin | met |
 | Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on eco-margin | met |
-| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on eco-margin | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on eco-margin | met |
+| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on eco-margin; the same in run mut-gates (commit ff40f76) | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on eco-margin; the same in run mut-gates (commit ff40f76) | met |
+| Unit clock gates closed when idle and open in a core reset, staging port 0 written once per entry | specification, Clock gating and Staging | every run passes, 10 gates and 5 staging macros checked in each | `make gate-check` (commit ff40f76) | met |
 | Scan shift through every chain | all chains | 16 of 16, 96 of 96 bits each | `make scan-check` on the final netlist of eco-margin | met |
 | `scan_out` after reset, functional mode | defined | never unknown in 1,496 core_clk edges | `make scan-check` on the final netlist of eco-margin | met |
 
-Four mutants of the draw survive because they change no output: three clock-gate enables stuck at 1 (formatter, staging, splitter) and a staging port-0 select stuck on, which only writes the next free row. No functional test can catch them.
+Five mutants survive the sign-off's mutant check in run mut-gates, four of the draw over all modules and one of the control draw, as in the whole sign-off on eco-margin: the clock-gate enable of the formatter stuck at 1, that of staging stuck at 1 (once in each draw), the scorer gate's reset register without its reset, and a staging port-0 select stuck on, which only writes the next free row. None of them changes a port in any cycle of any bench run (traced run by run on the mutated netlist of whole2), so no test at the ports can catch them. A test that looks inside can, but the sign-off bench may not reach inside the design: its design check fails on a bind into the clock gate cell (run x-bind). They stay survivors of the sign-off check for that reason.
+
+`make gate-check` (`tests/gates/run.sh`) answers them outside the sign-off. It builds the testbench on the RTL with `tests/gates/eru_gate_checks.sv`, which binds the rules of the specification's Clock gating and Staging sections to every unit clock gate and staging macro, and runs every bench test of `design.json`. With the mutated netlist of whole2 in place of the RTL it failed all 11 runs with any one of the five survivors, or with the splitter gate's reset term removed (mutant 94, which the reset test also catches in whole2 and which survived in earlier runs), and passed all 11 with none. The sign-off's own bench, coverage, mutant and netlist runs carry none of these checks, and each of their runs prints that it checked nothing inside the design.
 
 The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from `tb/eru_bench_pkg.sv`, and the layout stages and the floorplan check take their geometry procedures from `flow/geometry.tcl`. A scan of the tree for runs of six or more repeated lines still finds 77 pairs, and one more added with the frozen RTL: the register that holds a unit's clock gate open after reset (`eru_gate_reset`) has the shape of the unit reset register (`eru_reset_stage`) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of them lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL it pairs:
 
@@ -53,7 +56,7 @@ Known weaknesses: the hand-off timing models leave out the grade's derates on th
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-test, bench, coverage and mutants, latency and reset X benches, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
+| `make ci` | The test command: model self-test, bench, coverage and mutants, latency bench, clock gate and staging write checks, reset X bench, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
 | `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views, the whole sign-off and the project's target scripts |
 | `make synth`, `make place`, `make route` | One stage and the stages before it; a stage reruns only when the content of its inputs changes |
 | `make signoff` | The sign-off command on the final layout, then the project's own target scripts; it fails where a target script misses |
