@@ -69,31 +69,35 @@ foreach name $TRUNK_LAYERS {
     [expr {double($double_width($name)) / $units}] [expr {double($double_spacing($name)) / $units}]]
 }
 
-# Width of a segment from the path's rule, else the net's rule for the layer, else the layer's own
-proc segment_width {net layer rule} {
-  if {$rule ne "NULL" && [$rule getLayer] eq $layer} {
-    return [$rule getWidth]
+# Width and spacing of a segment. A path that a rule follows is drawn to that rule, and past a via to the net's
+# rule for the new layer. A path without a rule is a taper, drawn at the layer's own width and spacing even on a
+# net with a wide rule.
+proc segment_rule {net layer rule} {
+  if {$rule eq "NULL"} {
+    return NULL
+  }
+  if {[$rule getLayer] eq $layer} {
+    return $rule
   }
   set ndr [$net getNonDefaultRule]
-  if {$ndr ne "NULL"} {
-    set layer_rule [$ndr getLayerRule $layer]
-    if {$layer_rule ne "NULL"} {
-      return [$layer_rule getWidth]
-    }
+  if {$ndr eq "NULL"} {
+    return NULL
+  }
+  return [$ndr getLayerRule $layer]
+}
+
+proc segment_width {layer rule} {
+  if {$rule ne "NULL"} {
+    return [$rule getWidth]
   }
   return [$layer getWidth]
 }
 
-proc rule_spacing {net layer} {
-  set ndr [$net getNonDefaultRule]
-  if {$ndr eq "NULL"} {
-    return [$layer getSpacing]
+proc segment_spacing {layer rule} {
+  if {$rule ne "NULL"} {
+    return [$rule getSpacing]
   }
-  set layer_rule [$ndr getLayerRule $layer]
-  if {$layer_rule eq "NULL"} {
-    return [$layer getSpacing]
-  }
-  return [$layer_rule getSpacing]
+  return [$layer getSpacing]
 }
 
 # Walk each trunk net's wire and add up its segments by layer and by rule
@@ -133,7 +137,8 @@ foreach net $trunk {
           lassign $previous x0 y0
           set length [expr {abs($x - $x0) + abs($y - $y0)}]
           set name [$layer getName]
-          set width [segment_width $net $layer $rule]
+          set segment [segment_rule $net $layer $rule]
+          set width [segment_width $layer $segment]
           if {![info exists layer_length($name)]} {
             set layer_length($name) 0
             set wide_length($name) 0
@@ -144,7 +149,7 @@ foreach net $trunk {
           if {$name in $::TRUNK_LAYERS && $width >= $double_width($name)} {
             incr wide_length($name) $length
             incr net_wide $length
-            if {[rule_spacing $net $layer] >= $double_spacing($name)} {
+            if {[segment_spacing $layer $segment] >= $double_spacing($name)} {
               incr spaced_length($name) $length
               incr spaced_total $length
             }
