@@ -186,6 +186,18 @@ set lines [list \
   "Worst slew: $worst_slew_pin" \
   "Latest sink: $latest_pin" \
   "Earliest sink: $earliest_pin"]
+# List the ends of the spread with each sink's driver, which shows the branch to mend
+proc sink_line {label entry} {
+  lassign $entry latency name
+  set driver [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]]
+  return [format "%s %.3f ns %s (driven by %s)" $label $latency $name $driver]
+}
+foreach entry [lreverse [lrange $latencies end-9 end]] {
+  lappend lines [sink_line "Late sink:" $entry]
+}
+foreach entry [lrange $latencies 0 9] {
+  lappend lines [sink_line "Early sink:" $entry]
+}
 foreach entry [lrange $over 0 19] {
   lappend lines [format "Over the slew limit: %.3f ns %s" {*}$entry]
 }
