@@ -87,7 +87,14 @@ proc load_parasitics {block role} {
     require_file $rule_file
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rule_file
-    set ::parasitics_source "extract_parasitics, [file tail $rule_file], $wired routed nets"
+
+    # Bring the extraction to the timer through a SPEF, since timing does not see extract_parasitics alone
+    set spef [file join [pwd] build parasitics_$role.[pid].spef]
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set ::parasitics_source "extract_parasitics, [file tail $rule_file], $wired routed nets, through read_spef"
   } else {
     require_file $::PLATFORM_DIR/setRC.tcl
     source $::PLATFORM_DIR/setRC.tcl
