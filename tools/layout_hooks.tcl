@@ -15,3 +15,9 @@ proc tool_repair_routed {rules setup_margin hold_margin} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer met1 -top_routing_layer met5]
 }
+
+# Hold nets to a layer range in global and detailed routing, which set_routing_layers gives only to clock nets that
+# reach no register, and so not to the trunk nets into the fine clock gates
+proc tool_route_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
