@@ -27,6 +27,27 @@ foreach master [concat [[ord::get_db] findMaster $GAIN_MASTER] [[ord::get_db] fi
 }
 puts "gave $antenna_pins memory input pins a gate area of $SRAM_GATE_AREA um2"
 
+# Hold the trunks to met4 and met5 and take their wide rule off for global routing, because the global router
+# keeps a net with a non-default rule off met5 and outside the clock layers. The detailed router draws them wide.
+set trunk_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend trunk_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+set trunk_names {}
+foreach {net rule} $trunk_rules {
+  lappend trunk_names [$net getName]
+}
+if {[info commands tool_route_on_layers] eq ""} {
+  puts "ERROR: the layout tool's hooks give no way to hold nets to layers"
+  exit 1
+}
+tool_route_on_layers [get_nets $trunk_names] $CLOCK_LAYERS
+puts "[llength $trunk_names] trunk nets held to $CLOCK_LAYERS and routed globally without their wide rule"
+
 # Route globally
 foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -51,7 +72,10 @@ puts "global route WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3
 repair_antennas $DIODE_CELL -iterations 5 -ratio_margin $ANTENNA_MARGIN
 check_antennas -report_file $RESULTS_DIR/reports/route_antenna_global.rpt
 
-# Route in detail
+# Route in detail, with the trunks on met4 and met5 and their wide rule back on
+foreach {net rule} $trunk_rules {
+  $net setNonDefaultRule $rule
+}
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
   -output_drc $RESULTS_DIR/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $RESULTS_DIR/reports/route_antenna.rpt

@@ -83,8 +83,11 @@ setting RAIL_WIDTH 0.48
 setting MET4_WIDTH 1.6
 setting MET4_PITCH 54.28
 setting MET4_OFFSET 27.14
-setting MET5_WIDTH 4.8
-setting MET5_PITCH 27.2
+# The two nets' met5 straps alternate 27.2 um apart, leaving 24 um between them for three clock trunk wires at
+# double width and spacing (3.2 um each, 3.2 um apart and from the straps). The 4.8 um straps at half this pitch
+# left 8.8 um, where no trunk wire fits.
+setting MET5_WIDTH 3.2
+setting MET5_PITCH 54.4
 setting MET5_OFFSET 13.6
 setting EDGE_PIN_LENGTH 5.0
 
