@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] target_session.tcl]
 setting TARGET_LAYOUT $RESULTS_DIR/final.def
 setting TARGET_REPORTS $RESULTS_DIR/targets
 setting TRUNK_LAYERS {met4 met5}
+setting PIN_ACCESS_UM 5.0
 puts "trunk report: layout $TARGET_LAYOUT"
 
 # Find the clock network in the functional mode
@@ -100,6 +101,35 @@ proc segment_spacing {layer rule} {
   return [$layer getSpacing]
 }
 
+# A segment is pin access when both its ends lie within reach of one pin of the net, where the router drops from
+# the trunk layers to a cell pin on li1 at the cell's own width
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc box_distance {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(max($x0 - $x, $x - $x1), max($y0 - $y, $y - $y1), 0)}]
+}
+
+proc pin_access {boxes x0 y0 x1 y1 reach} {
+  foreach box $boxes {
+    if {[box_distance $box $x0 $y0] <= $reach && [box_distance $box $x1 $y1] <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Walk each trunk net's wire and add up its segments by layer and by rule
 array set layer_length {}
 array set wide_length {}
@@ -107,8 +137,13 @@ array set spaced_length {}
 set total 0
 set wide_total 0
 set spaced_total 0
+set access_total 0
+set outside_wide 0
+set outside_spaced 0
+set reach [expr {round($PIN_ACCESS_UM * $units)}]
 set net_lines {}
 foreach net $trunk {
+  set boxes [pin_boxes $net]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     stop "trunk net [$net getName] has no wires: $TARGET_LAYOUT is not routed"
@@ -146,12 +181,22 @@ foreach net $trunk {
           }
           incr layer_length($name) $length
           incr net_total $length
+          set access [pin_access $boxes $x0 $y0 $x $y $reach]
+          if {$access} {
+            incr access_total $length
+          }
           if {$name in $::TRUNK_LAYERS && $width >= $double_width($name)} {
             incr wide_length($name) $length
             incr net_wide $length
+            if {!$access} {
+              incr outside_wide $length
+            }
             if {[segment_spacing $layer $segment] >= $double_spacing($name)} {
               incr spaced_length($name) $length
               incr spaced_total $length
+              if {!$access} {
+                incr outside_spaced $length
+              }
             }
           }
         }
@@ -189,6 +234,12 @@ set report_path $TARGET_REPORTS/trunk.txt
 set report [open $report_path w]
 set share [expr {100.0 * $wide_total / $total}]
 set spaced_share [expr {100.0 * $spaced_total / $total}]
+set outside [expr {$total - $access_total}]
+if {$outside <= 0} {
+  stop "all trunk wire lies within [format %.1f $PIN_ACCESS_UM] um of a pin: no trunk to judge"
+}
+set outside_share [expr {100.0 * $outside_wide / $outside}]
+set outside_spaced_share [expr {100.0 * $outside_spaced / $outside}]
 set lines [list "Clock trunk of $TARGET_LAYOUT" "" [format "  %-48s %10s %10s  %s" Net "Wire (um)" "Double (um)" Rule]]
 lappend lines {*}$net_lines "" [format "  %-8s %12s %14s %16s" Layer "Wire (um)" "Double width" "Double spacing"]
 foreach name [lsort [array names layer_length]] {
@@ -197,8 +248,12 @@ foreach name [lsort [array names layer_length]] {
 }
 lappend lines [format "  %-8s %12.1f %14.1f %16.1f" total [expr {double($total) / $units}] \
   [expr {double($wide_total) / $units}] [expr {double($spaced_total) / $units}]]
-lappend lines "" [format "Share on %s at double width: %.2f%%, also at double spacing: %.2f%%" \
+lappend lines "" [format "Share of all trunk wire on %s at double width: %.2f%%, also at double spacing: %.2f%%" \
   [join $TRUNK_LAYERS /] $share $spaced_share]
+lappend lines [format "Pin access, within %.1f um of a pin of its net: %.1f um" $PIN_ACCESS_UM \
+  [expr {double($access_total) / $units}]]
+lappend lines [format "Share of the trunk wire outside pin access on %s at double width: %.2f%%, also at double spacing: %.2f%%" \
+  [join $TRUNK_LAYERS /] $outside_share $outside_spaced_share]
 foreach line $lines {
   puts $line
   puts $report $line
@@ -210,9 +265,13 @@ figure trunk_nets [llength $trunk]
 figure trunk_wire_um [format %.1f [expr {double($total) / $units}]]
 figure trunk_double_width_pct [format %.2f $share]
 figure trunk_double_spacing_pct [format %.2f $spaced_share]
-verdict [expr {$wide_total == $total}] [format "trunk wire on %s at double width %.2f%% (100%%)" [join $TRUNK_LAYERS /] $share]
-verdict [expr {$spaced_total == $total}] [format "trunk wire on %s at double width and spacing %.2f%% (100%%)" \
-  [join $TRUNK_LAYERS /] $spaced_share]
+figure trunk_pin_access_um [format %.1f [expr {double($access_total) / $units}]]
+figure trunk_outside_access_double_pct [format %.2f $outside_spaced_share]
+verdict [expr {$outside_wide == $outside}] [format "trunk wire outside pin access on %s at double width %.2f%% (100%%)" \
+  [join $TRUNK_LAYERS /] $outside_share]
+verdict [expr {$outside_spaced == $outside}] \
+  [format "trunk wire outside pin access on %s at double width and spacing %.2f%% (100%%)" \
+  [join $TRUNK_LAYERS /] $outside_spaced_share]
 if {$target_failures > 0} {
   puts "trunk report: FAILED ($target_failures)"
   exit 1
