@@ -18,10 +18,10 @@ FAST_CELL_LIB := $(GRADE_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 MACRO_LIBS := $(GRADE_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 GRADE_OUTPUTS := $(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(MACRO_LIBS) $(GRADE_DIR)/grade.sdc
-KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+KIT_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+KIT_MACRO_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 FUNC_SDC := constraints/eru_func.sdc
 SHIFT_SDC := constraints/eru_shift.sdc
@@ -35,17 +35,22 @@ export TYPICAL_LIBS := $(TYPICAL_CELL_LIB) $(MACRO_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIB) $(MACRO_LIBS)
 export GRADE_ROLE := slow
 
-.PHONY: all ci grade synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
+.PHONY: all ci grade memory-models synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
 	check_floorplan picture picture-place picture-final \
 	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency xcheck scan-check targets function \
 	early-place layout-checks readme-picture sram_lef
 
 all: synth-timing equiv signoff
 
-# Grade
-grade:
-	$(STAGE) -name grade -stamp $(GRADE_DIR)/grade.sha256 -outputs "$(GRADE_OUTPUTS)" \
-	  -inputs "scripts/grade.tcl $(KIT_LIBS)" -- tclsh scripts/grade.tcl $(GRADE_DIR)
+# Grade, which only tightens the kit, and the memories' run-time models beside it
+grade: memory-models
+	$(STAGE) -name grade -stamp $(GRADE_DIR)/grade.sha256 \
+	  -outputs "$(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(GRADE_DIR)/grade.sdc" \
+	  -inputs "scripts/grade.tcl $(KIT_CELL_LIBS)" -- tclsh scripts/grade.tcl $(GRADE_DIR)
+
+memory-models:
+	$(STAGE) -name memory-models -stamp $(GRADE_DIR)/memory.sha256 -outputs "$(MACRO_LIBS)" \
+	  -inputs "scripts/memory_models.tcl $(KIT_MACRO_LIBS)" -- tclsh scripts/memory_models.tcl $(GRADE_DIR)
 
 # Synthesis
 SYNTH_INPUTS := rtl/*.sv tools/synth.tcl $(CONSTRAINTS) $(SLOW_LIBS)

@@ -152,11 +152,12 @@ The 9.0 ns bound is the largest that sign-off allows for ``set_max_delay``. It i
 Long-life grade
 ---------------
 
-``scripts/grade.tcl`` (``make grade``) writes the graded views into ``build/grade`` from the PDK, and never changes the PDK. The grade only tightens the kit, and the script fails if it finds nothing to tighten.
+``scripts/grade.tcl`` writes the graded views into ``build/grade`` from the PDK, and never changes the PDK. The grade only tightens the kit. The script fails if it finds nothing to tighten, and it fails when any value it writes is looser than the kit's: a transition limit above the kit's, a late derate below 1 or an early derate above 1.
 
-* Liberty copies of ``sky130_fd_sc_hd`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with every ``max_transition`` above 0.75 ns set to 0.75 ns.
-* Run-time copies of the two SRAM views without their 0.04 ns input slew limit on ``addr0``, ``addr1`` and ``wmask0``, because no cell of the library drives such a slew. Those pins fall under the SDC's 0.75 ns limit instead, and sign-off lists them as macro pins.
+* Liberty copies of ``sky130_fd_sc_hd`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with every ``max_transition`` above 0.75 ns set to 0.75 ns. Every other line is the kit's.
 * The SDC fragment ``grade.sdc``, below.
+
+The memories' run-time models are written beside the grade by a step of their own, ``scripts/memory_models.tcl``, because they loosen the kit. They are copies of the two SRAM views without the 0.04 ns input slew limit on ``addr0``, ``addr1`` and ``wmask0``, since no cell of the kit drives such a slew. Those pins fall under the SDC's 0.75 ns limit instead, and sign-off lists them as macro pins. ``make grade`` runs both steps.
 
 .. list-table::
    :header-rows: 1

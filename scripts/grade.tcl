@@ -7,7 +7,6 @@ if {![info exists env(PDK_ROOT)]} {
   exit 1
 }
 set cell_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
@@ -71,27 +70,6 @@ foreach corner $corners {
   puts "grade: $corner: $tightened limits tightened to $data_transition ns, $kept already below"
 }
 
-# Drop the 0.04 ns input slew limit of the memories, which no driving cell meets.
-# The pins then fall under the SDC's limit, and sign-off lists them as macro pins.
-foreach sram $srams {
-  set source $sram_dir/${sram}_TT_1p8V_25C.lib
-  if {![file exists $source]} { fail "missing $source" }
-  set lines {}
-  set dropped {}
-  set group ""
-  foreach line [split [read_text $source] \n] {
-    regexp {^\s*(?:bus|pin)\s*\(\s*([^)]+)\)} $line -> group
-    if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
-      lappend dropped $group
-      continue
-    }
-    lappend lines $line
-  }
-  if {![llength $dropped]} { fail "$source has no 0.04 ns pin limit to drop" }
-  write_text $output/${sram}_TT_1p8V_25C.lib [join $lines \n]
-  puts "grade: $sram: pin limit dropped on [join $dropped {, }]"
-}
-
 # Write the derates and transition limits for the SDC
 set late_cell [format %.4f [expr {(1 + $ocv) * $aging}]]
 set late_macro [format %.4f [expr {(1 + $macro_ocv) * $aging}]]
@@ -150,3 +128,57 @@ set_max_transition -clock_path @CLOCK@ [all_clocks]
 }]
 write_text $output/grade.sdc $fragment
 puts "grade: wrote $output/grade.sdc (slow late cell derate $late_cell, macros $late_macro)"
+
+# Check that no value written is looser than the kit's
+set kit_limit {}
+foreach corner $corners {
+  set source $cell_dir/sky130_fd_sc_hd__$corner.lib
+  set target $output/sky130_fd_sc_hd__$corner.lib
+  set kit_lines [split [read_text $source] \n]
+  set graded_lines [split [read_text $target] \n]
+  if {[llength $kit_lines] != [llength $graded_lines]} {
+    fail "$target has [llength $graded_lines] lines, the kit [llength $kit_lines]"
+  }
+  set pattern {^\s*(?:default_)?max_transition\s*:\s*([-+0-9.eE]+)\s*;}
+  set number 0
+  foreach kit_line $kit_lines graded_line $graded_lines {
+    incr number
+    if {[regexp $pattern $kit_line -> kit_value]} {
+      if {![regexp $pattern $graded_line -> graded_value]} {
+        fail "$target line $number is no longer a transition limit"
+      }
+      if {$graded_value > $kit_value} {
+        fail "$target line $number: max_transition $graded_value is looser than the kit's $kit_value"
+      }
+      if {[regexp {default_max_transition} $kit_line]} {
+        lappend kit_limit $kit_value
+      }
+    } elseif {$graded_line ne $kit_line} {
+      fail "$target line $number differs from the kit in more than a transition limit"
+    }
+  }
+}
+if {[llength $kit_limit] != [llength $corners]} { fail "the kit's cell libraries name no default_max_transition" }
+set kit_limit [tcl::mathfunc::min {*}$kit_limit]
+
+# Late derates must not fall below 1, early ones not rise above it, and the SDC's limits must be within the kit's
+set checked 0
+foreach line [split [read_text $output/grade.sdc] \n] {
+  set line [string trim $line]
+  if {[regexp {^set_timing_derate .*-late\s+\$grade_macro_late\M} $line]} continue
+  if {[regexp {^set_timing_derate .*-late\s+([-+0-9.eE]+)(\s|$)} $line -> value] ||
+      [regexp {^set grade_macro_late\s+([-+0-9.eE]+)$} $line -> value]} {
+    if {$value < 1.0} { fail "grade.sdc: late derate $value is looser than the kit's 1.0: $line" }
+  } elseif {[regexp {^set_timing_derate .*-early\s+([-+0-9.eE]+)(\s|$)} $line -> value]} {
+    if {$value > 1.0} { fail "grade.sdc: early derate $value is looser than the kit's 1.0: $line" }
+  } elseif {[regexp {^set_max_transition\s+(?:-clock_path\s+)?([-+0-9.eE]+)\s} $line -> value]} {
+    if {$value > $kit_limit} { fail "grade.sdc: transition limit $value is looser than the kit's $kit_limit ns: $line" }
+  } elseif {[regexp {^(set_timing_derate|set_max_transition|set grade_macro_late)} $line]} {
+    fail "grade.sdc: cannot judge '$line'"
+  } else {
+    continue
+  }
+  incr checked
+}
+if {$checked == 0} { fail "grade.sdc holds no value to check" }
+puts "grade: $checked values of grade.sdc and every limit of the cell libraries are as tight as the kit's or tighter"
