@@ -201,11 +201,18 @@ equiv-final: final-netlist
 
 # Hand-off views of the final layout
 # The abstract and netlist are written once, and each corner's parasitics and timing model in a session of their own.
+# The model's session reads library copies derated by the grade, and each model is then compared with the timer.
+# Every check runs, and the step fails after the last one if any failed.
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 VIEW_INPUTS := flow/views.tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb
 VIEW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre
 VIEW_REFUSE := not found|does nothing|Error
+VIEW_TIMING_INPUTS := flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb $(CONSTRAINTS) $(GRADE_OUTPUTS)
+
+# Timing model tolerance: setup and hold in ns, clock-to-output as a share of the timer's figure
+MODEL_TOLERANCE := 0.05
+MODEL_RELATIVE := 0.02
 
 views: eco
 	$(STAGE) -name views-abstract -stamp $(VIEWS)/abstract.sha256 -outputs "$(VIEWS)/eru.lef $(VIEWS)/eru.v" \
@@ -214,11 +221,24 @@ views: eco
 	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-$(call timing_field,1,$(view)) \
 	  -stamp $(VIEWS)/eru_$(call timing_field,2,$(view)).sha256 \
 	  -outputs "$(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
-	  -inputs "$(VIEW_INPUTS) $(CONSTRAINTS) $(GRADE_OUTPUTS) $(VIEW_RC_RULES)" -settings "$(PNR_VERSION)" \
-	  -refuse "$(VIEW_REFUSE)" -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) flow/views.tcl &&) true
+	  -inputs "$(VIEW_INPUTS) scripts/grade_commands.tcl scripts/graded_liberty.py $(CONSTRAINTS) $(GRADE_OUTPUTS) $(VIEW_RC_RULES)" \
+	  -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) flow/views.tcl &&) true
+	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-timer-$(call timing_field,1,$(view)) \
+	  -stamp $(VIEWS)/timer_$(call timing_field,2,$(view)).sha256 -outputs "$(VIEWS)/timer_$(call timing_field,2,$(view)).txt" \
+	  -inputs "scripts/model_timing.tcl $(VIEW_TIMING_INPUTS) $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
+	  -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" \
+	  -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) scripts/model_timing.tcl &&) true
+	@status=0; \
 	$(STAGE) -name views-check -stamp $(VIEWS)/check.sha256 -outputs "$(VIEWS)/check.txt" \
 	  -inputs "scripts/check_views.py $(foreach view,$(VIEW_CORNERS),$(addprefix $(VIEWS)/eru_$(call timing_field,2,$(view)),.lib .spef))" \
-	  -- python3 scripts/check_views.py $(VIEWS) --output $(VIEWS)/check.txt
+	  -- python3 scripts/check_views.py $(VIEWS) --output $(VIEWS)/check.txt || status=1; \
+	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-model-$(call timing_field,1,$(view)) \
+	  -stamp $(VIEWS)/model_$(call timing_field,2,$(view)).sha256 -outputs "$(VIEWS)/model_$(call timing_field,2,$(view)).txt" \
+	  -inputs "scripts/compare_model.py scripts/check_views.py $(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/timer_$(call timing_field,2,$(view)).txt" \
+	  -settings "$(MODEL_TOLERANCE) $(MODEL_RELATIVE)" \
+	  -- python3 scripts/compare_model.py $(VIEWS) $(call timing_field,2,$(view)) --tolerance $(MODEL_TOLERANCE) \
+	  --relative $(MODEL_RELATIVE) --output $(VIEWS)/model_$(call timing_field,2,$(view)).txt || status=1;) \
+	exit $$status
 
 # Own target scripts on the final layout
 TARGETS := $(RESULTS)/targets

@@ -111,8 +111,28 @@ foreach lib $corner_libs {
   require_file $lib
 }
 require_corner [lindex $corner_libs 0] $temperature $voltage
+
+# Give the model the grade's cell derates through derated library copies, late for max and early for min.
+# The model's clock-to-output arcs leave out set_timing_derate, while its setup and hold arcs take it in.
+source [file join [file dirname [info script]] .. scripts grade_commands.tcl]
+require_file $GRADE_DIR/grade.sdc
+set factors [grade_cell_factors $GRADE_DIR/grade.sdc $VIEW_ROLE]
+set graded_dir $views_dir/graded_$corner_name
+file mkdir $graded_dir
 foreach lib $corner_libs {
-  read_liberty $lib
+  set target cells
+  foreach name [dict keys $factors] {
+    if {[string match $name* [file tail $lib]]} {
+      set target $name
+    }
+  }
+  foreach side {late early} {
+    set factor [dict get $factors $target $side]
+    set copy $graded_dir/[file rootname [file tail $lib]]_$side.lib
+    puts [exec python3 [file join [file dirname [info script]] .. scripts graded_liberty.py] $lib $copy \
+      --factor $factor --library-name [file rootname [file tail $lib]]_$side]
+    read_liberty [expr {$side eq "late" ? "-max" : "-min"}] $copy
+  }
 }
 read_db $RESULTS_DIR/final.odb
 set spef $views_dir/eru_$corner_name.spef
@@ -141,6 +161,16 @@ set ::clock_tree_built 1
 set ::eru_timing_view 1
 read_sdc $FUNC_SDC
 set_propagated_clock [all_clocks]
+
+# Set the cell derates back to 1, since the library copies carry them. The net derates stay.
+foreach side {late early} {
+  set_timing_derate -cell_delay -$side 1.0
+  foreach target [dict keys $factors] {
+    if {$target ne "cells"} {
+      set_timing_derate -cell_delay -$side 1.0 [get_lib_cells */$target]
+    }
+  }
+}
 
 # Stop on a second corner or a port driver
 if {[llength [sta::corners]] != 1} {
