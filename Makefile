@@ -11,6 +11,7 @@ LANES_DIR := $(BUILD)/lanes
 NETLIST := $(RESULTS)/synth.v
 SYNTH_DIR := $(RESULTS)/synth
 STAGE := tclsh scripts/stage.tcl
+comma := ,
 
 SLOW_CELL_LIB := $(GRADE_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TYPICAL_CELL_LIB := $(GRADE_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -203,12 +204,15 @@ equiv-final: final-netlist
 # The abstract and netlist are written once, and each corner's parasitics and timing model in a session of their own.
 # The model's session reads library copies derated by the grade, and each model is then compared with the timer.
 # Every check runs, and the step fails after the last one if any failed.
+# The hand-off SDC of each mode and corner stands alone, with the clock arrivals of the layout as figures.
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_MODES := func shift
 VIEW_INPUTS := flow/views.tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb
 VIEW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre
 VIEW_REFUSE := not found|does nothing|Error
 VIEW_TIMING_INPUTS := flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb $(CONSTRAINTS) $(GRADE_OUTPUTS)
+view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 # Timing model tolerance: setup and hold in ns, clock-to-output as a share of the timer's figure
 MODEL_TOLERANCE := 0.05
@@ -228,6 +232,12 @@ views: eco
 	  -inputs "scripts/model_timing.tcl $(VIEW_TIMING_INPUTS) $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
 	  -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" \
 	  -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) scripts/model_timing.tcl &&) true
+	$(foreach view,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(STAGE) \
+	  -name views-sdc-$(mode)-$(call timing_field,1,$(view)) -stamp $(VIEWS)/eru_$(mode)_$(call timing_field,2,$(view)).sha256 \
+	  -outputs "$(VIEWS)/eru_$(mode)_$(call timing_field,2,$(view)).sdc $(VIEWS)/arrival_$(mode)_$(call timing_field,2,$(view)).txt" \
+	  -inputs "scripts/handoff_sdc.tcl scripts/grade_commands.tcl $(VIEW_TIMING_INPUTS) $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
+	  -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" \
+	  -- env VIEW_ROLE=$(call timing_field,1,$(view)) VIEW_MODE=$(mode) $(PNR_RUN) scripts/handoff_sdc.tcl &&)) true
 	@status=0; \
 	$(STAGE) -name views-check -stamp $(VIEWS)/check.sha256 -outputs "$(VIEWS)/check.txt" \
 	  -inputs "scripts/check_views.py $(foreach view,$(VIEW_CORNERS),$(addprefix $(VIEWS)/eru_$(call timing_field,2,$(view)),.lib .spef))" \
@@ -238,6 +248,11 @@ views: eco
 	  -settings "$(MODEL_TOLERANCE) $(MODEL_RELATIVE)" \
 	  -- python3 scripts/compare_model.py $(VIEWS) $(call timing_field,2,$(view)) --tolerance $(MODEL_TOLERANCE) \
 	  --relative $(MODEL_RELATIVE) --output $(VIEWS)/model_$(call timing_field,2,$(view)).txt || status=1;) \
+	$(STAGE) -name views-sdc-check -stamp $(VIEWS)/sdc_check.sha256 -outputs "$(VIEWS)/sdc_check.txt" \
+	  -inputs "scripts/check_sdc.py $(VIEWS)/eru.v $(VIEWS)/eru_*_*.sdc $(GRADE_OUTPUTS)" \
+	  -- python3 scripts/check_sdc.py $(VIEWS)/eru.v $(foreach view,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--sdc \
+	  $(VIEWS)/eru_$(mode)_$(call timing_field,2,$(view)).sdc=$(subst $(eval) ,$(comma),$(strip $(call view_libs,$(call timing_field,1,$(view))))))) \
+	  --output $(VIEWS)/sdc_check.txt || status=1; \
 	exit $$status
 
 # Own target scripts on the final layout
