@@ -253,6 +253,9 @@ views: eco
 	  -- python3 scripts/check_sdc.py $(VIEWS)/eru.v $(foreach view,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--sdc \
 	  $(VIEWS)/eru_$(mode)_$(call timing_field,2,$(view)).sdc=$(subst $(eval) ,$(comma),$(strip $(call view_libs,$(call timing_field,1,$(view))))))) \
 	  --output $(VIEWS)/sdc_check.txt || status=1; \
+	$(STAGE) -name views-abstract-check -stamp $(VIEWS)/abstract_check.sha256 -outputs "$(VIEWS)/abstract_check.txt" \
+	  -inputs "scripts/check_abstract.py $(VIEWS)/eru.lef $(FINAL_DEF)" \
+	  -- python3 scripts/check_abstract.py $(VIEWS)/eru.lef $(FINAL_DEF) --output $(VIEWS)/abstract_check.txt || status=1; \
 	exit $$status
 
 # Own target scripts on the final layout
