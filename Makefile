@@ -204,7 +204,8 @@ equiv-final: final-netlist
 # The abstract and netlist are written once, and each corner's parasitics and timing model in a session of their own.
 # The model's session reads library copies derated by the grade, and each model is then compared with the timer.
 # Every check runs, and the step fails after the last one if any failed.
-# The hand-off SDC of each mode and corner stands alone, with the clock arrivals of the layout as figures.
+# The hand-off SDC of each mode and corner stands alone, with the clock arrivals of the layout as figures, and is
+# read in the open timer beside the committed SDC.
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 VIEW_MODES := func shift
@@ -217,6 +218,9 @@ view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAS
 # Timing model tolerance: setup and hold in ns, clock-to-output as a share of the timer's figure
 MODEL_TOLERANCE := 0.05
 MODEL_RELATIVE := 0.02
+
+# Largest port slack difference between a hand-off SDC and the committed one, in ns
+SDC_TOLERANCE := 0.01
 
 views: eco
 	$(STAGE) -name views-abstract -stamp $(VIEWS)/abstract.sha256 -outputs "$(VIEWS)/eru.lef $(VIEWS)/eru.v" \
@@ -249,9 +253,10 @@ views: eco
 	  -- python3 scripts/compare_model.py $(VIEWS) $(call timing_field,2,$(view)) --tolerance $(MODEL_TOLERANCE) \
 	  --relative $(MODEL_RELATIVE) --output $(VIEWS)/model_$(call timing_field,2,$(view)).txt || status=1;) \
 	$(STAGE) -name views-sdc-check -stamp $(VIEWS)/sdc_check.sha256 -outputs "$(VIEWS)/sdc_check.txt" \
-	  -inputs "scripts/check_sdc.py $(VIEWS)/eru.v $(VIEWS)/eru_*_*.sdc $(GRADE_OUTPUTS)" \
-	  -- python3 scripts/check_sdc.py $(VIEWS)/eru.v $(foreach view,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--sdc \
-	  $(VIEWS)/eru_$(mode)_$(call timing_field,2,$(view)).sdc=$(subst $(eval) ,$(comma),$(strip $(call view_libs,$(call timing_field,1,$(view))))))) \
+	  -inputs "scripts/check_sdc.py $(VIEWS)/eru.v $(VIEWS)/eru_*.sdc $(VIEWS)/eru_*.spef $(CONSTRAINTS) $(GRADE_OUTPUTS)" \
+	  -- python3 scripts/check_sdc.py $(VIEWS)/eru.v $(VIEWS) --jobs $(THREADS) --tolerance $(SDC_TOLERANCE) \
+	  $(foreach mode,$(VIEW_MODES),--mode $(mode)=constraints/eru_$(mode).sdc) \
+	  $(foreach view,$(VIEW_CORNERS),--corner $(view)=$(subst $(eval) ,$(comma),$(strip $(call view_libs,$(call timing_field,1,$(view)))))) \
 	  --output $(VIEWS)/sdc_check.txt || status=1; \
 	$(STAGE) -name views-abstract-check -stamp $(VIEWS)/abstract_check.sha256 -outputs "$(VIEWS)/abstract_check.txt" \
 	  -inputs "scripts/check_abstract.py $(VIEWS)/eru.lef $(FINAL_DEF)" \

@@ -55,13 +55,15 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
-# Measure each clock's mean arrival at its registers, midway between early and late.
-# Memories and clock gates are no registers of the tree and are left out.
+# Measure each clock's mean arrival at its registers, early and late.
+# A port delay counts from the late mean in a max check and from the early mean in a min check, as the timer
+# takes a reference pin's arrival. Memories and clock gates are no registers of the tree and are left out.
 set arrivals {}
 set figures {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set total 0.0
+  set late_total 0.0
+  set early_total 0.0
   set count 0
   set earliest {}
   set latest {}
@@ -80,7 +82,8 @@ foreach clock [all_clocks] {
     if {![string is double -strict $late] || ![string is double -strict $early]} {
       fail "no arrival of $name at [get_full_name $pin]"
     }
-    set total [expr {$total + ($late + $early) / 2.0}]
+    set late_total [expr {$late_total + $late}]
+    set early_total [expr {$early_total + $early}]
     incr count
     if {$earliest eq "" || $early < $earliest} {
       set earliest $early
@@ -92,13 +95,16 @@ foreach clock [all_clocks] {
   if {$count == 0} {
     fail "$name reaches no register"
   }
-  dict set arrivals $name [format %.3f [expr {$total / $count}]]
-  lappend figures [format "%-8s %7d %8.3f %8.3f %8.3f" $name $count [dict get $arrivals $name] $earliest $latest]
-  puts "hand-off constraints: $name mean arrival [dict get $arrivals $name] ns over $count registers"
+  dict set arrivals $name late [format %.3f [expr {$late_total / $count}]]
+  dict set arrivals $name early [format %.3f [expr {$early_total / $count}]]
+  lappend figures [format "%-8s %7d %8.3f %8.3f %8.3f %8.3f" $name $count [dict get $arrivals $name early] \
+    [dict get $arrivals $name late] $earliest $latest]
+  puts "hand-off constraints: $name mean arrival [dict get $arrivals $name early] ns early and\
+    [dict get $arrivals $name late] ns late over $count registers"
 }
 set channel [open $views_dir/arrival_${VIEW_MODE}_$corner_name.txt w]
 puts $channel "# Clock arrival at the registers, $VIEW_MODE mode at $corner_name, in ns from the clock edge at the port"
-puts $channel "# clock registers mean earliest latest"
+puts $channel "# clock registers early_mean late_mean earliest latest"
 puts $channel [join $figures \n]
 close $channel
 
@@ -131,9 +137,11 @@ proc expand {path depth} {
       lappend lines "# The grade at the $VIEW_ROLE corner role ($corner_name)"
       lappend lines {*}[grade_commands $GRADE_DIR/grade.sdc $VIEW_ROLE]
     } elseif {[regexp {^source \S*/signoff/\S+$} $line]} {
-      lappend lines "# Arrivals at $corner_name, measured on the final layout, which port delays count from"
-      dict for {clock arrival} $arrivals {
-        lappend lines "set ${clock}_arrival $arrival"
+      lappend lines "# Mean clock arrivals at the registers at $corner_name, measured on the final layout."
+      lappend lines "# Max delays count from the late mean and min delays from the early mean."
+      dict for {clock sides} $arrivals {
+        lappend lines "set ${clock}_late [dict get $sides late]"
+        lappend lines "set ${clock}_early [dict get $sides early]"
       }
     } elseif {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
       if {![dict exists $arrivals $clock]} {
@@ -146,7 +154,8 @@ proc expand {path depth} {
       }
       set clock [dict get $::sides $variable]
       set sign [expr {$kind eq "input" ? "+" : "-"}]
-      lappend lines "$command -clock $clock $side \[expr {$value $sign \$${clock}_arrival}\] $rest"
+      set arrival ${clock}_[expr {$side eq "-max" ? "late" : "early"}]
+      lappend lines "$command -clock $clock $side \[expr {$value $sign \$$arrival}\] $rest"
     } elseif {[regexp {at_mean_arrival|\{\*\}\$\w+_side|^\s*source } $line]} {
       fail "$where: cannot write '$line' without the sign-off helper"
     } else {
