@@ -1,7 +1,9 @@
 ERU integration notes
 =====================
 
-The ERU is delivered as one hardened block, ``eru``, for the module controller's top level. This page tells you what the block needs from the chip around it. The ports, formats and the order rules are in the interface document, and the function in the specification.
+The ERU is delivered as one hardened block, ``eru``, for the module controller's top level. This page tells you what the block needs from the chip around it and how to use its views. The ports, formats and the order rules are in the interface document, and the function in the specification.
+
+The figures on this page come from run views-graded: ``make views`` with the scripts of commit ``46c7876`` on the final database of run eco-margin, copied into ``build/r14c``. The record of that run is ``runs/views-graded.rst``.
 
 Hand-off views
 --------------
@@ -26,15 +28,72 @@ Hand-off views
    * - Parasitics
      - ``views/eru_ss_100C_1v60.spef``, ``views/eru_tt_025C_1v80.spef``, ``views/eru_ff_n40C_1v95.spef``
    * - Constraints
-     - ``constraints/eru_func.sdc``, ``constraints/eru_shift.sdc`` with ``build/grade/grade.sdc``
+     - ``views/eru_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` at each of the three corners
    * - Grade script
      - ``scripts/grade.tcl``
 
-The abstract and the netlist are written once. Each corner's SPEF and timing model are written in a layout session of their own, with only that corner's graded cell library and the kit's RC rules for it (max rules for the slow corner, nom for typical, min for fast). You must not take the models from a session with several corners loaded, because the fast model then carries the slow corner's clock-to-output and hides hold misses at the chip level. The models are written from the functional constraints with ``::eru_timing_view`` set, which leaves out the port driving cells, since a driver on a clock port would be counted into every arc. There is no model of the shift mode.
+The abstract and the netlist are written once. Each corner's SPEF and timing model are written in a layout session of their own, with the kit's RC rules for that corner (max rules for the slow corner, nom for typical, min for fast). You must not take a model from a session with several corners loaded, because the fast model then carries the slow corner's delays and hides hold misses at the chip level. The models are written from the functional constraints without the port driving cells, since a driver on a clock port would be counted into every arc. There is no model of the shift mode.
 
-Each session stops with an error on a missing input, an empty or unwritten view, a second timing corner, an input port with a driver, or a model whose temperature and supply are not those of the corner asked for. ``scripts/check_views.py`` then compares the three corners and writes ``views/check.txt``. It fails unless every model has the same clock-to-output arcs, each shorter at the faster corner, and the total wire capacitance falls from the slow to the fast SPEF. The arcs are compared at an ideal clock edge and the constraints' 20 fF output load. Every view is written again whenever the final database, the constraints, the graded libraries or the scripts change.
+The models carry the long-life grade. The layout tool leaves ``set_timing_derate`` out of a model's clock-to-output arcs, so each model's session reads copies of the corner's graded libraries whose delay tables are scaled by the grade's cell derates, the late copy for max analysis and the early copy for min analysis (``scripts/graded_liberty.py``, with the factors that ``grade.sdc`` sets for the corner). The cell derates are then set back to 1.0 and the net derates stay.
 
-Run views-first (``make views`` at commit ``d8cd015``, on the layout that the flow of that commit builds, final setup WNS -0.604 ns at the slow corner) gave these figures:
+The hand-off SDCs stand alone. ``scripts/handoff_sdc.tcl`` writes one for each mode and corner from the committed mode SDC, with the shared parts, the crossing bounds and the corner's grade written in place, and every comment kept, so each exception keeps its reason. The port budgets count from the mean clock arrival at the registers, which the committed SDCs take from the sign-off command's helper. The hand-off SDCs give that arrival as figures of the layout instead (``core_clk_late``, ``core_clk_early`` and the same for fe_clk). A max delay counts from the late mean and a min delay from the early mean. They also propagate the clocks. You can read them in any SDC reader that runs Tcl, without the sign-off command.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` runs every check and fails after the last one if any failed. Each check fails on a missing or unreadable input as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Report
+     - Fails when
+   * - ``scripts/check_views.py``
+     - ``views/check.txt``
+     - The three models do not have the same clock-to-output arcs, an arc is not shorter at each faster corner, or the wire capacitance does not fall from the slow to the fast SPEF.
+   * - ``scripts/compare_model.py``, with ``scripts/model_timing.tcl``
+     - ``views/model_CORNER.txt``
+     - A port arc of the model (setup and hold of each input, early and late clock-to-output of each output) differs from the timer on the final layout at the same corner by more than 0.05 ns on setup and hold, or by more than 2% of the timer's clock-to-output figure, or an arc is in one and not the other.
+   * - ``scripts/check_sdc.py``
+     - ``views/sdc_check.txt``
+     - A hand-off SDC gives any warning or error in OpenROAD's ``sta`` on ``views/eru.v`` (an unmatched object above all), or a port's worst setup or hold slack differs by more than 0.01 ns from that of the committed SDC with the sign-off helper.
+   * - ``scripts/check_abstract.py``
+     - ``views/abstract_check.txt``
+     - The abstract's size, pins or pin shapes differ from the final DEF, a port is off its side or layer, a met5 strap end has no supply pin, or the obstructions leave any part of li1 to met5 open.
+
+The timer figures of the model check are taken with the whole grade, an ideal edge at each clock port, no clock uncertainty and the constraints' 20 fF output load. An input's figure is the period minus the worst setup slack with a zero input delay, and the negated hold slack.
+
+Figures of run views-graded
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check passed. The model against the timer, as the largest difference of the model's figure from the timer's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Late clock-to-output (ns)
+     - Early clock-to-output (ns)
+   * - ss_100C_1v60
+     - +0.038
+     - +0.037
+     - -0.060 (0.8%)
+     - -0.088 (1.4%)
+   * - tt_025C_1v80
+     - +0.007
+     - +0.007
+     - -0.046 (1.3%)
+     - -0.040 (1.3%)
+   * - ff_n40C_1v95
+     - +0.003
+     - +0.002
+     - -0.032 (1.4%)
+     - -0.019 (1.0%)
+
+Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or ends at a memory. The models' other figures:
 
 .. list-table::
    :header-rows: 1
@@ -44,43 +103,102 @@ Run views-first (``make views`` at commit ``d8cd015``, on the layout that the fl
      - Least early clock-to-output (ns)
      - Total wire capacitance (pF)
    * - ss_100C_1v60
-     - 7.951 (``scan_out[14]``)
-     - 4.261 (``in_ready``)
-     - 1206.1
+     - 8.104 (``scan_out[2]``)
+     - 3.419 (``in_ready``)
+     - 1202.8
    * - tt_025C_1v80
-     - 4.177 (``scan_out[14]``)
-     - 2.238 (``in_ready``)
-     - 1077.6
+     - 3.940 (``scan_out[2]``)
+     - 1.798 (``in_ready``)
+     - 1073.3
    * - ff_n40C_1v95
-     - 2.674 (``scan_out[14]``)
-     - 1.430 (``in_ready``)
-     - 953.3
+     - 2.531 (``scan_out[2]``)
+     - 1.149 (``in_ready``)
+     - 951.5
 
-All 164 clock-to-output arcs (82 output ports, early and late) were shorter at each faster corner, and each SPEF holds the 117,809 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay.
+All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 122,590 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0021 ns of the committed SDCs'. The abstract matched the final DEF in its 172 pins and their shapes.
 
-Note the following limits of the models:
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
 
-* The memories have a typical view only, which every corner's model uses.
-* The models leave out path exceptions with ``-to``, which are the crossing bounds inside the input FIFO. The layout tool warns that a model may then be tighter than the block.
-* The arcs do not carry the grade's derates in full. In a session of the fast corner on run views-first, the timer gave ``out_valid`` an arrival of 2.372 ns early and 2.634 ns late, where the model gives 2.471 and 2.496 ns. The grade's derates must therefore be applied to the block's arcs at the chip level.
-* ``views/eru.v`` is written from the same database as ``final.v``, but only ``final.v`` is run through the equivalence check.
+The models already carry the block's grade, so the chip's own derates must not scale them again. Give the ``eru`` cell a late cell derate of 1.015 and an early one of 1.0 at every corner, in place of the chip's derates. The 1.015 covers the late clock-to-output arcs, which leave out the grade's 5% net derate and are up to 1.4% short of the timer (``signoff/pending`` lists it). The early clock-to-output arcs are shorter than the timer's, and the setup and hold arcs larger, which errs to the safe side. The models hold no clock uncertainty, so the chip's uncertainty applies to the block's arcs as to any other.
+
+The crossing bounds of the input FIFO are left out of the models, as the layout tool leaves out every exception with ``-to``. They lie between registers inside the block, and no port arc passes through them, since every port arc matches the timer. You need not apply them, but ``core_clk`` and ``fe_clk`` must stay asynchronous at the chip level, since the model has no arc between them.
+
+The reset pins have a setup arc against their own clock in the model and no hold arc. The block itself bounds each reset's paths to 9.0 ns from the pin without a clock relation, and the longest took 3.583 ns at the slow corner (``core_rst_n``). Where the chip releases a reset from a register on the same clock, the model's arc applies. Otherwise time the reset path as asynchronous, with ``set_false_path -hold`` and a ``set_max_delay -ignore_clock_latency`` bound of the chip's own.
 
 Clocks
 ------
 
-``core_clk`` and ``fe_clk`` are asynchronous to each other. The only crossing is the input FIFO, and every crossing path is bounded to 9.0 ns in the constraints. The port budgets (7.2 ns on ``in_*`` against fe_clk, 4.8 ns on ``out_*`` against core_clk) count from the mean arrival of the clock at the block's registers, not from the clock pin. The aggregator and the head-link block must therefore be clocked from trees balanced to that arrival. The block's insertion delay at each corner is reported by the clock target script and must be given to the chip's clock tree.
+``core_clk`` and ``fe_clk`` are asynchronous to each other. The only crossing is the input FIFO, and every crossing path is bounded to 9.0 ns in the constraints. The port budgets (7.2 ns on ``in_*`` against fe_clk, 4.8 ns on ``out_*`` against core_clk) count from the mean arrival of the clock at the block's registers, not from the clock pin. The aggregator and the head-link block must therefore be clocked from trees balanced to that arrival, which is also the insertion delay that the chip's tree must balance the block against.
+
+The arrivals below count from the clock edge at the block's port. They include the grade's derates and the SDC's ``sky130_fd_sc_hd__buf_4`` driving the clock port, and they take the registers' rising edges without the memories and the unit clock gates. They are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk mean, early / late (ns)
+     - core_clk earliest, latest (ns)
+     - fe_clk mean, early / late (ns)
+     - fe_clk earliest, latest (ns)
+   * - ss_100C_1v60
+     - 4.817 / 5.674
+     - 4.565, 6.144
+     - 2.362 / 2.780
+     - 2.340, 2.953
+   * - tt_025C_1v80
+     - 2.530 / 2.796
+     - 2.398, 2.965
+     - 1.265 / 1.398
+     - 1.253, 1.473
+   * - ff_n40C_1v95
+     - 1.616 / 1.787
+     - 1.525, 1.862
+     - 0.816 / 0.902
+     - 0.809, 0.940
+
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF. The clock target script's core_clk insertion delay (3.27 ns at the slow corner on run eco-margin) is taken without wires and is not the figure to balance against.
 
 Resets
 ------
 
-Both resets are asynchronous, active low, and at least 8 fe_clk cycles (128 ns) long. Either can be asserted alone. The head-link block must be reset with ``core_rst_n``, and the front-end aggregator with ``fe_rst_n``. After its reset the aggregator must start with a packet header.
+Both resets are asynchronous and active low. Each must stay low for at least 8 fe_clk cycles (128 ns), with both clocks running, because the flush that one reset sends into the other domain counts clock edges. Either can be asserted alone, and no order is required between them, in assertion or release. The head-link block must be reset with ``core_rst_n``, and the front-end aggregator with ``fe_rst_n``. After its reset the aggregator must start with a packet header.
+
+In test mode the reset synchronisers are bypassed, so the tester drives every reset pin of the flops from the port, with the clocks stopped.
 
 Test
 ----
 
-``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz. Chains 0 to 14 are clocked by core_clk and chain 15 by fe_clk, each at most 1,300 flops long. The chain order is written to ``build/eru/scan_chains.txt``. Each chain ends on a flop with a reset, so ``scan_out`` is defined after reset in operation.
+``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run eco-margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 14 (``scan_in[14:0]``, ``scan_out[14:0]``)
+     - core_clk
+     - 1,067 to 1,073
+   * - 15 (``scan_in[15]``, ``scan_out[15]``)
+     - fe_clk
+     - 1,059
+
+The chain order is written to ``build/eru/scan_chains.txt``. Each chain ends on a flop with a reset, so ``scan_out`` is defined after reset in operation. Hold ``scan_en`` at 0 in operation. Time the shift mode with ``views/eru_shift_CORNER.sdc`` on the netlist and SPEF, since no model covers it.
 
 Power
 -----
 
-The supply pins (``VDD``, ``VSS``, joined to ``vccd1`` and ``vssd1`` of the kit's standard cells and memories) are the met4 and met5 core ring and a 5 um stub at each end of every met5 strap on the west and east die edges, 158 for ``VDD`` and 160 for ``VSS``. You must connect the chip's grid to the ring and to every strap end. The static IR drop inside the block is computed with these pins as the only feed. The chip's own drop adds to it, so the chip's share of the limit must allow for the block's figure in the README.
+The supply pins (``VDD``, ``VSS``, joined to ``vccd1`` and ``vssd1`` of the kit's standard cells and memories) are the met4 and met5 core ring and both ends of every met5 strap on the west and east die edges. Each strap end is a 5 um stub. ``VDD`` has 79 straps (158 ends) and ``VSS`` 80 (160 ends). You must connect the chip's grid to the ring and to every strap end. The static IR drop inside the block is computed with these pins as the only feed. The chip's own drop adds to it, so the chip's share of the limit must allow for the block's figure in the README.
+
+The abstract's obstructions cover the whole die on every layer from li1 to met5, and on the wells. Its signal pins are met3 shapes on the west edge (``in_*``) and the east edge (``out_*``), and met2 shapes on the south edge for the clocks, resets, ``test_mode`` and the scan ports. Reach them from outside the block's edge.
+
+Limits of the views
+-------------------
+
+* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On run views-graded no port arc starts or ends at a memory.
+* The late clock-to-output arcs leave out the grade's net derate and are up to 1.4% short of the timer. The early ones are up to 1.4% short too, which errs to the safe side for hold.
+* The models leave out the exceptions with ``-to`` (the crossing bounds) and give the reset pins a clock-relative setup arc in place of the block's 9.0 ns bound.
+* There is no timing model of the shift mode.
+* ``views/eru.v`` holds the fill and tap cells, which have no timing view and link as black boxes in a timer. It is written from the same database as ``final.v``, but only ``final.v`` is run through the equivalence check.
+* The hand-off SDCs' arrivals are those of the layout they were written from. A new layout needs ``make views`` again.

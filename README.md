@@ -4,7 +4,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Routed layout](runs/eru-layout.png)
 
-**Status: signed off.** The whole sign-off run on the routed full-size design, run eco-margin, ends in SIGNOFF PASS: 29 checks pass in both modes at every corner, DRC, LVS, IR drop and the mutant bars included. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 3105.4 x 2218.7 um (6.890 mm2, aspect 1.400), as derived in the [floorplan](doc/floorplan.rst). Open: the project's own clock skew target misses by 27 ps at the slow corner, the clock trunks keep their wide rule on met4 only (44.7% of trunk wire against 100%), and the unit clock gates stand beside their units rather than at the clock root; `signoff/pending` gives each with its figure and reason.
+**Status: signed off.** The whole sign-off run on the routed full-size design, run eco-margin, ends in SIGNOFF PASS: 29 checks pass in both modes at every corner, DRC, LVS, IR drop and the mutant bars included. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 3105.4 x 2218.7 um (6.890 mm2, aspect 1.400), as derived in the [floorplan](doc/floorplan.rst). Open: the project's own clock skew target misses by 27 ps at the slow corner, the clock trunks keep their wide rule on met4 only (44.7% of trunk wire against 100%), the unit clock gates stand beside their units rather than at the clock root, and the hand-off timing models' late clock-to-output arcs are up to 1.4% short of the timer, which the chip covers with a late derate of 1.015 on the block. `signoff/pending` gives each with its figure and reason.
 
 The figures below come from run eco-margin, the layout of the flow at commit `6b8f140`, and from the whole sign-off run on it (`build/signoff/whole2`). The runs are recorded in [runs/](runs/README.rst); `runs/route-signoff.rst` summarises the runs that closed the layout and both whole sign-off runs, and `runs/whole-signoff.txt` is the excerpt of the last one. `make` in `build/eru` builds the same flow at 8 threads: the CI rehearsal from a clean clone of commit `ed804c1`, with an empty home folder, rebuilt it and passed, and its layout sign-off checks read the same setup slack (+0.0077 ns) as the whole run.
 
@@ -47,7 +47,7 @@ The testbench, the latency bench and the reset X bench take their packet source,
 - the pass and fail procedures of the floorplan check against those of the target scripts, which end with other exit codes
 - the scan shift bench against itself and against the X bench's opening lines
 
-Known weaknesses: the hand-off timing models leave out the grade's derates on their early arcs (about 0.1 ns long on the one port compared) and the crossing bounds; the flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers; layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
+Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (run views-graded, see the [integration notes](doc/integration.rst)). The views' timer puts core_clk's registers 4.565 to 6.144 ns after the clock port at the slow corner on run eco-margin, well above the clock target script's insertion delay of 3.27 ns, because that script's session never reads its extraction back and so times the tree without wires (a probe read 3.081 ns at one register without the SPEF and 5.530 ns with it). Its clock figures are therefore not yet trusted. The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers; layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
 
 ## Using the repository
 
@@ -56,13 +56,14 @@ Known weaknesses: the hand-off timing models leave out the grade's derates on th
 | `make ci` | The test command: model self-test, bench, coverage and mutants, latency and reset X benches, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
 | `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views, the whole sign-off and the project's target scripts |
 | `make synth`, `make place`, `make route` | One stage and the stages before it; a stage reruns only when the content of its inputs changes |
+| `make views` | The abstract, netlist, timing models, parasitics and stand-alone SDCs of the final layout, and their checks against it |
 | `make signoff` | The sign-off command on the final layout, then the project's own target scripts; it fails where a target script misses |
 
 Results go to `build/`, which may be a link to a cache folder. `build/eru/` holds each stage's database and DEF. `make RESULTS=build/NAME` builds into another folder, and `signoff run signoff/eru.toml -D results=NAME` judges it. Layout stages repeat exactly only at a fixed `THREADS` (8 by default); another count runs them again.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its configuration is `signoff/eru.toml`, which includes the specification's limits in `signoff/eru.limits.toml`), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, the GDS merge and the target scripts, Verilator, and Python 3 for the reference model. The sky130A kit is read from `$PDK_ROOT`.
+The project needs the installed sign-off command `signoff` (its configuration is `signoff/eru.toml`, which includes the specification's limits in `signoff/eru.limits.toml`), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, the GDS merge and the target scripts, OpenROAD's `sta` for the check of the hand-off SDCs, Verilator, and Python 3 for the reference model. The sky130A kit is read from `$PDK_ROOT`.
 
 ## Documents
 
