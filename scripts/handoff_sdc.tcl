@@ -169,7 +169,12 @@ proc expand {path depth} {
 }
 
 set ::sides {}
-set body [expand $mode_sdc 0]
+set body {}
+foreach line [expand $mode_sdc 0] {
+  if {$line ne "" || [lindex $body end] ne ""} {
+    lappend body $line
+  }
+}
 
 # Propagate the built tree right after the clocks
 set last_clock [lindex [lsearch -all -regexp $body {^create_clock }] end]
