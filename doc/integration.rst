@@ -3,7 +3,7 @@ ERU integration notes
 
 The ERU is delivered as one hardened block, ``eru``, for the module controller's top level. This page tells you what the block needs from the chip around it and how to use its views. The ports, formats and the order rules are in the interface document, and the function in the specification.
 
-The figures on this page come from run views-graded: ``make views`` with the scripts of commit ``46c7876`` on the final database of run eco-margin, copied into ``build/r14c``. The record of that run is ``runs/views-graded.rst``.
+The figures on this page come from run views-graded: ``make views`` with the scripts of commit ``8743fa3`` on the final database of run eco-margin, copied into ``build/r14c``. The record of that run is ``runs/views-graded.rst``.
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Hand-off views with the grade
 =============================
 
-Run views-graded is ``make views RESULTS=build/r14c THREADS=4`` with the scripts of commit ``46c7876``, on a copy of run eco-margin's ``final.odb`` and ``final.def`` in ``build/r14c``. The layout stages were not run again (``make -o eco``). The graded libraries came from ``make grade`` at commit ``02dad4f``. The whole step took 6.5 minutes, most of it the SDC check's twelve timer sessions.
+Run views-graded is ``make views RESULTS=build/r14c THREADS=4`` with the scripts of commit ``8743fa3``, on a copy of run eco-margin's ``final.odb`` and ``final.def`` in ``build/r14c``. The layout stages were not run again (``make -o eco``). The graded libraries came from ``make grade`` at commit ``02dad4f``. Stages whose inputs had not changed since earlier runs of the same step were kept. A run of every stage took 6.5 minutes, most of it the SDC check's twelve timer sessions.
 
 Models
 ------
