@@ -11,6 +11,7 @@ LANES_DIR := $(BUILD)/lanes
 NETLIST := $(RESULTS)/synth.v
 SYNTH_DIR := $(RESULTS)/synth
 STAGE := tclsh scripts/stage.tcl
+comma := ,
 
 SLOW_CELL_LIB := $(GRADE_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TYPICAL_CELL_LIB := $(GRADE_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -18,10 +19,10 @@ FAST_CELL_LIB := $(GRADE_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 MACRO_LIBS := $(GRADE_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 GRADE_OUTPUTS := $(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(MACRO_LIBS) $(GRADE_DIR)/grade.sdc
-KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+KIT_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+KIT_MACRO_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 FUNC_SDC := constraints/eru_func.sdc
 SHIFT_SDC := constraints/eru_shift.sdc
@@ -35,17 +36,22 @@ export TYPICAL_LIBS := $(TYPICAL_CELL_LIB) $(MACRO_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIB) $(MACRO_LIBS)
 export GRADE_ROLE := slow
 
-.PHONY: all ci grade synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
+.PHONY: all ci grade memory-models synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
 	check_floorplan picture picture-place picture-final \
 	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency gate-check xcheck scan-check targets function \
 	early-place layout-checks readme-picture sram_lef
 
 all: synth-timing equiv signoff
 
-# Grade
-grade:
-	$(STAGE) -name grade -stamp $(GRADE_DIR)/grade.sha256 -outputs "$(GRADE_OUTPUTS)" \
-	  -inputs "scripts/grade.tcl $(KIT_LIBS)" -- tclsh scripts/grade.tcl $(GRADE_DIR)
+# Grade, which only tightens the kit, and the memories' run-time models beside it
+grade: memory-models
+	$(STAGE) -name grade -stamp $(GRADE_DIR)/grade.sha256 \
+	  -outputs "$(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(GRADE_DIR)/grade.sdc" \
+	  -inputs "scripts/grade.tcl $(KIT_CELL_LIBS)" -- tclsh scripts/grade.tcl $(GRADE_DIR)
+
+memory-models:
+	$(STAGE) -name memory-models -stamp $(GRADE_DIR)/memory.sha256 -outputs "$(MACRO_LIBS)" \
+	  -inputs "scripts/memory_models.tcl $(KIT_MACRO_LIBS)" -- tclsh scripts/memory_models.tcl $(GRADE_DIR)
 
 # Synthesis
 SYNTH_INPUTS := rtl/*.sv tools/synth.tcl $(CONSTRAINTS) $(SLOW_LIBS)
@@ -196,11 +202,25 @@ equiv-final: final-netlist
 
 # Hand-off views of the final layout
 # The abstract and netlist are written once, and each corner's parasitics and timing model in a session of their own.
+# The model's session reads library copies derated by the grade, and each model is then compared with the timer.
+# Every check runs, and the step fails after the last one if any failed.
+# The hand-off SDC of each mode and corner stands alone, with the clock arrivals of the layout as figures, and is
+# read in the open timer beside the committed SDC.
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_MODES := func shift
 VIEW_INPUTS := flow/views.tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb
 VIEW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre
 VIEW_REFUSE := not found|does nothing|Error
+VIEW_TIMING_INPUTS := flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb $(CONSTRAINTS) $(GRADE_OUTPUTS)
+view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+# Timing model tolerance: setup and hold in ns, clock-to-output as a share of the timer's figure
+MODEL_TOLERANCE := 0.05
+MODEL_RELATIVE := 0.02
+
+# Largest port slack difference between a hand-off SDC and the committed one, in ns
+SDC_TOLERANCE := 0.01
 
 views: eco
 	$(STAGE) -name views-abstract -stamp $(VIEWS)/abstract.sha256 -outputs "$(VIEWS)/eru.lef $(VIEWS)/eru.v" \
@@ -209,11 +229,39 @@ views: eco
 	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-$(call timing_field,1,$(view)) \
 	  -stamp $(VIEWS)/eru_$(call timing_field,2,$(view)).sha256 \
 	  -outputs "$(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
-	  -inputs "$(VIEW_INPUTS) $(CONSTRAINTS) $(GRADE_OUTPUTS) $(VIEW_RC_RULES)" -settings "$(PNR_VERSION)" \
-	  -refuse "$(VIEW_REFUSE)" -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) flow/views.tcl &&) true
+	  -inputs "$(VIEW_INPUTS) scripts/grade_commands.tcl scripts/graded_liberty.py $(CONSTRAINTS) $(GRADE_OUTPUTS) $(VIEW_RC_RULES)" \
+	  -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) flow/views.tcl &&) true
+	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-timer-$(call timing_field,1,$(view)) \
+	  -stamp $(VIEWS)/timer_$(call timing_field,2,$(view)).sha256 -outputs "$(VIEWS)/timer_$(call timing_field,2,$(view)).txt" \
+	  -inputs "scripts/model_timing.tcl $(VIEW_TIMING_INPUTS) $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
+	  -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" \
+	  -- env VIEW_ROLE=$(call timing_field,1,$(view)) $(PNR_RUN) scripts/model_timing.tcl &&) true
+	$(foreach view,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(STAGE) \
+	  -name views-sdc-$(mode)-$(call timing_field,1,$(view)) -stamp $(VIEWS)/eru_$(mode)_$(call timing_field,2,$(view)).sha256 \
+	  -outputs "$(VIEWS)/eru_$(mode)_$(call timing_field,2,$(view)).sdc $(VIEWS)/arrival_$(mode)_$(call timing_field,2,$(view)).txt" \
+	  -inputs "scripts/handoff_sdc.tcl scripts/grade_commands.tcl $(VIEW_TIMING_INPUTS) $(VIEWS)/eru_$(call timing_field,2,$(view)).spef" \
+	  -settings "$(PNR_VERSION)" -refuse "$(VIEW_REFUSE)" \
+	  -- env VIEW_ROLE=$(call timing_field,1,$(view)) VIEW_MODE=$(mode) $(PNR_RUN) scripts/handoff_sdc.tcl &&)) true
+	@status=0; \
 	$(STAGE) -name views-check -stamp $(VIEWS)/check.sha256 -outputs "$(VIEWS)/check.txt" \
 	  -inputs "scripts/check_views.py $(foreach view,$(VIEW_CORNERS),$(addprefix $(VIEWS)/eru_$(call timing_field,2,$(view)),.lib .spef))" \
-	  -- python3 scripts/check_views.py $(VIEWS) --output $(VIEWS)/check.txt
+	  -- python3 scripts/check_views.py $(VIEWS) --output $(VIEWS)/check.txt || status=1; \
+	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-model-$(call timing_field,1,$(view)) \
+	  -stamp $(VIEWS)/model_$(call timing_field,2,$(view)).sha256 -outputs "$(VIEWS)/model_$(call timing_field,2,$(view)).txt" \
+	  -inputs "scripts/compare_model.py scripts/check_views.py $(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/timer_$(call timing_field,2,$(view)).txt" \
+	  -settings "$(MODEL_TOLERANCE) $(MODEL_RELATIVE)" \
+	  -- python3 scripts/compare_model.py $(VIEWS) $(call timing_field,2,$(view)) --tolerance $(MODEL_TOLERANCE) \
+	  --relative $(MODEL_RELATIVE) --output $(VIEWS)/model_$(call timing_field,2,$(view)).txt || status=1;) \
+	$(STAGE) -name views-sdc-check -stamp $(VIEWS)/sdc_check.sha256 -outputs "$(VIEWS)/sdc_check.txt" \
+	  -inputs "scripts/check_sdc.py $(VIEWS)/eru.v $(VIEWS)/eru_*.sdc $(VIEWS)/eru_*.spef $(CONSTRAINTS) $(GRADE_OUTPUTS)" \
+	  -- python3 scripts/check_sdc.py $(VIEWS)/eru.v $(VIEWS) --jobs $(THREADS) --tolerance $(SDC_TOLERANCE) \
+	  $(foreach mode,$(VIEW_MODES),--mode $(mode)=constraints/eru_$(mode).sdc) \
+	  $(foreach view,$(VIEW_CORNERS),--corner $(view)=$(subst $(eval) ,$(comma),$(strip $(call view_libs,$(call timing_field,1,$(view)))))) \
+	  --output $(VIEWS)/sdc_check.txt || status=1; \
+	$(STAGE) -name views-abstract-check -stamp $(VIEWS)/abstract_check.sha256 -outputs "$(VIEWS)/abstract_check.txt" \
+	  -inputs "scripts/check_abstract.py $(VIEWS)/eru.lef $(FINAL_DEF)" \
+	  -- python3 scripts/check_abstract.py $(VIEWS)/eru.lef $(FINAL_DEF) --output $(VIEWS)/abstract_check.txt || status=1; \
+	exit $$status
 
 # Own target scripts on the final layout
 TARGETS := $(RESULTS)/targets
