@@ -109,3 +109,33 @@ Each row below is a failing case of the plan, worked through against the require
      - Bench run ``resets``
 
 Checked and found sound in the first round: macro area and outline under 7 mm2, the empty-pipeline latency, the gain address split, the staging word, the residual formula and the kinematic inequality, throughput at L = 2 to 4, port budgets, the half-cycle gain read (on the typical-only SRAM model, so an estimate), IR drop with the ring as the only feed, the idle power ratio and scan chain lengths.
+
+Unit clock gates beside their units
+-----------------------------------
+
+The plan put each unit clock gate at the clock root, so that the trunk to a unit stops when the unit is idle. Built that way (run cts-root-gates), every gate enable crossed the die from its unit to the root against a clock about 3 ns earlier than that of its launching registers, and the staging gate's enable missed setup by 3 ns. The gates were therefore placed beside their units, each with a trunk buffer after it, and the tree from the root to the ten gates and to the ungated registers runs ungated. The change was read against the requirements alone, in the same way as the plan, and gave the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The tree builder balances the ungated registers against the ten gated branches on estimated wires. Routed on the wide trunks at the aged slow corner, the sinks spread by more than the 0.6 ns skew target, and the tree's depth puts insertion above 4.5 ns.
+     - serious
+     - None in this release. Four attempts on the tree missed (see the runs record of the trunk and clock tree runs), and the item stands open with its figures.
+     - ``make clock-targets`` on the final layout, every corner and mode
+   * - 21
+     - The trunk from the root to the gates is never gated, so idle clock power carries that part of the double-width trunk wire, and the move of the trunks to met5 adds capacitance.
+     - moderate
+     - None needed if the idle ratio holds. The ungated part from the root to the gates is a small share of the trunk wire.
+     - ``make idle-ratio`` on the final layout, with the trunks at double width on met4 and met5
+   * - 22
+     - ``test_mode`` opens every gate, so in capture a gate's enable logic is not observed. A stuck-at fault on a gate enable, or on its reset term, escapes scan test, and in the field that unit gets no clock.
+     - moderate
+     - None in the RTL, which is frozen. The enable logic is checked by the functional testbench and by the clock gate checks, and the integration notes list the escape.
+     - ``make gate-check``; integration notes, test mode

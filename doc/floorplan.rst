@@ -106,7 +106,14 @@ Pins
 Power grid
 ----------
 
-The grid (``flow/pdn.tcl``) has met1 rails, met4 straps (1.6 um every 54.28 um, shared with signals) and met5 straps (4.8 um every 27.2 um for each net). The met5 straps were widened from 3.2 um for IR drop, which they barely moved (3.21% to 3.18% at the centre memory with the ring alone as the feed). A met4/met5 ring 4 um outside the core carries the block's supply pins, and so does the last 5 um of every met5 strap at the west and east die edges, where the straps end. The ring's met5 sides are the north and south ones, so with the ring alone as the feed the current reached the centre through the thin met4 straps, and the centre memory dropped 3.2%. The met5 straps pass over the SRAMs and are joined to their met4 ``vccd1`` and ``vssd1`` pins.
+The grid (``flow/pdn.tcl``) has met1 rails, met4 straps (1.6 um every 54.28 um, shared with signals) and met5 straps (3.2 um every 54.4 um for each net, so that a VDD and a VSS strap alternate 27.2 um apart). A met4/met5 ring 4 um outside the core carries the block's supply pins, and so does the last 5 um of every met5 strap at the west and east die edges, where the straps end. The ring's met5 sides are the north and south ones, so with the ring alone as the feed the current reached the centre through the thin met4 straps, and the centre memory dropped 3.2%. The met5 straps pass over the SRAMs and are joined to their met4 ``vccd1`` and ``vssd1`` pins.
+
+The met5 pitch is set by the clock trunks, which share met5 with the straps. A trunk wire at double width and spacing is 3.2 um wide and keeps 3.2 um from every other shape, so one wire needs 9.6 um between two straps and three wires need 22.4 um. The 24 um left between 3.2 um straps 27.2 um apart holds three. The earlier grid of 4.8 um straps 13.6 um apart left 8.8 um, in which no trunk wire fits, and the router then drew every met5 trunk run at the layer's own width. IR drop was 0.21% on that grid, against a limit of 3%, so the grid was thinned to the trunks' need.
+
+Clock trunks
+------------
+
+The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing on every layer. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net by layer, width and spacing, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
 
 Scan
 ----
@@ -134,7 +141,9 @@ Placement (``flow/place.tcl``) places globally for timing, stitches the scan cha
    * - Global route overflow against the adjusted capacity
      - 1,434 tracks on 1,214 gcell edges
    * - Global route overflow against the real capacity
-     - none The picture is drawn by ``flow/picture.tcl`` (``make picture``) from ``build/eru/place.def`` and is not committed.
+     - none
+
+The picture is drawn by ``flow/picture.tcl`` (``make picture``) from ``build/eru/place.def`` and is not committed.
 
 Floorplan check
 ---------------

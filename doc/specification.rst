@@ -321,6 +321,8 @@ Clock gating
 
 Each unit (splitter, corrector with its macros, staging, precompute, each lane, the scorer's issue, minimum and kinematic logic, formatter) has a unit clock gate, placed beside the unit with a trunk buffer after it, so its branch of the tree stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and, for every unit but the formatter, during a core reset. The formatter's gate stays closed in a reset. The precompute, lane and scorer gates take the reset term from a register beside the gate (eru_gate_reset), which holds the gate open for one cycle after release. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.
 
+The gates stand beside their units and not at the clock root. An enable formed in a unit and taken to a gate at the root would cross the die against a clock about 3 ns earlier than that of the registers that launch it, and it missed setup by 3 ns when built so. The tree from the root to the gates is therefore not gated, and the idle power target is measured with it running (see the design review, Unit clock gates beside their units).
+
 Every gate but the formatter's must be enabled from the sixth core_clk edge of a core reset until the reset is released, because the synchronised reset of the table path reaches the splitter and corrector on the fifth edge.
 
 Once the ERU is idle, every unit gate is closed. Count from the later of the last beat taken on ``in_*`` and the last beat sent on ``out_*``, with ``in_valid`` low and every record due sent. From the 32nd core cycle on, every unit clock enable must be low, and it stays low until ``in_valid`` rises or a reset is asserted. The last entry to pass is one that ends without a record (a configuration write or a dropped event), and it needs at most 24 of those cycles:
