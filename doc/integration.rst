@@ -3,7 +3,7 @@ ERU integration notes
 
 The ERU is delivered as one hardened block, ``eru``, for the module controller's top level. This page tells you what the block needs from the chip around it and how to use its views. The ports, formats and the order rules are in the interface document, and the function in the specification.
 
-The figures on this page come from run views-graded: ``make views`` with the scripts of commit ``8743fa3`` on the final database of run eco-margin, copied into ``build/r14c``. The record of that run is ``runs/views-graded.rst``.
+The figures on this page come from the views of run trunk-met5 (``make views`` with the scripts of commit ``7b13591``), written from the final database of run trunk-met5 in ``build/r15``. Run trunk-met5 is the layout flow of commit ``666e9cb``, with 3.2 um met5 straps and the clock trunks on met4 and met5. The views and their checks are recorded in the run record "Hand-off views of run trunk-met5".
 
 Hand-off views
 --------------
@@ -64,8 +64,8 @@ Checks of the views
 
 The timer figures of the model check are taken with the whole grade, an ideal edge at each clock port, no clock uncertainty and the constraints' 20 fF output load. An input's figure is the period minus the worst setup slack with a zero input delay, and the negated hold slack.
 
-Figures of run views-graded
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the views of run trunk-met5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check passed. The model against the timer, as the largest difference of the model's figure from the timer's:
 
@@ -78,20 +78,20 @@ Every check passed. The model against the timer, as the largest difference of th
      - Late clock-to-output (ns)
      - Early clock-to-output (ns)
    * - ss_100C_1v60
-     - +0.038
-     - +0.037
-     - -0.060 (0.8%)
-     - -0.088 (1.4%)
+     - +0.0307
+     - +0.0351
+     - -0.0575 (0.8%)
+     - -0.0844 (1.3%)
    * - tt_025C_1v80
-     - +0.007
-     - +0.007
-     - -0.046 (1.3%)
-     - -0.040 (1.3%)
+     - +0.0058
+     - +0.0060
+     - -0.0445 (1.2%)
+     - -0.0412 (1.2%)
    * - ff_n40C_1v95
-     - +0.003
-     - +0.002
-     - -0.032 (1.4%)
-     - -0.019 (1.0%)
+     - +0.0026
+     - +0.0027
+     - -0.0301 (1.3%)
+     - -0.0208 (1.0%)
 
 Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or ends at a memory. The models' other figures:
 
@@ -103,28 +103,28 @@ Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or end
      - Least early clock-to-output (ns)
      - Total wire capacitance (pF)
    * - ss_100C_1v60
-     - 8.104 (``scan_out[2]``)
-     - 3.419 (``in_ready``)
-     - 1202.8
+     - 9.067 (``scan_out[5]``)
+     - 4.007 (``in_ready``)
+     - 1206.3
    * - tt_025C_1v80
-     - 3.940 (``scan_out[2]``)
-     - 1.798 (``in_ready``)
-     - 1073.3
+     - 4.306 (``scan_out[5]``)
+     - 2.057 (``in_ready``)
+     - 1076.0
    * - ff_n40C_1v95
-     - 2.531 (``scan_out[2]``)
-     - 1.149 (``in_ready``)
-     - 951.5
+     - 2.749 (``scan_out[5]``)
+     - 1.316 (``in_ready``)
+     - 954.6
 
-All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 122,590 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0021 ns of the committed SDCs'. The abstract matched the final DEF in its 172 pins and their shapes.
+All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 122,996 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0036 ns of the committed SDCs'. The abstract matched the final DEF in its size (3105.44 x 2218.72 um), its 172 pins and their shapes.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The models already carry the block's grade, so the chip's own derates must not scale them again. Give the ``eru`` cell a late cell derate of 1.015 and an early one of 1.0 at every corner, in place of the chip's derates. The 1.015 covers the late clock-to-output arcs, which leave out the grade's 5% net derate and are up to 1.4% short of the timer (``signoff/pending`` lists it). The early clock-to-output arcs are shorter than the timer's, and the setup and hold arcs larger, which errs to the safe side. The models hold no clock uncertainty, so the chip's uncertainty applies to the block's arcs as to any other.
+The models already carry the block's grade, so the chip's own derates must not scale them again. Give the ``eru`` cell a late cell derate of 1.015 and an early one of 1.0 at every corner, in place of the chip's derates. The 1.015 covers the late clock-to-output arcs, which leave out the grade's 5% net derate and are up to 1.3% short of the timer (the timer's figure is at most 1.0130 times the model's, at the fast corner). ``signoff/pending`` lists it. The early clock-to-output arcs are shorter than the timer's, and the setup and hold arcs larger, which errs to the safe side. The models hold no clock uncertainty, so the chip's uncertainty applies to the block's arcs as to any other.
 
 The crossing bounds of the input FIFO are left out of the models, as the layout tool leaves out every exception with ``-to``. They lie between registers inside the block, and no port arc passes through them, since every port arc matches the timer. You need not apply them, but ``core_clk`` and ``fe_clk`` must stay asynchronous at the chip level, since the model has no arc between them.
 
-The reset pins have a setup arc against their own clock in the model and no hold arc. The block itself bounds each reset's paths to 9.0 ns from the pin without a clock relation, and the longest took 3.583 ns at the slow corner (``core_rst_n``). Where the chip releases a reset from a register on the same clock, the model's arc applies. Otherwise time the reset path as asynchronous, with ``set_false_path -hold`` and a ``set_max_delay -ignore_clock_latency`` bound of the chip's own.
+The reset pins have a setup arc against their own clock in the model and no hold arc. The block itself bounds each reset's paths to 9.0 ns from the pin without a clock relation, and the longest took 3.369 ns at the slow corner (``core_rst_n``). Where the chip releases a reset from a register on the same clock, the model's arc applies. Otherwise time the reset path as asynchronous, with ``set_false_path -hold`` and a ``set_max_delay -ignore_clock_latency`` bound of the chip's own.
 
 Clocks
 ------
@@ -142,22 +142,22 @@ The arrivals below count from the clock edge at the block's port. They include t
      - fe_clk mean, early / late (ns)
      - fe_clk earliest, latest (ns)
    * - ss_100C_1v60
-     - 4.817 / 5.674
-     - 4.565, 6.144
-     - 2.362 / 2.780
-     - 2.340, 2.953
+     - 5.140 / 6.059
+     - 4.600, 6.542
+     - 3.002 / 3.538
+     - 2.950, 3.652
    * - tt_025C_1v80
-     - 2.530 / 2.796
-     - 2.398, 2.965
-     - 1.265 / 1.398
-     - 1.253, 1.473
+     - 2.658 / 2.938
+     - 2.410, 3.110
+     - 1.550 / 1.713
+     - 1.527, 1.758
    * - ff_n40C_1v95
-     - 1.616 / 1.787
-     - 1.525, 1.862
-     - 0.816 / 0.902
-     - 0.809, 0.940
+     - 1.700 / 1.879
+     - 1.552, 1.969
+     - 0.996 / 1.101
+     - 0.980, 1.121
 
-core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF. The clock target script's core_clk insertion delay (3.27 ns at the slow corner on run eco-margin) is taken without wires and is not the figure to balance against.
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF. The clock target script also brings its extraction to the timer through a SPEF, so its figures and these arrivals agree in method.
 
 Resets
 ------
@@ -169,7 +169,7 @@ In test mode the reset synchronisers are bypassed, so the tester drives every re
 Test
 ----
 
-``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run eco-margin:
+``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run trunk-met5:
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +189,15 @@ The chain order is written to ``build/eru/scan_chains.txt``. Each chain ends on 
 Power
 -----
 
-The supply pins (``VDD``, ``VSS``, joined to ``vccd1`` and ``vssd1`` of the kit's standard cells and memories) are the met4 and met5 core ring and both ends of every met5 strap on the west and east die edges. Each strap end is a 5 um stub. ``VDD`` has 79 straps (158 ends) and ``VSS`` 80 (160 ends). You must connect the chip's grid to the ring and to every strap end. The static IR drop inside the block is computed with these pins as the only feed. The chip's own drop adds to it, so the chip's share of the limit must allow for the block's figure in the README.
+The supply pins (``VDD``, ``VSS``, joined to ``vccd1`` and ``vssd1`` of the kit's standard cells and memories) are the met4 and met5 core ring and both ends of every met5 strap on the west and east die edges. The met5 straps are 3.2 um wide and repeat every 54.4 um for each net, so a ``VDD`` and a ``VSS`` strap alternate 27.2 um apart. Each strap end is a 5 um stub. ``VDD`` has 40 straps (80 ends) and ``VSS`` 40 (80 ends). You must connect the chip's grid to the ring and to every strap end. The static IR drop inside the block is computed with these pins as the only feed. The chip's own drop adds to it, so the chip's share of the limit must allow for the block's figure in the README.
 
 The abstract's obstructions cover the whole die on every layer from li1 to met5, and on the wells. Its signal pins are met3 shapes on the west edge (``in_*``) and the east edge (``out_*``), and met2 shapes on the south edge for the clocks, resets, ``test_mode`` and the scan ports. Reach them from outside the block's edge.
 
 Limits of the views
 -------------------
 
-* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On run views-graded no port arc starts or ends at a memory.
-* The late clock-to-output arcs leave out the grade's net derate and are up to 1.4% short of the timer. The early ones are up to 1.4% short too, which errs to the safe side for hold.
+* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On the views of run trunk-met5 no port arc starts or ends at a memory.
+* The late clock-to-output arcs leave out the grade's net derate and are up to 1.3% short of the timer. The early ones are up to 1.3% short too, which errs to the safe side for hold.
 * The models leave out the exceptions with ``-to`` (the crossing bounds) and give the reset pins a clock-relative setup arc in place of the block's 9.0 ns bound.
 * There is no timing model of the shift mode.
 * ``views/eru.v`` holds the fill and tap cells, which have no timing view and link as black boxes in a timer. It is written from the same database as ``final.v``, but only ``final.v`` is run through the equivalence check.
