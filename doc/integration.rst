@@ -186,6 +186,8 @@ Test
 
 The chain order is written to ``build/eru/scan_chains.txt``. Each chain ends on a flop with a reset, so ``scan_out`` is defined after reset in operation. Hold ``scan_en`` at 0 in operation. Time the shift mode with ``views/eru_shift_CORNER.sdc`` on the netlist and SPEF, since no model covers it.
 
+Because ``test_mode`` opens every unit clock gate, scan capture does not observe the gates' enable logic. A stuck-at fault on a gate enable or on its reset term therefore escapes scan test. That logic is checked instead by the functional testbench and by the clock gate checks (``make gate-check``).
+
 Power
 -----
 
