@@ -188,6 +188,7 @@ The records:
 - ``scan-tail.rst``: the scan stitch that ends every chain on a reset flop, through placement only.
 - ``views-first.rst``: the hand-off views of every corner and their check, with the check's failures on bad inputs.
 - ``views-graded.rst``: run views-graded, the hand-off views of run eco-margin with the grade in the timing models, the stand-alone SDCs and the abstract check, with each check's failure on a bad input.
+- ``views-final.rst``: the hand-off views of run trunk-met5, the final layout, with each check's result and main figures beside those of run views-graded.
 - ``route-signoff.rst``: runs both-modes to eco-margin, which closed the routed design for sign-off, and the whole sign-off runs on runs final and eco-margin.
 
 Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, on run eco-margin, and is written by ``signoff run signoff/eru.toml -D results=r14 --record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF, with the supply grid left out.
