@@ -157,7 +157,7 @@ The arrivals below count from the clock edge at the block's port. They include t
      - 0.996 / 1.101
      - 0.980, 1.121
 
-core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF. The clock target script also brings its extraction to the timer through a SPEF, so its figures and these arrivals agree in method.
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF. The clock target script agrees with them in method, since it also brings its extraction to the timer through a SPEF. On run trunk-met5 it puts core_clk's insertion delay at 5.131 to 6.052 ns (mean 5.600 ns) at the slow corner in the functional mode. Its mean is about 0.46 ns below the table's late mean of 6.059 ns. The script counts each sink from the clock's arrival at the port pin, takes the earlier of its rise and fall arrivals and includes the memories' clock pins, and which of these makes the gap has not been traced. Balance the chip's tree against the arrivals in the table, which are the ones the port budgets count from.
 
 Resets
 ------

@@ -78,7 +78,16 @@ Found on the way
 
 Each met5 strap end has two pin shapes in the abstract and in the final DEF: the 5 um stub that the grid script makes, and a 1.6 um shape at the die edge, all 80 of them in one port of the net. The abstract of run eco-margin has the same. Both lie on the strap, and the abstract check finds them as in the DEF, so the integration notes keep the 5 um stub. Where the 1.6 um shapes come from was not traced.
 
+The clock target script, which now reads its extraction through a SPEF, gives core_clk an insertion delay of 5.131 to 6.052 ns (mean 5.600 ns) on run trunk-met5, at the slow corner in the functional mode. From ``targets/clock_func_ss_100C_1v60.txt``::
+
+    core_clk skew, late arrivals (ns)                   0.921     0.60  fail
+    core_clk insertion delay, max (ns)                  6.052     4.50  fail
+    core_clk insertion delay, mean (ns)                 5.600
+    core_clk insertion delay, min (ns)                  5.131
+
+Its mean lies 0.459 ns below the views' late mean of 6.059 ns at the same corner. The script counts each sink from the clock's arrival at the port pin, takes the earlier of the rise and fall arrivals, and includes the 28 memory clock pins (16,105 sinks), where the views' arrivals count from the clock edge at the port and take the rising arrival at the 16,077 registers. Which of these makes the gap was not traced, so the integration notes give the views' arrivals as the figures to balance against.
+
 Not checked
 -----------
 
-The checks were not run again on bad inputs. Their scripts are unchanged since run views-graded, where each failed once on a bad input. No chip-level timing was run on the models, and no other tool read the abstract. The models were compared at ideal clock edges and 20 fF only. The hand-off SDCs were compared with the committed ones on port slacks only, and the shift mode has no model. No clock target report of run trunk-met5 was in ``build/r15`` when this record was written, so the target script's insertion delay is not given beside the arrivals. This record holds no sign-off result. The record of the trunk runs gives sign-off's slack, electrical and clock checks on run trunk-met5.
+The checks were not run again on bad inputs. Their scripts are unchanged since run views-graded, where each failed once on a bad input. No chip-level timing was run on the models, and no other tool read the abstract. The models were compared at ideal clock edges and 20 fF only. The hand-off SDCs were compared with the committed ones on port slacks only, and the shift mode has no model. This record holds no sign-off result. The record of the trunk runs gives sign-off's slack, electrical and clock checks on run trunk-met5.
