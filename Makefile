@@ -179,9 +179,12 @@ gds: eco sram_lef
 	  -- $(PYTHON_EXE) flow/gds.py
 
 # Sign-off
+# The target scripts run whatever the sign-off command finds, and the rule fails if either misses
 signoff: gds views
-	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS))
-	$(MAKE) targets
+	@status=0; \
+	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
 
 # Netlist of the final layout and its equivalence to the sources, scan held off
 FINAL_NETLIST := $(RESULTS)/final.v
