@@ -177,7 +177,7 @@ Each run below is named by the working state it used. Runs up to route-final use
      - 6.760
      - 58.4%
 
-The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. Run eco-margin is the layout that the README's figures come from.
+The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout that the README's figures come from.
 
 The records:
 
@@ -188,7 +188,8 @@ The records:
 - ``scan-tail.rst``: the scan stitch that ends every chain on a reset flop, through placement only.
 - ``views-first.rst``: the hand-off views of every corner and their check, with the check's failures on bad inputs.
 - ``views-graded.rst``: run views-graded, the hand-off views of run eco-margin with the grade in the timing models, the stand-alone SDCs and the abstract check, with each check's failure on a bad input.
+- ``trunk-clock.rst``: runs trunk-probes to trunk-met5, which moved the clock trunks to met4 and met5, the attempts on the clock tree, and the whole sign-off run on trunk-met5.
 - ``views-final.rst``: the hand-off views of run trunk-met5, the final layout, with each check's result and main figures beside those of run views-graded.
 - ``route-signoff.rst``: runs both-modes to eco-margin, which closed the routed design for sign-off, and the whole sign-off runs on runs final and eco-margin.
 
-Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, on run eco-margin, and is written by ``signoff run signoff/eru.toml -D results=r14 --record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF, with the supply grid left out.
+Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, on run trunk-met5, and is written by ``signoff run signoff/eru.toml -D results=r15 --record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF, with the supply grid left out.

@@ -75,3 +75,39 @@ The clock tree
 --------------
 
 Measured with wires, the tree of trunk-met5 misses the project's own clock targets at the slow corner in the functional mode: insertion delay 5.13 to 6.05 ns against 4.5, skew 0.92 ns against 0.6, and 75 tree pins over the clock slew limit of 0.40 ns (worst 0.60 ns). The tree is 12 to 18 buffers deep, because the builder balances the ungated registers against the ten gated branches with chains of small buffers, and it sizes the trunk drivers for wire at the layer's own width. Sign-off's own clock and electrical checks pass on it. The four attempts in the table above each missed, so the targets stay open in ``signoff/pending`` with these figures.
+
+Whole sign-off on trunk-met5
+----------------------------
+
+``signoff run signoff/eru.toml -D results=r15 --record --out build/signoff/whole3`` passed 28 checks and failed the goals check, whose die area goal of 6,890,100 um2 rounds the sides of the frozen outline (3105.44 x 2218.72 um, 6,890,101.8 um2). ``runs/whole-signoff.txt`` is its excerpt and ``runs/signoff.csv`` its record. The rtl check notes that 1,914 of its 52,290 compare points rest on random simulation rather than proof. The project's target scripts on the same layout (``make targets``) passed the latency, scan, X and equivalence checks and the idle ratio, and missed the slow corner's clock targets and the trunk report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-margin
+     - trunk-met5
+   * - Setup, slow corner, func / shift (ns)
+     - +0.008 / +0.881
+     - +0.109 / +1.157
+   * - Hold, fast corner (ns)
+     - +0.134
+     - +0.121
+   * - Power (mW)
+     - 216.1
+     - 218.4
+   * - IR drop
+     - 0.21%
+     - 0.48%
+   * - Trunk wire on met4/met5 at double width, outside pin access
+     - 44.71%
+     - 97.72%
+   * - Idle ratio, with wires
+     - not measured with wires
+     - 10.43%
+   * - core_clk insertion, skew, worst tree slew, slow corner, with wires (ns)
+     - not measured with wires
+     - 6.052, 0.921, 0.601
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks
+     - 28 pass, goals fails on the die area rounding

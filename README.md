@@ -4,39 +4,49 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Routed layout](runs/eru-layout.png)
 
-**Status: not signed off.** The sign-off command passes on the routed full-size design, run eco-margin: its whole run ends in SIGNOFF PASS, with 29 checks passing in both modes at every corner, DRC, LVS, IR drop and the mutant bars included. The design is signed off only when one `make signoff` run gives SIGNOFF PASS and every target script of the project passes too, and on eco-margin the trunk report and the clock skew script fail. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 3105.4 x 2218.7 um (6.890 mm2, aspect 1.400), as derived in the [floorplan](doc/floorplan.rst). Open: the project's own clock skew target misses by 27 ps at the slow corner, the clock trunks keep their wide rule on met4 only (44.7% of trunk wire against 100%), the unit clock gates stand beside their units rather than at the clock root, and the hand-off timing models' late clock-to-output arcs are up to 1.4% short of the timer, which the chip covers with a late derate of 1.015 on the block. `signoff/pending` gives each with its figure and reason.
+**Release 1.0, not signed off.** The figures below come from run trunk-met5, the flow of commit `666e9cb` (unchanged since), and from the whole sign-off run on it (`signoff run signoff/eru.toml -D results=r15 --record`, commit `8c1811e` holds its record). The sign-off command passes 28 of its checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included, and fails one: the goals check finds the die 1.8 um2 over the specification's goal of 6,890,100 um2, which rounds the sides of the outline fixed at RTL freeze (3105.44 x 2218.72 um). Of the project's own target scripts, the clock targets at the slow corner and the trunk report miss. The design is therefore not signed off, and `signoff/pending` gives each open item with its figure and cause. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test.
 
-The figures below come from run eco-margin, the layout of the flow at commit `6b8f140`, and from the whole sign-off run on it (`build/signoff/whole2`). The runs are recorded in [runs/](runs/README.rst); `runs/route-signoff.rst` summarises the runs that closed the layout and both whole sign-off runs, and `runs/whole-signoff.txt` is the excerpt of the last one. `make` in `build/eru` builds the same flow at 8 threads: the CI rehearsal from a clean clone of commit `ed804c1`, with an empty home folder, rebuilt it and passed, and its layout sign-off checks read the same setup slack (+0.0077 ns) as the whole run.
+Open items:
+
+- core_clk at the aged slow corner: insertion delay 6.05 ns against 4.5 ns, skew 0.92 ns against 0.6 ns, and 75 clock tree pins over the 0.40 ns slew limit (worst 0.60 ns). The tree is 12 to 18 small buffers deep and its trunk drivers are sized for narrow wire. Four attempts on the tree missed (`runs/trunk-clock.rst`). The fast corner meets all three, and sign-off's own clock and electrical checks pass.
+- Clock trunk wire on met4/met5 at double width and spacing: 97.72% of the wire outside pin access (96.50% of all trunk wire), up from 44.7%. The router draws 2.3 mm near pins at the layer's own width.
+- The die area goal (above), a rounding of the frozen outline by 1.8 um2.
+- The hand-off timing models' late clock-to-output arcs are up to 1.3% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.015 on the block ([integration notes](doc/integration.rst)).
+
+The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.4%).
+
+To rebuild the release, run `make signoff` in a clean checkout of commit `8c1811e` (about 90 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-clock.rst` and `runs/views-final.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Cells at L = 4 | about 88,000 | 86,422 (L = 2: 58,584, 3: 73,080, 5: 100,854) | `make synth`, `make lanes` on the RTL frozen at commit 14ff2c9 | met, L = 4 |
-| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` in the whole sign-off on eco-margin | met |
-| Two-interaction latency | 30 cycles | 22 | `tests/latency/run.sh` in `make targets` on eco-margin (commit 6b8f140) | met |
-| Setup, aged ss, func and shift | 0 ns | +0.008 ns func, +0.881 ns shift (slow corner) | whole sign-off on eco-margin | met |
-| Hold, every corner and mode | 0 ns | +0.134 ns (fast corner, both modes) | whole sign-off on eco-margin | met |
-| Data transition | 0.75 ns | no pin over | whole sign-off on eco-margin | met |
-| Clock-pin slew at typical (sign-off) | 150 ps | 111 ps | whole sign-off on eco-margin | met |
-| Clock-pin slew, every tree pin, every corner and mode | 0.40 ns | 0.194 ns | `make clock-targets` on eco-margin | met |
-| core_clk skew over every sink | 0.6 ns | 0.627 ns at the slow corner, 0.211 ns at the fast one | `make clock-targets` on eco-margin | open, 27 ps over |
-| core_clk insertion delay | 4.5 ns | 3.27 ns | `make clock-targets` on eco-margin | met |
-| Trunk wire on met4/met5 at double width and spacing | 100% | 44.7% (the router takes the horizontal runs on met3) | `make trunk-report` on eco-margin | open |
-| Unit clock gates at the clock root, trunk buffer after each | at the root | beside their units, trunk buffer after each | run cts-root-gates (enable missed setup by 3 ns with the gates at the root) | open |
-| Idle power ratio | 15% | 10.0% (8.94 of 89.40 mW) | `make idle-ratio` on eco-margin (final netlist, extracted wires) | met |
-| Static IR drop | 3% | 0.21% (3.8 mV) | whole sign-off on eco-margin | met |
-| Outline | 7 mm2, 1.4:1 | 6.890 mm2, 3105.4 x 2218.7 um, 1.400 | floorplan check on eco-margin | met |
-| Open-region utilisation | 55% | 55.2% placed | floorplan check on eco-margin | met |
-| DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on eco-margin | met |
-| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on eco-margin | met |
-| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on eco-margin; the same in run mut-gates (commit ff40f76) | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on eco-margin; the same in run mut-gates (commit ff40f76) | met |
+| Cells at L = 4 | about 88,000 | 86,408 (L = 2: 58,584, 3: 73,080, 5: 100,854) | sign-off size check on trunk-met5; `make lanes` on the RTL frozen at commit 14ff2c9 | met, L = 4 |
+| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` in the whole sign-off on trunk-met5 | met |
+| Two-interaction latency | 30 cycles | 22 | `tests/latency/run.sh` in `make targets` on trunk-met5 | met |
+| Setup, aged ss, func and shift | 0 ns | +0.109 ns func, +1.157 ns shift (slow corner) | whole sign-off on trunk-met5 | met |
+| Hold, every corner and mode | 0 ns | +0.121 ns (fast corner, both modes) | whole sign-off on trunk-met5 | met |
+| Data transition | 0.75 ns | no pin over | whole sign-off on trunk-met5 | met |
+| Clock-pin slew at typical (sign-off) | 150 ps | 107 ps | whole sign-off on trunk-met5 | met |
+| Clock slew, every tree pin, every corner and mode | 0.40 ns | 0.601 ns at the slow corner (75 pins over), 0.242 ns at the fast one | `make clock-targets` on trunk-met5 | open |
+| core_clk skew over every sink | 0.6 ns | 0.921 ns at the slow corner, 0.243 ns at the fast one | `make clock-targets` on trunk-met5 | open |
+| core_clk insertion delay | 4.5 ns | 6.052 ns at the slow corner (mean 5.600), 1.914 ns at the fast one | `make clock-targets` on trunk-met5 | open |
+| Trunk wire on met4/met5 at double width and spacing | 100% | 97.72% outside pin access, 96.50% of all trunk wire | `make trunk-report` on trunk-met5 | open |
+| Idle power ratio | 15% | 10.43% (11.83 of 113.36 mW) | `make idle-ratio` on trunk-met5 (final netlist, extracted wires) | met |
+| Static IR drop | 3% | 0.48% (8.7 mV) | whole sign-off on trunk-met5 | met |
+| Outline | 7 mm2, 1.4:1 | 6.890 mm2, 3105.44 x 2218.72 um, 1.400 | floorplan check on trunk-met5 | met |
+| Die area goal | 6,890,100 um2 | 6,890,101.8 um2 | sign-off goals check on trunk-met5 | open, rounding of the frozen outline |
+| Open-region utilisation | 55% | 55.4% placed | floorplan check on trunk-met5 | met |
+| DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on trunk-met5 | met |
+| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on trunk-met5 | met |
+| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on trunk-met5 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on trunk-met5 | met |
 | Unit clock gates closed when idle and open in a core reset, staging port 0 written once per entry | specification, Clock gating and Staging | every run passes, 10 gates and 5 staging macros checked in each | `make gate-check` (commit ff40f76) | met |
-| Scan shift through every chain | all chains | 16 of 16, 96 of 96 bits each | `make scan-check` on the final netlist of eco-margin | met |
-| `scan_out` after reset, functional mode | defined | never unknown in 1,496 core_clk edges | `make scan-check` on the final netlist of eco-margin | met |
+| Scan shift through every chain | all chains | 16 of 16, 96 of 96 bits each | `make scan-check` on the final netlist of trunk-met5 | met |
+| `scan_out` after reset, functional mode | defined | never unknown in 1,496 core_clk edges | `make scan-check` on the final netlist of trunk-met5 | met |
+| Hand-off views checked against the layout | every check | models, SDCs and abstract pass | `make views` on trunk-met5 (`runs/views-final.rst`) | met |
 
-Five mutants survive the sign-off's mutant check in run mut-gates, four of the draw over all modules and one of the control draw, as in the whole sign-off on eco-margin: the clock-gate enable of the formatter stuck at 1, that of staging stuck at 1 (once in each draw), the scorer gate's reset register without its reset, and a staging port-0 select stuck on, which only writes the next free row. None of them changes a port in any cycle of any bench run (traced run by run on the mutated netlist of whole2), so no test at the ports can catch them. A test that looks inside can, but the sign-off bench may not reach inside the design: its design check fails on a bind into the clock gate cell (run x-bind). They stay survivors of the sign-off check for that reason.
+Five mutants survive the sign-off's mutant check, four of the draw over all modules and one of the control draw, the same in run mut-gates, in the whole sign-off on eco-margin and in the whole sign-off on trunk-met5: the clock-gate enable of the formatter stuck at 1, that of staging stuck at 1 (once in each draw), the scorer gate's reset register without its reset, and a staging port-0 select stuck on, which only writes the next free row. None of them changes a port in any cycle of any bench run (traced run by run on the mutated netlist of whole2), so no test at the ports can catch them. A test that looks inside can, but the sign-off bench may not reach inside the design: its design check fails on a bind into the clock gate cell (run x-bind). They stay survivors of the sign-off check for that reason.
 
 `make gate-check` (`tests/gates/run.sh`) answers them outside the sign-off. It builds the testbench on the RTL with `tests/gates/eru_gate_checks.sv`, which binds the rules of the specification's Clock gating and Staging sections to every unit clock gate and staging macro, and runs every bench test of `design.json`. With the mutated netlist of whole2 in place of the RTL it failed all 11 runs with any one of the five survivors, or with the splitter gate's reset term removed (mutant 94, which the reset test also catches in whole2 and which survived in earlier runs), and passed all 11 with none. The sign-off's own bench, coverage, mutant and netlist runs carry none of these checks, and each of their runs prints that it checked nothing inside the design.
 
@@ -50,7 +60,7 @@ The testbench, the latency bench and the reset X bench take their packet source,
 - the pass and fail procedures of the floorplan check against those of the target scripts, which end with other exit codes
 - the scan shift bench against itself and against the X bench's opening lines
 
-Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (run views-graded, see the [integration notes](doc/integration.rst)). The views' timer puts core_clk's registers 4.565 to 6.144 ns after the clock port at the slow corner on run eco-margin, well above the clock target script's insertion delay of 3.27 ns, because that script's session never reads its extraction back and so times the tree without wires (a probe read 3.081 ns at one register without the SPEF and 5.530 ns with it). Its clock figures are therefore not yet trusted. The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers; layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
+Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (see the [integration notes](doc/integration.rst)). Until commit `c3683fe` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load. The target script's mean core_clk insertion (5.600 ns) is 0.46 ns below the views' late mean arrival (6.059 ns), a gap not yet traced, so the chip's tree must balance against the views' arrivals. The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22). The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers, and layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
 
 ## Using the repository
 
