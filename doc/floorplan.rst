@@ -62,7 +62,7 @@ Cells are assigned to a region by their unit. Synthesis keeps hierarchical names
 Outline
 -------
 
-The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``).
+The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``). The final layout, run trunk-met5, has the same outline, macro places and regions, since its changes begin at the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Each chain ends on a flop whose asynchronous reset or set comes from its own dom
 Placement
 ---------
 
-Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run final (``runs/route-signoff.rst``), at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
+Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run trunk-met5 (``runs/trunk-clock.rst``), the final layout, at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +133,13 @@ Placement (``flow/place.tcl``) places globally for timing, stitches the scan cha
    * - Figure
      - Value
    * - Open logic region utilisation
-     - 55.2%
+     - 55.4%
    * - Scan chains
      - 16, longest 1,073 flops
    * - Setup WNS, TNS (slow corner)
-     - +0.263 ns, 0.0 ns
+     - +0.296 ns, 0.0 ns
    * - Global route overflow against the adjusted capacity
-     - 1,434 tracks on 1,214 gcell edges
+     - 1,358 tracks on 1,137 gcell edges
    * - Global route overflow against the real capacity
      - none
 
