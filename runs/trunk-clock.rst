@@ -79,7 +79,7 @@ Measured with wires, the tree of trunk-met5 misses the project's own clock targe
 Whole sign-off on trunk-met5
 ----------------------------
 
-``signoff run signoff/eru.toml -D results=r15 --record --out build/signoff/whole3`` passed 28 checks and failed the goals check, whose die area goal of 6,890,100 um2 rounds the sides of the frozen outline (3105.44 x 2218.72 um, 6,890,101.8 um2). ``runs/whole-signoff.txt`` is its excerpt and ``runs/signoff.csv`` its record. The rtl check notes that 1,914 of its 52,290 compare points rest on random simulation rather than proof. The project's target scripts on the same layout (``make targets``) passed the latency, scan, X and equivalence checks and the idle ratio, and missed the slow corner's clock targets and the trunk report.
+``signoff run signoff/eru.toml -D results=r15 --record --out build/signoff/whole3`` passed 28 checks and failed the goals check, whose die area goal of 6,890,100 um2 rounds the sides of the frozen outline (3105.44 x 2218.72 um, 6,890,101.8 um2). ``runs/whole-signoff.txt`` is its excerpt, ``runs/signoff.csv`` its record, and ``runs/trunk-met5-paths.txt`` lists its worst setup paths. The functional mode's worst paths run from ``out_ready`` into the formatter (+0.109 ns), and the shift mode's from ``core_rst_n`` to the staging pointers under their 9.0 ns bound (+1.157 ns). The rtl check notes that 1,914 of its 52,290 compare points rest on random simulation rather than proof. The project's target scripts on the same layout (``make targets``) passed the latency, scan, X and equivalence checks and the idle ratio, and missed the slow corner's clock targets and the trunk report.
 
 .. list-table::
    :header-rows: 1
