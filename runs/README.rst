@@ -176,8 +176,18 @@ Each run below is named by the working state it used. Runs up to route-final use
      - not routed
      - 6.760
      - 58.4%
+   * - trunk-met5
+     - 2026-12-24
+     - ECO (final layout; sign-off setup +0.109)
+     - +0.004
+     - 0.0
+     - +0.052
+     - 1,959
+     - 0
+     - 6.890
+     - 55.4%
 
-The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout that the README's figures come from.
+The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout that the README's figures come from.
 
 The records:
 
