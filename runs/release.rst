@@ -1,0 +1,32 @@
+Run release-1.0: make signoff from a clean checkout
+===================================================
+
+A clean clone of commit ``8c1811e`` with an empty build folder ran ``make signoff`` at 8 threads. It rebuilt the grade, synthesis, the layout, the GDS and the hand-off views, ran the sign-off command and then every target script. The final DEF came out identical to that of run trunk-met5 (sha256 ``159af2e1...``), so every figure of the README was reproduced. The rule failed, as it must while items stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - 28 checks pass, goals fails (die area 6,890,101.8 um2 against the goal of 6,890,100); record passes against ``runs/signoff.csv``
+   * - Setup, hold (worst, both modes, every corner)
+     - +0.109 ns, +0.121 ns
+   * - Power, IR drop, DRC
+     - 218.4 mW, 0.48%, 0
+   * - Coverage, mutants
+     - 99.57% lines, 98.43% branches, 26 of 30, 19 of 20 control
+   * - Hand-off views and their checks
+     - pass
+   * - Latency, scan shift, scan_out after reset, routed equivalence
+     - 22 cycles, 16 of 16 chains, never unknown, proved
+   * - Clock targets, slow corner, both modes
+     - miss: slew 0.601 ns, skew 0.921 ns, insertion 6.052 ns
+   * - Clock targets, fast corner, both modes
+     - pass: slew 0.242 ns, skew 0.243 ns, insertion 1.914 ns
+   * - Trunk report
+     - miss: 97.72% outside pin access
+   * - Idle ratio
+     - pass: 10.43% (11.83 of 113.36 mW)
+
+The sign-off lock check was not applicable in the clone, which has no lock folder beside it. A CI rehearsal (``.ci/run`` in a clean clone of commit ``0ccd11d`` with an empty home folder) passed in about 30 minutes beside this run.
