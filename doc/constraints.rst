@@ -21,7 +21,7 @@ The ERU has two clocks, ``core_clk`` and ``fe_clk``, which are asynchronous to e
    * - ``build/grade/grade.sdc``
      - Derates and transition limits of the long-life grade, written by ``scripts/grade.tcl``
 
-The SDC files are read from the repository's root, since they source each other by paths from there. You must run ``make grade`` before any tool reads them, because they source the grade fragment. They also source the sign-off command's helper for the port budgets. ``make views`` writes a hand-off SDC of each mode and corner that stands alone, with these files and the corner's grade written in place and the clock arrivals of the final layout as figures (see the integration notes).
+The SDC files are read from the repository's root, since they source each other by paths from there. You must run ``make grade`` before any tool reads them, because they source the grade fragment. They also source the sign-off command's port budget procedures, which count each budget from the registers' mean clock arrival. ``make views`` writes a hand-off SDC of each mode and corner that stands alone, with these files and the corner's grade written in place and the clock arrivals of the final layout as figures (see the integration notes).
 
 Modes and clocks
 ----------------

@@ -36,7 +36,7 @@ The abstract and the netlist are written once. Each corner's SPEF and timing mod
 
 The models carry the long-life grade. The layout tool leaves ``set_timing_derate`` out of a model's clock-to-output arcs, so each model's session reads copies of the corner's graded libraries whose delay tables are scaled by the grade's cell derates, the late copy for max analysis and the early copy for min analysis (``scripts/graded_liberty.py``, with the factors that ``grade.sdc`` sets for the corner). The cell derates are then set back to 1.0 and the net derates stay.
 
-The hand-off SDCs stand alone. ``scripts/handoff_sdc.tcl`` writes one for each mode and corner from the committed mode SDC, with the shared parts, the crossing bounds and the corner's grade written in place, and every comment kept, so each exception keeps its reason. The port budgets count from the mean clock arrival at the registers, which the committed SDCs take from the sign-off command's helper. The hand-off SDCs give that arrival as figures of the layout instead (``core_clk_late``, ``core_clk_early`` and the same for fe_clk). A max delay counts from the late mean and a min delay from the early mean. They also propagate the clocks. You can read them in any SDC reader that runs Tcl, without the sign-off command.
+The hand-off SDCs stand alone. ``scripts/handoff_sdc.tcl`` writes one for each mode and corner from the committed mode SDC, with the shared parts, the crossing bounds and the corner's grade written in place, and every comment kept, so each exception keeps its reason. The port budgets count from the mean clock arrival at the registers, which the committed SDCs take from the sign-off command's port budget procedures. The hand-off SDCs give that arrival as figures of the layout instead (``core_clk_late``, ``core_clk_early`` and the same for fe_clk). A max delay counts from the late mean and a min delay from the early mean. They also propagate the clocks. You can read them in any SDC reader that runs Tcl, without the sign-off command.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -57,7 +57,7 @@ Checks of the views
      - A port arc of the model (setup and hold of each input, early and late clock-to-output of each output) differs from the timer on the final layout at the same corner by more than 0.05 ns on setup and hold, or by more than 2% of the timer's clock-to-output figure, or an arc is in one and not the other.
    * - ``scripts/check_sdc.py``
      - ``views/sdc_check.txt``
-     - A hand-off SDC gives any warning or error in OpenROAD's ``sta`` on ``views/eru.v`` (an unmatched object above all), or a port's worst setup or hold slack differs by more than 0.01 ns from that of the committed SDC with the sign-off helper.
+     - A hand-off SDC gives any warning or error in OpenROAD's ``sta`` on ``views/eru.v`` (an unmatched object above all), or a port's worst setup or hold slack differs by more than 0.01 ns from that of the committed SDC read with the sign-off command's procedures.
    * - ``scripts/check_abstract.py``
      - ``views/abstract_check.txt``
      - The abstract's size, pins or pin shapes differ from the final DEF, a port is off its side or layer, a met5 strap end has no supply pin, or the obstructions leave any part of li1 to met5 open.

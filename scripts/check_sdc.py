@@ -98,7 +98,7 @@ def check(entry, arguments):
         results.append(('pass', f'read with no warning: {finished[0][len(DONE) + 2:]}'
                                 f' ({len(physical)} fill and tap cell types linked as black boxes)'))
 
-    # Same port slacks as the committed constraints with the sign-off helper
+    # Same port slacks as the committed constraints with the sign-off command's procedures
     if not slacks or set(slacks) != set(base_slacks):
         results.append(('fail', f'{len(slacks)} port slacks, {len(base_slacks)} with {reference}, not the same ports'))
     else:

@@ -157,7 +157,7 @@ proc expand {path depth} {
       set arrival ${clock}_[expr {$side eq "-max" ? "late" : "early"}]
       lappend lines "$command -clock $clock $side \[expr {$value $sign \$$arrival}\] $rest"
     } elseif {[regexp {at_mean_arrival|\{\*\}\$\w+_side|^\s*source } $line]} {
-      fail "$where: cannot write '$line' without the sign-off helper"
+      fail "$where: cannot write '$line' without the sign-off command's procedures"
     } else {
       lappend lines $line
     }
