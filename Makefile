@@ -47,11 +47,11 @@ all: synth-timing equiv signoff
 grade: memory-models
 	$(STAGE) -name grade -stamp $(GRADE_DIR)/grade.sha256 \
 	  -outputs "$(SLOW_CELL_LIB) $(TYPICAL_CELL_LIB) $(FAST_CELL_LIB) $(GRADE_DIR)/grade.sdc" \
-	  -inputs "scripts/grade.tcl $(KIT_CELL_LIBS)" -- tclsh scripts/grade.tcl $(GRADE_DIR)
+	  -inputs "scripts/grade.tcl scripts/text_files.tcl $(KIT_CELL_LIBS)" -- tclsh scripts/grade.tcl $(GRADE_DIR)
 
 memory-models:
 	$(STAGE) -name memory-models -stamp $(GRADE_DIR)/memory.sha256 -outputs "$(MACRO_LIBS)" \
-	  -inputs "scripts/memory_models.tcl $(KIT_MACRO_LIBS)" -- tclsh scripts/memory_models.tcl $(GRADE_DIR)
+	  -inputs "scripts/memory_models.tcl scripts/text_files.tcl $(KIT_MACRO_LIBS)" -- tclsh scripts/memory_models.tcl $(GRADE_DIR)
 
 # Synthesis
 SYNTH_INPUTS := rtl/*.sv tools/synth.tcl $(CONSTRAINTS) $(SLOW_LIBS)

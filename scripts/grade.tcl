@@ -17,19 +17,7 @@ set ocv 0.05
 set macro_ocv 0.10
 set aging 1.07
 
-proc read_text {path} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc write_text {path text} {
-  set channel [open $path.part w]
-  puts -nonewline $channel $text
-  close $channel
-  file rename -force $path.part $path
-}
+source [file join [file dirname [info script]] text_files.tcl]
 
 proc fail {message} {
   puts stderr "grade: $message"

@@ -9,19 +9,7 @@ if {![info exists env(PDK_ROOT)]} {
 set sram_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
-proc read_text {path} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc write_text {path text} {
-  set channel [open $path.part w]
-  puts -nonewline $channel $text
-  close $channel
-  file rename -force $path.part $path
-}
+source [file join [file dirname [info script]] text_files.tcl]
 
 proc fail {message} {
   puts stderr "memory models: $message"
