@@ -247,11 +247,11 @@ views: eco
 	  -- env VIEW_ROLE=$(call timing_field,1,$(view)) VIEW_MODE=$(mode) $(PNR_RUN) scripts/handoff_sdc.tcl &&)) true
 	@status=0; \
 	$(STAGE) -name views-check -stamp $(VIEWS)/check.sha256 -outputs "$(VIEWS)/check.txt" \
-	  -inputs "scripts/check_views.py $(foreach view,$(VIEW_CORNERS),$(addprefix $(VIEWS)/eru_$(call timing_field,2,$(view)),.lib .spef))" \
+	  -inputs "scripts/check_views.py scripts/check_report.py $(foreach view,$(VIEW_CORNERS),$(addprefix $(VIEWS)/eru_$(call timing_field,2,$(view)),.lib .spef))" \
 	  -- python3 scripts/check_views.py $(VIEWS) --output $(VIEWS)/check.txt || status=1; \
 	$(foreach view,$(VIEW_CORNERS),$(STAGE) -name views-model-$(call timing_field,1,$(view)) \
 	  -stamp $(VIEWS)/model_$(call timing_field,2,$(view)).sha256 -outputs "$(VIEWS)/model_$(call timing_field,2,$(view)).txt" \
-	  -inputs "scripts/compare_model.py scripts/check_views.py $(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/timer_$(call timing_field,2,$(view)).txt" \
+	  -inputs "scripts/compare_model.py scripts/check_views.py scripts/check_report.py $(VIEWS)/eru_$(call timing_field,2,$(view)).lib $(VIEWS)/timer_$(call timing_field,2,$(view)).txt" \
 	  -settings "$(MODEL_TOLERANCE) $(MODEL_RELATIVE)" \
 	  -- python3 scripts/compare_model.py $(VIEWS) $(call timing_field,2,$(view)) --tolerance $(MODEL_TOLERANCE) \
 	  --relative $(MODEL_RELATIVE) --output $(VIEWS)/model_$(call timing_field,2,$(view)).txt || status=1;) \
@@ -262,7 +262,7 @@ views: eco
 	  $(foreach view,$(VIEW_CORNERS),--corner $(view)=$(subst $(eval) ,$(comma),$(strip $(call view_libs,$(call timing_field,1,$(view)))))) \
 	  --output $(VIEWS)/sdc_check.txt || status=1; \
 	$(STAGE) -name views-abstract-check -stamp $(VIEWS)/abstract_check.sha256 -outputs "$(VIEWS)/abstract_check.txt" \
-	  -inputs "scripts/check_abstract.py $(VIEWS)/eru.lef $(FINAL_DEF)" \
+	  -inputs "scripts/check_abstract.py scripts/check_report.py $(VIEWS)/eru.lef $(FINAL_DEF)" \
 	  -- python3 scripts/check_abstract.py $(VIEWS)/eru.lef $(FINAL_DEF) --output $(VIEWS)/abstract_check.txt || status=1; \
 	exit $$status
 

@@ -6,6 +6,8 @@ import fnmatch
 import re
 import sys
 
+from check_report import CheckReport
+
 # Side and layer of each signal port group; the first pattern that matches binds
 PORT_RULES = [
     ('in_*', 'west', 'met3'),
@@ -202,22 +204,12 @@ def main():
     parser.add_argument('--output', required=True)
     arguments = parser.parse_args()
 
-    lines = []
-    failures = []
-
-    def report(text):
-        print(text, flush=True)
-        lines.append(text)
-
-    def fail(text):
-        report(f'FAIL  {text}')
-        failures.append(text)
+    check = CheckReport('abstract check')
+    report = check.report
+    fail = check.fail
 
     def finish():
-        report('abstract check: ' + ('FAIL' if failures else 'PASS'))
-        with open(arguments.output, 'w') as handle:
-            handle.write('\n'.join(lines) + '\n')
-        return 1 if failures else 0
+        return check.finish(arguments.output)
 
     report(f'abstract check: {arguments.lef} against {arguments.layout_def}')
     try:

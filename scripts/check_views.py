@@ -6,6 +6,8 @@ import bisect
 import re
 import sys
 
+from check_report import CheckReport
+
 # Corners from slow to fast, with the temperature and supply their Liberty must name
 CORNERS = [
     ('ss_100C_1v60', 100.0, 1.60, 'max'),
@@ -206,16 +208,9 @@ def main():
     parser.add_argument('--output', required=True)
     arguments = parser.parse_args()
 
-    lines = []
-    failures = []
-
-    def report(text):
-        print(text, flush=True)
-        lines.append(text)
-
-    def fail(text):
-        report(f'FAIL  {text}')
-        failures.append(text)
+    check = CheckReport('views check')
+    report = check.report
+    fail = check.fail
 
     # Read each corner's model and parasitics
     models = {}
@@ -282,10 +277,7 @@ def main():
             else:
                 report(f'PASS  total capacitance is lower at {faster[0]} than at {slower[0]}')
 
-    report('views check: ' + ('FAIL' if failures else 'PASS'))
-    with open(arguments.output, 'w') as handle:
-        handle.write('\n'.join(lines) + '\n')
-    return 1 if failures else 0
+    return check.finish(arguments.output)
 
 
 if __name__ == '__main__':

@@ -5,6 +5,7 @@ import argparse
 import sys
 
 from check_views import REFERENCE, ViewError, delay_at, clock_to_output, pins_of, read_liberty
+from check_report import CheckReport
 
 CHECKS = {'setup_rising': 'setup', 'hold_rising': 'hold'}
 
@@ -62,16 +63,9 @@ def main():
     arguments = parser.parse_args()
     REFERENCE['constrained_pin_transition'] = 0.0
 
-    lines = []
-    failures = []
-
-    def report(text):
-        print(text, flush=True)
-        lines.append(text)
-
-    def fail(text):
-        report(f'FAIL  {text}')
-        failures.append(text)
+    check = CheckReport('model check')
+    report = check.report
+    fail = check.fail
 
     model_path = f'{arguments.views}/eru_{arguments.corner}.lib'
     timer_path = f'{arguments.views}/timer_{arguments.corner}.txt'
@@ -134,10 +128,7 @@ def main():
     ratios = [timer[key][0] / model[key] for _, key in compared if key[2] == 'late' and model[key] > 0]
     if ratios:
         report(f'late clock-to-output: timer over model at most {max(ratios):.4f}')
-    report('model check: ' + ('FAIL' if failures else 'PASS'))
-    with open(arguments.output, 'w') as handle:
-        handle.write('\n'.join(lines) + '\n')
-    return 1 if failures else 0
+    return check.finish(arguments.output)
 
 
 if __name__ == '__main__':
