@@ -212,10 +212,10 @@ equiv-final: final-netlist
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 VIEW_MODES := func shift
-VIEW_INPUTS := flow/views.tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb
+VIEW_INPUTS := flow/views.tcl scripts/text_files.tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb
 VIEW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre
 VIEW_REFUSE := not found|does nothing|Error
-VIEW_TIMING_INPUTS := flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb $(CONSTRAINTS) $(GRADE_OUTPUTS)
+VIEW_TIMING_INPUTS := scripts/view_session.tcl scripts/text_files.tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(RESULTS)/final.odb $(CONSTRAINTS) $(GRADE_OUTPUTS)
 view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 # Timing model tolerance: setup and hold in ns, clock-to-output as a share of the timer's figure

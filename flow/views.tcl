@@ -7,12 +7,7 @@ proc fail {text} {
   exit 1
 }
 
-proc read_text {path} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  return $text
-}
+source [file join [file dirname [info script]] .. scripts text_files.tcl]
 
 # Temperature and supply named in a Liberty header
 proc liberty_corner {path} {

@@ -2,32 +2,21 @@
 
 source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] grade_commands.tcl]
+source [file join [file dirname [info script]] view_session.tcl]
 
 proc fail {text} {
   puts "ERROR: hand-off constraints: $text"
   exit 1
 }
 
-proc read_text {path} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
 setting VIEW_ROLE slow
 setting VIEW_MODE func
 setting SHIFT_SDC constraints/eru_shift.sdc
-set corners {
-  slow {ss_100C_1v60 SLOW_LIBS}
-  typical {tt_025C_1v80 TYPICAL_LIBS}
-  fast {ff_n40C_1v95 FAST_LIBS}
-}
 set modes [dict create func $FUNC_SDC shift $SHIFT_SDC]
-if {![dict exists $corners $VIEW_ROLE] || ![dict exists $modes $VIEW_MODE]} {
-  fail "unknown corner role '$VIEW_ROLE' or mode '$VIEW_MODE'"
+if {![dict exists $modes $VIEW_MODE]} {
+  fail "unknown mode '$VIEW_MODE'"
 }
-lassign [dict get $corners $VIEW_ROLE] corner_name libraries_setting
+lassign [view_corner $VIEW_ROLE] corner_name libraries_setting
 set mode_sdc [dict get $modes $VIEW_MODE]
 set views_dir $RESULTS_DIR/views
 set spef $views_dir/eru_$corner_name.spef
@@ -35,18 +24,7 @@ set output $views_dir/eru_${VIEW_MODE}_$corner_name.sdc
 file delete $output
 
 # Read the final layout with the corner's graded libraries and parasitics
-foreach lef [concat [list $TECH_LEF $CELL_LEF] $MACRO_LEFS] {
-  require_file $lef
-  read_lef $lef
-}
-foreach lib [set ::$libraries_setting] {
-  require_file $lib
-  read_liberty $lib
-}
-require_file $RESULTS_DIR/final.odb
-read_db $RESULTS_DIR/final.odb
-require_file $spef
-read_spef $spef
+read_final_corner [set ::$libraries_setting] $spef
 
 # Read the mode's constraints as sign-off does, port drivers included
 require_file $mode_sdc

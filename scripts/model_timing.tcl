@@ -1,6 +1,7 @@
 # Port timing for the model check
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] view_session.tcl]
 
 proc fail {text} {
   puts "ERROR: model timing: $text"
@@ -8,33 +9,14 @@ proc fail {text} {
 }
 
 setting VIEW_ROLE fast
-set corners {
-  slow {ss_100C_1v60 SLOW_LIBS}
-  typical {tt_025C_1v80 TYPICAL_LIBS}
-  fast {ff_n40C_1v95 FAST_LIBS}
-}
-if {![dict exists $corners $VIEW_ROLE]} {
-  fail "unknown corner role '$VIEW_ROLE' (slow, typical or fast)"
-}
-lassign [dict get $corners $VIEW_ROLE] corner_name libraries_setting
+lassign [view_corner $VIEW_ROLE] corner_name libraries_setting
 set views_dir $RESULTS_DIR/views
 set spef $views_dir/eru_$corner_name.spef
 set output $views_dir/timer_$corner_name.txt
 file delete $output
 
 # Read the final layout, the corner's graded libraries and its parasitics
-foreach lef [concat [list $TECH_LEF $CELL_LEF] $MACRO_LEFS] {
-  require_file $lef
-  read_lef $lef
-}
-foreach lib [set ::$libraries_setting] {
-  require_file $lib
-  read_liberty $lib
-}
-require_file $RESULTS_DIR/final.odb
-read_db $RESULTS_DIR/final.odb
-require_file $spef
-read_spef $spef
+read_final_corner [set ::$libraries_setting] $spef
 
 # Read the functional constraints as the model's session does, with the whole grade
 set ::grade_role $VIEW_ROLE
