@@ -4,7 +4,6 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/gates}
-kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 
 # Unit clock gates and staging macros that the checks must find
 GATES=10
@@ -19,15 +18,8 @@ fail() {
 # Check the tools and the kit models
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 command -v python3 > /dev/null || fail "python3 is not on PATH"
-models=(
-  "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-  "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  "$kit/sky130_fd_sc_hd/verilog/primitives.v"
-  "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
-)
-for model in "${models[@]}"; do
-  [ -f "$model" ] || fail "missing $model"
-done
+source "$root/tests/kit_models.sh"
+kit_models || fail "the kit's simulation models are missing"
 
 # Read the sources, the bench and its runs from design.json
 mapfile -t sources < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' \

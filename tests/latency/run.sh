@@ -4,19 +4,11 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/latency}
-kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 
 # Check the tools and the kit models
 command -v verilator > /dev/null || { echo "run.sh: verilator is not on PATH"; exit 1; }
-models=(
-  "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-  "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  "$kit/sky130_fd_sc_hd/verilog/primitives.v"
-  "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
-)
-for model in "${models[@]}"; do
-  [ -f "$model" ] || { echo "run.sh: missing $model"; exit 1; }
-done
+source "$root/tests/kit_models.sh"
+kit_models || exit 1
 
 # Package first, then every other RTL file
 sources=("$root/rtl/eru_pkg.sv")
