@@ -29,4 +29,6 @@ A clean clone of commit ``8c1811e`` with an empty build folder ran ``make signof
    * - Idle ratio
      - pass: 10.43% (11.83 of 113.36 mW)
 
-The sign-off lock check was not applicable in the clone, which has no lock folder beside it. A CI rehearsal (``.ci/run`` in a clean clone of commit ``0ccd11d`` with an empty home folder) passed in about 30 minutes beside this run.
+The sign-off lock check was not applicable in the clone, which has no lock folder beside it. A CI rehearsal (``.ci/run`` in a clean clone of commit ``0ccd11d`` with an empty home folder) passed in about 30 minutes beside this run, and a second one at commit ``3821a5e``, after the later commits below, passed in about 27 minutes.
+
+Later commits share repeated code of the grade, the view scripts, the check reports and two benches. They were checked against this run's results: the grade wrote the same libraries and fragment, ``make views`` on run trunk-met5 reran all 19 view stages and wrote every view and check report byte for byte the same, and the latency bench and the clock gate check passed as before. The flow's layout scripts are unchanged since commit ``666e9cb``.
