@@ -80,7 +80,7 @@ figure = "lane_cycles_per_event"
 value = "bench_cycles_per_event * bench_lanes"
 max = 48.0
 
-# Outline fixed at RTL freeze: 3105.4 x 2218.7 um, 55% of the open logic region
+# Outline fixed at RTL freeze: 3105.44 x 2218.72 um (6,890,101.84 um2), 55% of the open logic region
 [[goal]]
 figure = "die_area_um2"
-max = 6890100.0
+max = 6890102.0
