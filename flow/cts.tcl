@@ -158,116 +158,6 @@ proc trunk_buffer {name cell point loads} {
   return $buffer
 }
 
-# Clock pin capacitance of a load, read from the library
-proc load_cap {iterm} {
-  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-  if {![info exists ::pin_caps($key)]} {
-    set pins [get_lib_pins */$key]
-    if {[llength $pins] == 0} {
-      puts "ERROR: no library pin $key"
-      exit 1
-    }
-    set ::pin_caps($key) [get_property [lindex $pins 0] capacitance]
-  }
-  return $::pin_caps($key)
-}
-
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Load of a driver at the centre of a group of loads
-proc group_load {points caps wire_cap} {
-  set wire [tree_length [concat [list [centroid $points]] $points]]
-  return [expr {$wire * $wire_cap + [tcl::mathop::+ 0.0 {*}$caps]}]
-}
-
-# Split loads into the fewest groups that each fit the largest cell
-proc fit_groups {points caps wire_cap max_load} {
-  lassign [lindex $points 0] x0 y0
-  set x1 $x0
-  set y1 $y0
-  foreach point $points {
-    lassign $point x y
-    set x0 [expr {min($x0, $x)}]
-    set x1 [expr {max($x1, $x)}]
-    set y0 [expr {min($y0, $y)}]
-    set y1 [expr {max($y1, $y)}]
-  }
-  set wire [expr {0.75 * sqrt([llength $points] * max(1.0, $x1 - $x0) * max(1.0, $y1 - $y0))}]
-  set count [expr {max(1, int(ceil(($wire * $wire_cap + [tcl::mathop::+ 0.0 {*}$caps]) / $max_load)))}]
-  while {1} {
-    set groups [split_points $points $count]
-    set fits 1
-    foreach group $groups {
-      if {[group_load [lmap i $group {lindex $points $i}] [lmap i $group {lindex $caps $i}] $wire_cap] > $max_load} {
-        set fits 0
-        break
-      }
-    }
-    if {$fits} {
-      return $groups
-    }
-    set count [expr {$count + max(1, $count / 8)}]
-  }
-}
-
-# Build a tap's tree from its sinks upward, one buffer at the centre of each group of loads and sized for it,
-# until one buffer drives them all. The leaf level keeps the register clock slew low, the levels above are trunk.
-proc build_tree {output name} {
-  set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set level 0
-  set stalled 0
-  set wire_cap $::LEAF_WIRE_CAP
-  set limits $::LEAF_MAX_LOADS
-  set built {}
-  while {1} {
-    set points [lmap iterm $loads {pin_point $iterm}]
-    set caps [lmap iterm $loads {load_cap $iterm}]
-    set groups [fit_groups $points $caps $wire_cap [lindex $limits end]]
-    set centre [centroid $points]
-
-    # Pair far loads that a level brought no closer, since a macro's channel can hold them apart
-    if {[llength $groups] == [llength $loads] && $stalled} {
-      set groups [split_points $points [expr {max(1, [llength $loads] / 2)}]]
-    }
-    set stalled [expr {[llength $groups] == [llength $loads]}]
-    set next {}
-    set number 0
-    foreach group $groups {
-      set group_points [lmap i $group {lindex $points $i}]
-      set load [group_load $group_points [lmap i $group {lindex $caps $i}] $wire_cap]
-      set point [centroid $group_points]
-
-      # Put a lone far load's buffer halfway to the centre of all, so that the loads come closer at each level
-      if {[llength $groups] == [llength $loads] && [llength $loads] > 1} {
-        set point [list [expr {([lindex $point 0] + [lindex $centre 0]) / 2}] [expr {([lindex $point 1] + [lindex $centre 1]) / 2}]]
-        set load [expr {[distance $point [lindex $group_points 0]] * $wire_cap + [lindex $caps [lindex $group 0]]}]
-      }
-      set buffer [trunk_buffer ${name}_${level}_$number [trunk_cell $load $limits] [free_point $point] \
-        [lmap i $group {lindex $loads $i}]]
-      lappend built $buffer
-      lappend next [$buffer findITerm A]
-      incr number
-    }
-    puts "tree $name level $level: [llength $loads] loads in [llength $groups] groups"
-    incr level
-    set loads $next
-    set wire_cap $::TRUNK_WIRE_CAP
-    set limits $::TRUNK_MAX_LOADS
-    if {[llength $groups] == 1} {
-      break
-    }
-  }
-  return [list $level $built]
-}
-
 # Find the unit clock gates
 set gates {}
 foreach inst [$block getInsts] {
@@ -317,19 +207,6 @@ foreach group [split_points $free_points $FREE_GROUPS] {
   lappend leaf_nets [[[$tap findITerm X] getNet] getName]
   puts [format "free tap %s: %d ungated sinks, placed at %.1f %.1f" [$tap getName] [llength $loads] {*}$point]
   incr number
-}
-
-# Build the tree below each tap
-set tree_cells {}
-set depths {}
-foreach tap $taps {
-  set inst [[lindex $tap 0] getInst]
-  set output [expr {[string match free_tap_* [$inst getName]] ? [$inst findITerm X] : [$inst findITerm GCLK]}]
-  regsub -all {[^A-Za-z0-9]+} [string map {.u_gate {} .u_clock_gate {}} [$inst getName]] _ unit
-  lassign [build_tree $output tree_$unit] depth built
-  lappend tree_cells {*}$built
-  lappend depths [list [$inst getName] $depth [llength $built]]
-  puts "tree below [$inst getName]: $depth levels, [llength $built] buffers"
 }
 
 # Group the taps under branch buffers, as few as keep each branch's load within the largest trunk cell
@@ -397,7 +274,7 @@ foreach branch $branches {
   }
   incr number
 }
-set_dont_touch [concat $trunk_cells $tree_cells $gates]
+set_dont_touch [concat $trunk_cells $gates]
 legalise
 
 # Write the planned trunk
@@ -409,8 +286,9 @@ foreach row [lsort -integer -index 0 $stage_table] {
 }
 close $channel
 
-# Build the small fe_clk tree, which is not balanced to core_clk
-clock_tree_synthesis -clk_nets [list [[[$block findBTerm $FE_CLOCK] getNet] getName]] -apply_ndr none {*}$tool_cts_options
+# Build the leaf trees below the taps, and the small fe_clk tree
+lappend leaf_nets [[[$block findBTerm $FE_CLOCK] getNet] getName]
+clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none {*}$tool_cts_options
 
 # Follow each clock from its port through buffers and gates
 proc clock_network {} {

@@ -56,6 +56,8 @@ setting TAP_CELL sky130_fd_sc_hd__tapvpwrvgnd_1
 setting TAP_DISTANCE 14
 setting PIN_LAYER_HORIZONTAL met3
 setting PIN_LAYER_VERTICAL met2
+# Place of the core_clk pin along the south edge; empty keeps it with the other south pins
+setting CLOCK_ROOT_X ""
 setting SIGNAL_LAYERS met1-met4
 setting CLOCK_LAYERS met4-met5
 
@@ -123,9 +125,6 @@ setting TRUNK_CELLS {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_
 setting TRUNK_MAX_LOADS {0.040 0.072 0.128 0.220}
 # Wire capacitance of a trunk at double width and spacing on met4 and met5, in pF per um
 setting TRUNK_WIRE_CAP 0.00022
-# Leaf nets on the signal layers, and leaf buffer loads for a 0.20 ns slew at the register pins at the slow corner
-setting LEAF_WIRE_CAP 0.00017
-setting LEAF_MAX_LOADS {0.022 0.038 0.067 0.114}
 # Buffers from the root to each branch buffer, root included
 setting TRUNK_LEVELS 3
 setting FREE_GROUPS 2
