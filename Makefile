@@ -162,9 +162,11 @@ picture-place: place
 picture-final: eco
 	$(call picture_stage,final)
 
-# The small picture that runs/README.rst shows, drawn from the final DEF
+# Pictures of the final layout with the cells coloured by unit and the clock trunk drawn over them:
+# the small one for the README and the large one for the floorplan document
 readme-picture: eco
-	env PICTURE_STAGE=final PICTURE_FILE=runs/eru-layout.png PICTURE_RESOLUTION=6 $(OPENROAD_RUN) flow/picture.tcl
+	$(PYTHON_EXE) scripts/unit_picture.py $(FINAL_DEF) runs/eru-layout.png --width 560
+	$(PYTHON_EXE) scripts/unit_picture.py $(FINAL_DEF) doc/eru-units.png --width 1200
 
 # Memory LEFs with the gate area of their inputs, which the sign-off antenna check reads
 SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
