@@ -271,7 +271,8 @@ views: eco
 # Own target scripts on the final layout
 TARGETS := $(RESULTS)/targets
 TARGET_INPUTS := scripts/target_session.tcl flow/settings.tcl $(CONSTRAINTS) $(GRADE_OUTPUTS) $(FINAL_DEF)
-CLOCK_RUNS := func:slow:ss_100C_1v60 shift:slow:ss_100C_1v60 func:fast:ff_n40C_1v95 shift:fast:ff_n40C_1v95
+CLOCK_RUNS := func:slow:ss_100C_1v60 shift:slow:ss_100C_1v60 func:typical:tt_025C_1v80 shift:typical:tt_025C_1v80 \
+	func:fast:ff_n40C_1v95 shift:fast:ff_n40C_1v95
 IDLE_INPUTS := scripts/idle_ratio.sh scripts/idle_power.tcl scripts/power_netlist.tcl scripts/power_window.sv \
 	scripts/clock_gate_models.v scripts/saif_window.py design.json rtl/*.sv tb/*.sv
 

@@ -115,6 +115,150 @@ Clock trunks
 
 The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing on every layer. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net by layer, width and spacing, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
 
+Clock tree plan
+---------------
+
+``core_clk`` must reach its 16,105 sinks (16,077 registers and the 28 memory clock pins) within 4.5 ns at the aged slow corner, with a skew of 0.6 ns and a slew of at most 0.40 ns at every pin of the tree. The specification defines these figures (Clock targets). The root is the ``core_clk`` pin at the middle of the south edge, and every sink lies behind one of ten unit clock gates or, for 506 ungated registers, directly on the root net.
+
+.. image:: eru-units.png
+   :width: 100%
+
+The picture shows the final layout, run trunk-met5, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
+
+The tree that the flow builds (``flow/cts.tcl``) is the tree builder's, with a trunk buffer after each unit gate. A designed tree was planned and tried against it, and it is described here with its budget, because its measurements show why the targets are missed on this floorplan.
+
+Designed tree
+~~~~~~~~~~~~~
+
+Each unit gate is moved to the centre of its registers, so that its leaf tree spreads evenly around it. The ungated registers are split into two groups by place, and each group gets a tap of the same depth as a gate: a clock buffer in the place of the gate, at the centre of the group. The taps are grouped under branch buffers, as few as keep each branch buffer's load (wire at double width plus pins) within what a ``clkbuf_16`` drives at a 0.35 ns slew. Each branch buffer is driven from a root buffer at the ``core_clk`` pin by a chain of three equal steps, east along the south rows and then north, so that every tap is four trunk buffers from the port. Each trunk buffer is the smallest clock buffer that drives its estimated load (0.22 fF/um of wire, from the sign-off extraction of the trunk nets of run trunk-met5) at a 0.35 ns slew. The builder then builds only the leaf trees, from each gate and tap, to one common target.
+
+Budget
+~~~~~~
+
+The longest branch runs from the pin (x = 1560 um) to the east units (scorer, precompute, formatter, staging), 2.9 mm of trunk. The table gives its stages with the graded slow Liberty at the loads planned, and the aged delay with the late cell derate of 1.1235. Wire delay on the wide trunk is under 5 ps a stage and is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Delay (ns)
+     - Aged delay (ns)
+     - Output slew (ns)
+     - Sum, aged (ns)
+   * - Root, at the pin
+     - clkbuf_16
+     - 0.22
+     - 0.508
+     - 0.571
+     - 0.350
+     - 0.571
+   * - Chain step 1
+     - clkbuf_16
+     - 0.22
+     - 0.567
+     - 0.637
+     - 0.350
+     - 1.209
+   * - Chain step 2
+     - clkbuf_16
+     - 0.22
+     - 0.568
+     - 0.638
+     - 0.350
+     - 1.846
+   * - Branch, four taps 0.3 mm apart
+     - clkbuf_16
+     - 0.20
+     - 0.547
+     - 0.615
+     - 0.322
+     - 2.461
+   * - Unit gate
+     - sdlclkp_4
+     - 0.015
+     - 0.421
+     - 0.473
+     - 0.116
+     - 2.934
+   * - Leaf root
+     - clkbuf_16
+     - 0.20
+     - 0.445
+     - 0.500
+     - 0.321
+     - 3.434
+   * - Leaf middle
+     - clkbuf_8
+     - 0.10
+     - 0.502
+     - 0.563
+     - 0.281
+     - 3.998
+   * - Leaf, about 40 registers
+     - clkbuf_16
+     - 0.114
+     - 0.425
+     - 0.478
+     - 0.201
+     - 4.476
+
+Eight stages give 4.48 ns, 0.02 ns inside the target, so the plan holds only if no leaf tree needs a fourth level. A leaf tree of three levels covers a unit whose registers lie within about 0.5 mm of its gate. The skew budget is 0.6 ns: the trunk brings the taps within about 0.25 ns of each other, so the leaf trees must agree to within 0.35 ns.
+
+Measured against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The designed tree was built at the tree stage and timed there on placement estimates, with the grade's derates (run designed-trunk, commit ``9618891``). The trunk came within 10% of the plan: the east branch reached its gates at 2.39 ns with the pin's driver (0.16 ns), against 2.46 ns planned without it, and each chain step took 0.50 to 0.55 ns against 0.64 ns planned, because the placement estimate reads less wire than 0.22 fF/um. The leaf trees missed the plan by up to a factor of two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate or tap
+     - Sinks
+     - Gate and leaf tree (ns), planned 2.01
+     - Latest sink (ns)
+     - Cause of a difference over 10%
+   * - formatter
+     - 617
+     - 1.56
+     - 3.95
+     - compact unit, 0.8 by 0.13 mm
+   * - precompute, lanes, scorer
+     - 1,701 to 2,404
+     - 1.91 to 2.29
+     - 4.19 to 4.62
+     - lane 3 (+14%) and the scorer (+11%) span 1 mm or more
+   * - ungated group of the band
+     - 163
+     - 2.58
+     - 4.65
+     - FIFO read side and parser registers along the band
+   * - splitter
+     - 1,116
+     - 2.95
+     - 5.10
+     - registers along 1.1 mm of the corrector strip
+   * - ungated group of the strip
+     - 343
+     - 3.30
+     - 5.45
+     - parser and reset registers along the strip and in the band
+   * - staging
+     - 889
+     - 3.79
+     - 6.21
+     - five memory clock pins round the array, 1.1 mm from the gate
+   * - corrector
+     - 1,676
+     - 4.06
+     - 6.51
+     - nine memory clock pins across the west half, 1.5 mm from the gate
+
+The builder balances each leaf tree to its farthest sink, so a gate whose memories lie far from its registers delays all its registers with them. Moving the root east to x = 2640 um, where the longest trunk falls from 2.9 to 2.1 mm, left the corrector branch as it was (run root-east: latest sink 6.42 ns, spread 2.76 ns). Building the leaf trees in the flow as well, by grouping each level's loads under buffers sized for them, gave 3 to 10 levels and a latest sink at 9.11 ns (run own-leaves, commit ``65d9459``). The builder's own tree, with the gates where placement puts them, reaches its latest sink at 4.98 ns at the same stage and 6.05 ns after routing (run trunk-met5), so the flow keeps it. The records are in ``runs/clock-tree-plan.rst``.
+
+On this floorplan the target needs every unit's sinks within about 0.5 mm of a gate. The corrector's nine memories and the staging's five are up to 1.5 mm from the registers that share their gate. One gate per group of memories, with the gates of a unit driven by one enable, is the change that the plan points to. It is an architecture change and has not been made.
+
 Scan
 ----
 

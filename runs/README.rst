@@ -186,8 +186,38 @@ Each run below is named by the working state it used. Runs up to route-final use
      - 0
      - 6.890
      - 55.4%
+   * - designed-trunk
+     - 2026-12-24
+     - cts
+     - -1.093
+     - -232.1
+     - +0.100
+     - not routed
+     - not routed
+     - 6.890
+     - not read
+   * - root-east
+     - 2026-12-24
+     - cts
+     - -0.252
+     - -19.6
+     - +0.100
+     - not routed
+     - not routed
+     - 6.890
+     - not read
+   * - own-leaves
+     - 2026-12-24
+     - cts
+     - -2.668
+     - -808.9
+     - +0.011
+     - not routed
+     - not routed
+     - 6.890
+     - not read
 
-The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout that the README's figures come from.
+The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout that the README's figures come from. Runs designed-trunk, root-east and own-leaves tried designed clock trees on trunk-met5's placement and stopped at the tree stage.
 
 The records:
 
@@ -201,6 +231,7 @@ The records:
 - ``trunk-clock.rst``: runs trunk-probes to trunk-met5, which moved the clock trunks to met4 and met5, the attempts on the clock tree, and the whole sign-off run on trunk-met5.
 - ``release.rst``: run release-1.0, ``make signoff`` from a clean checkout of the release commit, which reproduced run trunk-met5.
 - ``views-final.rst``: the hand-off views of run trunk-met5, the final layout, with each check's result and main figures beside those of run views-graded.
+- ``clock-tree-plan.rst``: runs designed-trunk, root-east and own-leaves, the designed clock trees against the plan, with ``clock-tree-stages.txt``.
 - ``route-signoff.rst``: runs both-modes to eco-margin, which closed the routed design for sign-off, and the whole sign-off runs on runs final and eco-margin.
 
-Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, on run trunk-met5, and is written by ``signoff run signoff/eru.toml -D results=r15 --record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``flow/picture.tcl`` from the final DEF, with the supply grid left out.
+Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, on run trunk-met5, and is written by ``signoff run signoff/eru.toml -D results=r15 --record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``scripts/unit_picture.py`` from the final DEF (``make readme-picture``), with the cells coloured by unit and the clock trunk over them.
