@@ -157,7 +157,7 @@ The arrivals below count from the clock edge at the block's port. They include t
      - 0.996 / 1.101
      - 0.980, 1.121
 
-core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF. The clock target script agrees with them in method, since it also brings its extraction to the timer through a SPEF. On run trunk-met5 it puts core_clk's insertion delay at 5.131 to 6.052 ns (mean 5.600 ns) at the slow corner in the functional mode. Its mean is about 0.46 ns below the table's late mean of 6.059 ns. The script counts each sink from the clock's arrival at the port pin, takes the earlier of its rise and fall arrivals and includes the memories' clock pins, and which of these makes the gap has not been traced. Balance the chip's tree against the arrivals in the table, which are the ones the port budgets count from.
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run trunk-met5 the target script puts core_clk's insertion delay at 5.131 to 6.052 ns (mean 5.600 ns) at the slow corner in the functional mode, 0.46 ns below the table's late mean of 6.059 ns. The extraction makes the whole gap. On the wide trunk wires the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance than the open extractor (0.386 against 0.314 pF on a trunk net of 1.16 mm). Read with sign-off's SPEF of the slow corner, both timers give the same arrivals (mean 5.604 and 5.600 ns, latest 6.057 and 6.052 ns), and read with the views' SPEF, the layout tool's timer gives the table's 6.059 and 6.542 ns. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals.
 
 Resets
 ------
