@@ -230,11 +230,6 @@ set_io_pin_constraint -pin_names $in_pins -region [format "left:%.1f-%.1f" \
   [expr {($band_top + $band_bottom - $stream_span) / 2.0}] [expr {($band_top + $band_bottom + $stream_span) / 2.0}]]
 set_io_pin_constraint -pin_names $out_pins -region [format "right:%.1f-%.1f" \
   [expr {$die_middle_y - $stream_span / 2.0}] [expr {$die_middle_y + $stream_span / 2.0}]]
-if {$CLOCK_ROOT_X ne ""} {
-  set south_pins [lsearch -all -inline -not -exact $south_pins $CORE_CLOCK]
-  set_io_pin_constraint -pin_names [list $CORE_CLOCK] -region [format "bottom:%.1f-%.1f" \
-    [expr {$CLOCK_ROOT_X - 10.0}] [expr {$CLOCK_ROOT_X + 10.0}]]
-}
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.1f-%.1f" \
   [expr {$die_middle_x - 150.0}] [expr {$die_middle_x + 150.0}]]
 place_pins -hor_layers $PIN_LAYER_HORIZONTAL -ver_layers $PIN_LAYER_VERTICAL

@@ -56,8 +56,6 @@ setting TAP_CELL sky130_fd_sc_hd__tapvpwrvgnd_1
 setting TAP_DISTANCE 14
 setting PIN_LAYER_HORIZONTAL met3
 setting PIN_LAYER_VERTICAL met2
-# Place of the core_clk pin along the south edge; empty keeps it with the other south pins
-setting CLOCK_ROOT_X ""
 setting SIGNAL_LAYERS met1-met4
 setting CLOCK_LAYERS met4-met5
 
@@ -119,22 +117,7 @@ setting ROUTE_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 setting DONT_USE {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* *_16}
 
 # Clock trees
-# Trunk cells with the largest load (pF) at which each gives a 0.35 ns output slew at the slow corner, read from the
-# graded Liberty tables at a 0.22 ns input slew. A trunk buffer is the smallest that drives its estimated load.
-setting TRUNK_CELLS {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-setting TRUNK_MAX_LOADS {0.040 0.072 0.128 0.220}
-# Wire capacitance of a trunk at double width and spacing on met4 and met5, in pF per um
-setting TRUNK_WIRE_CAP 0.00022
-# Buffers from the root to each branch buffer, root included
-setting TRUNK_LEVELS 3
-# Largest box of the sinks under one unit gate or tap (width plus height, um)
-setting GATE_GROUP_SPAN 900
-# Fewest registers under a gate or tap without a memory; smaller groups join the nearest
-setting GATE_GROUP_SMALLEST 60
-# Buffers that bring an early tap up to the latest, and the delay of one
-setting PAD_CELLS sky130_fd_sc_hd__clkbuf_4
-setting PAD_DELAY 0.35
-setting FREE_TAP_CELL sky130_fd_sc_hd__clkbuf_2
+setting TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_8
 setting CLOCK_MAX_SKEW 0.4
 setting CLOCK_MAX_SLEW 0.16
 setting CTS_SETUP_MARGIN 0.0
