@@ -52,6 +52,49 @@ if {[llength $trunk] == 0} {
 }
 puts "clock network: [llength $clock_nets] nets, [llength $trunk] trunk nets ($mixed of them also drive leaves)"
 
+# Count each trunk net's level from the clock ports and name its driver, to classify the narrow wire
+set level [dict create]
+set frontier {}
+foreach net $clock_nets {
+  if {[llength [$net getBTerms]] > 0} {
+    dict set level [$net getName] 0
+    lappend frontier $net
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        set driven [$output getNet]
+        if {[$output isOutputSignal] && $driven ne "NULL" && ![dict exists $level [$driven getName]]} {
+          dict set level [$driven getName] [expr {[dict get $level [$net getName]] + 1}]
+          lappend next $driven
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+proc driver_master {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string map {sky130_fd_sc_hd__ {}} [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return port
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Double width and spacing for each trunk layer
 set units [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
@@ -130,6 +173,39 @@ proc pin_access {boxes x0 y0 x1 y1 reach} {
   return 0
 }
 
+# Place of a narrow segment: over a memory, in the 60 um round a memory, or in the open logic
+proc segment_place {x y} {
+  set margin [expr {round(60.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set place open
+  foreach box $::macro_boxes {
+    set distance [box_distance $box $x $y]
+    if {$distance == 0} {
+      return memory
+    }
+    if {$distance <= $margin} {
+      set place channel
+    }
+  }
+  return $place
+}
+
+proc distance_bin {um} {
+  foreach limit {10 20 50} {
+    if {$um <= $limit} {
+      return "up to $limit um"
+    }
+  }
+  return "over 50 um"
+}
+
+proc add_narrow {key label length} {
+  if {![info exists ::narrow($key,$label)]} {
+    set ::narrow($key,$label) 0
+  }
+  incr ::narrow($key,$label) $length
+}
+array set narrow {}
+
 # Walk each trunk net's wire and add up its segments by layer and by rule
 array set layer_length {}
 array set wide_length {}
@@ -185,6 +261,7 @@ foreach net $trunk {
           if {$access} {
             incr access_total $length
           }
+          set spaced 0
           if {$name in $::TRUNK_LAYERS && $width >= $double_width($name)} {
             incr wide_length($name) $length
             incr net_wide $length
@@ -192,12 +269,24 @@ foreach net $trunk {
               incr outside_wide $length
             }
             if {[segment_spacing $layer $segment] >= $double_spacing($name)} {
+              set spaced 1
               incr spaced_length($name) $length
               incr spaced_total $length
               if {!$access} {
                 incr outside_spaced $length
               }
             }
+          }
+
+          # Classify narrow wire outside pin access by layer, level, driver, distance to a pin and place
+          if {!$access && !$spaced} {
+            set near [tcl::mathfunc::min {*}[lmap box $boxes {expr {min([box_distance $box $x0 $y0], [box_distance $box $x $y])}}]]
+            add_narrow layer $name $length
+            add_narrow level [dict get $level [$net getName]] $length
+            add_narrow driver [driver_master $net] $length
+            add_narrow distance [distance_bin [expr {double($near) / $units}]] $length
+            add_narrow place [segment_place [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]] $length
+            add_narrow net [$net getName] $length
           }
         }
         set previous [list $x $y]
@@ -254,6 +343,20 @@ lappend lines [format "Pin access, within %.1f um of a pin of its net: %.1f um" 
   [expr {double($access_total) / $units}]]
 lappend lines [format "Share of the trunk wire outside pin access on %s at double width: %.2f%%, also at double spacing: %.2f%%" \
   [join $TRUNK_LAYERS /] $outside_share $outside_spaced_share]
+lappend lines "" "Narrow wire outside pin access, by class (um)"
+foreach key {layer level driver distance place net} {
+  set rows {}
+  foreach name [array names narrow $key,*] {
+    lappend rows [list [string range $name [string length $key,] end] $narrow($name)]
+  }
+  set rows [lsort -integer -decreasing -index 1 $rows]
+  if {$key eq "net"} {
+    set rows [lrange $rows 0 9]
+  }
+  foreach row $rows {
+    lappend lines [format "  %-9s %-48s %10.1f" $key [lindex $row 0] [expr {double([lindex $row 1]) / $units}]]
+  }
+}
 foreach line $lines {
   puts $line
   puts $report $line
