@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19.
+Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19. Rows 20 to 22 review the unit clock gates beside their units, and rows 23 to 29 the clock tree plan.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,40 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - moderate
      - None in the RTL, which is frozen. The enable logic is checked by the functional testbench and by the clock gate checks, and the integration notes list the escape.
      - ``make gate-check``; integration notes, test mode
+   * - 23
+     - In the designed trees the formatter's 617 sinks, which hold every ``out_*`` and ``out_ready`` register, see the edge 0.77 ns (run designed-trunk) and 0.93 ns (run root-east) before the mean of all sinks, against the 0.5 ns that sign-off's clock check allows port registers in a design with memories. ``out_ready`` into the formatter is already the worst setup path.
+     - serious
+     - A designed tree must hold the formatter's branch within 0.3 ns of the register mean. Run gate-copies brought every tap up to the latest. The released tree reads 0.429 ns.
+     - Sign-off clocks check (port skew) and setup on ``out_ready``
+   * - 24
+     - One gate for each group of memories leaves the splitter (5.10 ns), the strip's ungated registers (5.45 ns), the scorer and lane 3 over 4.5 ns at the tree stage, none of which clocks a memory.
+     - serious
+     - Run gate-copies split every unit's sinks under copies of its gate. It missed on shared clock paths (see row 29), and the clock targets stay open.
+     - Run gate-copies; ``make clock-targets``
+   * - 25
+     - The budget misses 4.5 ns on paper. The branch buffer drives 0.214 pF, not 0.20, and the chain's wire adds 17 ps, most on the last step's met4, so the longest branch comes to 4.52 ns. The chain script also gave one ``clkbuf_16`` 0.231 pF, over its own 0.220 pF limit (0.366 ns slew).
+     - moderate
+     - The budget table in the floorplan document is corrected. The designed tree stage is not in the flow, so its sizing is not mended.
+     - Floorplan document, Clock tree plan; ``runs/clock-tree-stages.txt``
+   * - 26
+     - The specification said that the spread of late arrivals bounds the skew between any two sinks. Two sinks with equal late arrivals of 4.5 ns whose paths part at the pin have early arrivals of 3.81 ns, 0.69 ns apart for a launch late and a capture early.
+     - minor
+     - The specification now says it bounds the difference of late arrivals, and leaves the early derate and on-chip variation to the setup and hold checks.
+     - Sign-off slack, every mode and corner
+   * - 27
+     - The tables of the designed runs count the pin's driver (0.16 to 0.18 ns), which the specification's insertion delay leaves out, and the 0.49 ns between the target script's and the hand-off arrivals was open.
+     - minor
+     - The floorplan document says which figures hold the driver. The gap is the hand-off SPEF's extraction (integration notes, clock arrivals).
+     - ``make clock-targets``; integration notes
+   * - 28
+     - Run own-leaves left slews of 1.508 ns at an ungated tap and 1.255 ns at the staging gate, which its record did not give.
+     - minor
+     - The run record gives them. The run is not in the flow.
+     - ``runs/clock-tree-plan.rst``
+   * - 29
+     - Registers of one lane under different copies of its gate share no clock path. Routed, a path inside lane 3 launched at 5.63 ns and captured at 4.47 ns, and setup failed by 0.97 ns, because the aged late derate (1.1235) against the early one (0.95) costs about 15% of every unshared clock path.
+     - serious
+     - None for the copies. Registers that exchange data must share their tree until late, as the builder's tree does, so the flow keeps it.
+     - Run gate-copies; sign-off slack
+
+Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.

@@ -135,7 +135,7 @@ Each unit gate is moved to the centre of its registers, so that its leaf tree sp
 Budget
 ~~~~~~
 
-The longest branch runs from the pin (x = 1560 um) to the east units (scorer, precompute, formatter, staging), 2.9 mm of trunk. The table gives its stages with the graded slow Liberty at the loads planned, and the aged delay with the late cell derate of 1.1235. Wire delay on the wide trunk is under 5 ps a stage and is left out.
+The longest branch runs from the pin (x = 1560 um) to the east units (scorer, precompute, formatter, staging), 2.9 mm of trunk. The table gives its stages with the graded slow Liberty at the loads planned, and the aged delay with the late cell derate of 1.1235. The branch buffer's load is 0.9 mm of wire to four gates and their clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -170,41 +170,41 @@ The longest branch runs from the pin (x = 1560 um) to the east units (scorer, pr
      - 1.846
    * - Branch, four taps 0.3 mm apart
      - clkbuf_16
-     - 0.20
-     - 0.547
-     - 0.615
-     - 0.322
-     - 2.461
+     - 0.214
+     - 0.561
+     - 0.630
+     - 0.342
+     - 2.476
    * - Unit gate
      - sdlclkp_4
      - 0.015
-     - 0.421
-     - 0.473
+     - 0.428
+     - 0.481
      - 0.116
-     - 2.934
+     - 2.957
    * - Leaf root
      - clkbuf_16
      - 0.20
      - 0.445
      - 0.500
      - 0.321
-     - 3.434
+     - 3.457
    * - Leaf middle
      - clkbuf_8
      - 0.10
      - 0.502
-     - 0.563
+     - 0.564
      - 0.281
-     - 3.998
+     - 4.021
    * - Leaf, about 40 registers
      - clkbuf_16
      - 0.114
      - 0.425
-     - 0.478
+     - 0.477
      - 0.201
-     - 4.476
+     - 4.498
 
-Eight stages give 4.48 ns, 0.02 ns inside the target, so the plan holds only if no leaf tree needs a fourth level. A leaf tree of three levels covers a unit whose registers lie within about 0.5 mm of its gate. The skew budget is 0.6 ns: the trunk brings the taps within about 0.25 ns of each other, so the leaf trees must agree to within 0.35 ns.
+Eight stages give 4.50 ns. The wire of the three chain steps adds 17 ps more with the net derate, most of it on the last step's 0.97 mm of met4 at double width (90 ohm), so the longest branch comes to 4.52 ns and does not close at 4.5 ns with a leaf tree of three levels. It closes only where a branch's leaf tree has two levels or its trunk one step less. A leaf tree of three levels covers a unit whose registers lie within about 0.5 mm of its gate. The figures here, like the target, leave out the pin's driver (0.16 to 0.18 ns in the runs below). The skew budget is 0.6 ns: the trunk brings the taps within about 0.25 ns of each other, so the leaf trees must agree to within 0.35 ns.
 
 Measured against the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,9 +255,9 @@ The designed tree was built at the tree stage and timed there on placement estim
      - 6.51
      - nine memory clock pins across the west half, 1.5 mm from the gate
 
-The builder balances each leaf tree to its farthest sink, so a gate whose memories lie far from its registers delays all its registers with them. Moving the root east to x = 2640 um, where the longest trunk falls from 2.9 to 2.1 mm, left the corrector branch as it was (run root-east: latest sink 6.42 ns, spread 2.76 ns). Building the leaf trees in the flow as well, by grouping each level's loads under buffers sized for them, gave 3 to 10 levels and a latest sink at 9.11 ns (run own-leaves, commit ``65d9459``). The builder's own tree, with the gates where placement puts them, reaches its latest sink at 4.98 ns at the same stage and 6.05 ns after routing (run trunk-met5), so the flow keeps it. The records are in ``runs/clock-tree-plan.rst``.
+The builder balances each leaf tree to its farthest sink, so a gate whose memories lie far from its registers delays all its registers with them. Moving the root east to x = 2640 um, where the longest trunk falls from 2.9 to 2.1 mm, left the corrector branch as it was (run root-east: latest sink 6.42 ns, spread 2.76 ns). Building the leaf trees in the flow as well, by grouping each level's loads under buffers sized for them, gave 3 to 10 levels and a latest sink at 9.11 ns (run own-leaves, commit ``65d9459``). A copy of each unit's gate for every group of its sinks within 900 um, with early taps brought up by buffers, spread the sinks by 0.92 ns at the tree stage and, routed, missed by more than the builder's tree (run gate-copies: insertion 6.27 ns, skew 1.86 ns) with setup at -0.97 ns. Its registers of one lane under different copies shared no clock path, and the grade's late derate (1.1235 against 0.95 early) costs about 15% of every unshared clock path in setup slack. The builder's own tree, with the gates where placement puts them, reaches its latest sink at 4.98 ns at the tree stage and 6.05 ns after routing (run trunk-met5), so the flow keeps it. The records are in ``runs/clock-tree-plan.rst``.
 
-On this floorplan the target needs every unit's sinks within about 0.5 mm of a gate. The corrector's nine memories and the staging's five are up to 1.5 mm from the registers that share their gate. One gate per group of memories, with the gates of a unit driven by one enable, is the change that the plan points to. It is an architecture change and has not been made.
+The targets need a tree that is shallow, with every unit's sinks within about 0.5 mm of a gate, and shared, so that registers that exchange data keep one clock path until late. On this floorplan the corrector's nine memories and the staging's five lie up to 1.5 mm from the registers that share their gate, and no tree tried meets both. Placing each unit's memories beside the registers that read them is the change that the runs point to. It moves the macro arrangement derived above and has not been tried.
 
 Scan
 ----
