@@ -48,6 +48,11 @@ At the tree stage the sinks spread 0.915 ns and the latest came at 5.026 ns, and
 
 The two clock paths part at the root. With the grade's late cell derate of 1.1235 against the early derate of 0.95, a clock path that two registers do not share costs about 15% of its length in setup slack, so registers that exchange data must share their tree until late. The builder's tree does that, and a tree of many separate branches from the root does not.
 
+Run gates-centred
+-----------------
+
+The builder's own tree was also built with each unit gate first moved to the centre of its sinks, as the designed runs place them, and nothing else changed. Its latest sink came at 5.72 ns at the tree stage (the corrector's gain memory 6), against 4.98 ns with the gates where placement puts them, so the gates stay there. The flow of this run was not committed: it is the clock tree stage of commit ``ad80146`` with the gate placement of run designed-trunk.
+
 Outcome
 -------
 
@@ -74,6 +79,10 @@ Outcome
      - 9.111
      - 4.990
      - -2.668
+   * - gates-centred
+     - 5.72
+     - not read
+     - -0.026
    * - gate-copies, routed
      - 6.274 (5.026 at the tree stage)
      - 1.864 (0.915 at the tree stage)
