@@ -117,6 +117,6 @@ With the die-area goal brought to 6,890,102 um2, the whole sign-off run on trunk
 Narrow trunk wire
 -----------------
 
-The trunk report now classes the narrow wire that lies outside pin access. On trunk-met5 it is 2.91 mm of 132.9 mm: 1.51 mm on met4, 1.38 mm on met5 and 0.03 mm below. 82% of it lies within 50 um of a pin of its net, mostly on the last levels of the tree (levels 13 and 14 hold 1.73 mm), on nets driven by ``buf_12`` cells (1.92 mm), and 88% of it in the open logic rather than the memories' channels. Segments more than 50 um from any pin (0.53 mm) gather in the channel south of the staging array, between y = 680 and 790 um.
+The trunk report now classes the narrow wire that lies outside pin access. On trunk-met5 it is 2.91 mm of 132.9 mm: 1.51 mm on met4, 1.38 mm on met5 and 0.03 mm below. 82% of it lies within 50 um of a pin of its net, mostly on the last levels of the tree (levels 13 and 14 hold 1.73 mm), on nets driven by ``buf_12`` cells (1.92 mm), and 88% of it in the open logic rather than the memories' channels. Of the segments more than 50 um from any pin (0.53 mm), the longest lie in the channel south of the staging array (y = 610 to 790 um).
 
 Run trunk-first tried the first fix that this suggests: the trunk nets were given priority in the detailed router through the layout tool's hooks, so that they are routed ahead of the signal nets and give way last. The share of trunk wire outside pin access at double width stayed where it was (97.67%, against 97.72%), the narrow wire below met4 grew from 0.03 to 0.61 mm, and the ECO ended at -0.055 ns against +0.004 ns. The router therefore does not taper for want of room left by the signal nets, and the change was not kept. The taper near pins is the router's own way into a pin, and the next thing to try is via definitions in the wide rule, which has not been done.
