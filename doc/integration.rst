@@ -157,7 +157,7 @@ The arrivals below count from the clock edge at the block's port. They include t
      - 0.996 / 1.101
      - 0.980, 1.121
 
-core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run trunk-met5 the target script puts core_clk's insertion delay at 5.131 to 6.052 ns (mean 5.600 ns) at the slow corner in the functional mode, 0.46 ns below the table's late mean of 6.059 ns. The extraction makes the whole gap. On the wide trunk wires the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance than the open extractor (0.386 against 0.314 pF on a trunk net of 1.16 mm). Read with sign-off's SPEF of the slow corner, both timers give the same arrivals (mean 5.604 and 5.600 ns, latest 6.057 and 6.052 ns), and read with the views' SPEF, the layout tool's timer gives the table's 6.059 and 6.542 ns. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals.
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run trunk-met5 the target script puts core_clk's insertion delay at 5.131 to 6.052 ns (mean 5.600 ns) at the slow corner in the functional mode, 0.46 ns below the table's late mean of 6.059 ns. The extraction makes the whole gap. On the wide trunk wires the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance than the open extractor (0.386 against 0.314 pF on a trunk net of 1.16 mm). Read with sign-off's SPEF of the slow corner, both timers give the same arrivals (mean 5.604 and 5.600 ns, latest 6.057 and 6.052 ns), and read with the views' SPEF, the layout tool's timer gives the table's 6.059 and 6.542 ns. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals. On that extraction, ``make clock-targets`` gives core_clk's insertion delay, the latest arrival at any register or memory clock pin without the port's driver, as 6.052 ns at ss_100C_1v60, 2.981 ns at tt_025C_1v80 and 1.914 ns at ff_n40C_1v95, with a spread over all sinks of 0.921, 0.416 and 0.243 ns.
 
 Resets
 ------
