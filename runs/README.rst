@@ -216,8 +216,38 @@ Each run below is named by the working state it used. Runs up to route-final use
      - not routed
      - 6.890
      - not read
+   * - gates-centred
+     - 2026-12-24
+     - cts
+     - -0.026
+     - -0.026
+     - +0.100
+     - not routed
+     - not routed
+     - 6.890
+     - not read
+   * - gate-copies
+     - 2026-12-24
+     - ECO
+     - -0.968
+     - -165.5
+     - +0.115
+     - not read
+     - 0 (router)
+     - 6.890
+     - not read
+   * - trunk-first
+     - 2026-12-24
+     - ECO
+     - -0.055
+     - -0.299
+     - +0.051
+     - not read
+     - 0 (router)
+     - 6.890
+     - not read
 
-The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout that the README's figures come from. Runs designed-trunk, root-east and own-leaves tried designed clock trees on trunk-met5's placement and stopped at the tree stage.
+The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout that the README's figures come from. Runs designed-trunk, root-east, own-leaves and gates-centred tried other clock trees on trunk-met5's placement flow and stopped at the tree stage, gate-copies went on to the ECO, and trunk-first routed trunk-met5's tree with the trunk nets first. None was kept.
 
 The records:
 
@@ -228,10 +258,10 @@ The records:
 - ``scan-tail.rst``: the scan stitch that ends every chain on a reset flop, through placement only.
 - ``views-first.rst``: the hand-off views of every corner and their check, with the check's failures on bad inputs.
 - ``views-graded.rst``: run views-graded, the hand-off views of run eco-margin with the grade in the timing models, the stand-alone SDCs and the abstract check, with each check's failure on a bad input.
-- ``trunk-clock.rst``: runs trunk-probes to trunk-met5, which moved the clock trunks to met4 and met5, the attempts on the clock tree, and the whole sign-off run on trunk-met5.
+- ``trunk-clock.rst``: runs trunk-probes to trunk-met5, which moved the clock trunks to met4 and met5, the attempts on the clock tree, the whole sign-off runs on trunk-met5, the classes of narrow trunk wire and run trunk-first.
 - ``release.rst``: run release-1.0, ``make signoff`` from a clean checkout of the release commit, which reproduced run trunk-met5.
 - ``views-final.rst``: the hand-off views of run trunk-met5, the final layout, with each check's result and main figures beside those of run views-graded.
-- ``clock-tree-plan.rst``: runs designed-trunk, root-east and own-leaves, the designed clock trees against the plan, with ``clock-tree-stages.txt``.
+- ``clock-tree-plan.rst``: runs designed-trunk, root-east, own-leaves, gates-centred and gate-copies, the designed clock trees against the plan, with ``clock-tree-stages.txt``.
 - ``route-signoff.rst``: runs both-modes to eco-margin, which closed the routed design for sign-off, and the whole sign-off runs on runs final and eco-margin.
 
 Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, on run trunk-met5, and is written by ``signoff run signoff/eru.toml -D results=r15 --record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``scripts/unit_picture.py`` from the final DEF (``make readme-picture``), with the cells coloured by unit and the clock trunk over them.
