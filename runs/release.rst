@@ -32,3 +32,34 @@ A clean clone of commit ``8c1811e`` with an empty build folder ran ``make signof
 The sign-off lock check was not applicable in the clone, which has no lock folder beside it. A CI rehearsal (``.ci/run`` in a clean clone of commit ``0ccd11d`` with an empty home folder) passed in about 30 minutes beside this run, and a second one at commit ``3821a5e``, after the later commits below, passed in about 27 minutes.
 
 Later commits share repeated code of the grade, the view scripts, the check reports and two benches. They were checked against this run's results: the grade wrote the same libraries and fragment, ``make views`` on run trunk-met5 reran all 19 view stages and wrote every view and check report byte for byte the same, and the latency bench and the clock gate check passed as before. The flow's layout scripts are unchanged since commit ``666e9cb``.
+
+Run release-1.0b: make signoff with the corrected die-area goal
+----------------------------------------------------------------
+
+A clean clone of commit ``076fa91``, with an empty build folder and an empty home folder, ran ``make signoff`` at 8 threads in 77 minutes 47 seconds. The flow is that of trunk-met5, and the final DEF came out identical again (sha256 ``159af2e1...``). The limits file holds the specification's die-area goal of 6,890,102 um2, and the clock targets are measured at the typical corner as well. The lock check was not applicable in the clone, which has no copy of the locked limits beside it. The rule failed, as it must while the clock targets and the trunk report miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks; record passes against ``runs/signoff.csv`` (21 items)
+   * - Setup, hold (worst, both modes, every corner)
+     - +0.109 ns, +0.121 ns
+   * - Power, IR drop, DRC
+     - 218.4 mW, 0.48%, 0
+   * - Hand-off views and their checks
+     - pass
+   * - Latency, scan shift, scan_out after reset, routed equivalence
+     - 22 cycles, 16 of 16 chains, never unknown in 1,496 edges, equivalent
+   * - Clock targets, slow corner, both modes
+     - miss: slew 0.601 ns, skew 0.921 ns, insertion 6.052 ns
+   * - Clock targets, typical corner, both modes
+     - pass: slew 0.345 ns, skew 0.416 ns, insertion 2.981 ns
+   * - Clock targets, fast corner, both modes
+     - pass: slew 0.242 ns, skew 0.243 ns, insertion 1.914 ns
+   * - Trunk report
+     - miss: 97.72% outside pin access, 96.50% of all trunk wire
+   * - Idle ratio
+     - pass: 10.43%
