@@ -18,6 +18,8 @@ To rebuild the release, run `make signoff` in a clean checkout of commit `076fa9
 
 ## Targets
 
+Every figure below is from run trunk-met5, the layout of the flow of commit `666e9cb`: the sign-off figures from its whole sign-off run whole4 (commit `b04d9b5`), the others from `make targets` and `make views` on it, all reproduced by run release-1.0b from a clean checkout of commit `076fa91`. Rows marked open are misses that `signoff/pending` lists with their figures and causes.
+
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Cells at L = 4 | about 88,000 | 86,408 (L = 2: 58,584, 3: 73,080, 5: 100,854) | sign-off size check on trunk-met5; `make lanes` on the RTL frozen at commit 14ff2c9 | met, L = 4 |
