@@ -36,7 +36,7 @@ export TYPICAL_LIBS := $(TYPICAL_CELL_LIB) $(MACRO_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIB) $(MACRO_LIBS)
 export GRADE_ROLE := slow
 
-.PHONY: all ci grade memory-models synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
+.PHONY: clock-budget clock-wire all ci grade memory-models synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
 	check_floorplan picture picture-place picture-final \
 	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency gate-check xcheck scan-check targets function \
 	early-place layout-checks readme-picture sram_lef
@@ -167,6 +167,22 @@ picture-final: eco
 readme-picture: eco
 	$(PYTHON_EXE) scripts/unit_picture.py $(FINAL_DEF) runs/eru-layout.png --width 560
 	$(PYTHON_EXE) scripts/unit_picture.py $(FINAL_DEF) doc/eru-units.png --width 1200
+
+# Clock stage budget of the floorplan document, from the graded slow Liberty and the planned stage loads
+clock-budget: grade
+	python3 scripts/clock_budget.py --lib $(GRADE_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --stages scripts/clock_budget_stages.txt \
+	  --trunk-c 0.00024 --trunk-r 0.0000784 --leaf-c 0.0002 --leaf-r 0.0006 --input-slew 0.30 \
+	  --corner-name ss_100C_1v60 --rst $(BUILD)/clock_budget.rst
+
+# Clock wire of the tree stage against sign-off's extraction: WIRE_SPEF names the slow-corner SPEF of a whole
+# sign-off run on the final layout, and CLOCK_WIRE_C the capacitance to try, in pF/um
+WIRE_SPEF ?= $(BUILD)/signoff/whole/parasitics/ss_100C_1v60.spef
+WIRE_REPORTS := $(RESULTS)/clock-wire
+clock-wire: eco
+	env TARGET_LAYOUT=$(FINAL_DEF) TARGET_REPORTS=$(WIRE_REPORTS) WIRE_RC_PASS=extracted SIGNOFF_SPEF=$(WIRE_SPEF) \
+	  $(OPENROAD_RUN) scripts/clock_wire_rc.tcl
+	env TARGET_LAYOUT=$(FINAL_DEF) TARGET_REPORTS=$(WIRE_REPORTS) WIRE_RC_PASS=estimated CLOCK_WIRE_C=$(or $(CLOCK_WIRE_C),0.00024) \
+	  CLOCK_WIRE_R=0.0001567 CALIBRATION_TABLE=$(WIRE_REPORTS)/clock_wire_extracted.txt $(OPENROAD_RUN) scripts/clock_wire_rc.tcl
 
 # Memory LEFs with the gate area of their inputs, which the sign-off antenna check reads
 SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
