@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19. Rows 20 to 22 review the unit clock gates beside their units, and rows 23 to 29 the clock tree plan.
+Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19. Rows 20 to 22 review the unit clock gates beside their units, rows 23 to 29 the clock tree plan of release 1.0, and rows 30 to 37 the inverter trunk of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -175,4 +175,47 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - None for the copies. Registers that exchange data must share their tree until late, as the builder's tree does, so the flow keeps it.
      - Run gate-copies; sign-off slack
 
+   * - 30
+     - The plan holds the branch and unit driver stages to 0.30 pF but gives the head and the step no limit, with one step halfway. The branch of the north-east gates stands about 2.76 mm from the root, so the head and the step each drive 1.38 mm of wide wire and a ``clkinv_16`` input (0.37 pF), and the step's output slew at ss is 0.409 ns on paper. One more step would give five inversions and every gate the falling edge.
+     - serious
+     - None in the stage: two more steps would add about 0.17 ns to the longest branch. The routed head and step of that branch are read by the clock target script, which fails the run if either is over 0.40 ns.
+     - ``make clock-targets`` at every corner; runs in ``runs/clock-tree-inverters.rst``
+   * - 31
+     - A ``clkbuf_16`` reaches 0.40 ns of output slew at 0.255 pF at ss. The plan let a ``clkbuf_16`` driver carry 0.30 pF, 0.465 ns on paper.
+     - serious
+     - Drivers and taps of clock buffers are held to 0.22 pF.
+     - ``make clock-targets``; the tree stage's plan of stage loads
+   * - 32
+     - The scorer spreads over 1.8 mm of the east strip and takes the buffer form on the longest branch. With a driver and a tap below the gate, and two builder levels, its registers come to 4.43 to 4.72 ns on paper, and delay buffers bring every earlier tap up to the latest, so this branch sets the insertion delay of all sinks.
+     - serious
+     - A group within the reach of one buffer is driven by a tap beside the gate, without a driver, which takes one stage off the near groups. The routed insertion delay stays at 4.5 ns (see the runs), so the target is not met with margin.
+     - ``make clock-targets``; ``signoff/pending``
+   * - 33
+     - The delay buffers come in 0.24 ns steps in two rounds, which can leave tap means 0.234 ns apart, and with the builder's skew aim of 0.4 ns the spread reaches 0.634 ns on paper.
+     - serious
+     - Rounds repeat, up to four, until no tap is more than half a step early, and the builder's skew aim is 0.3 ns. The routed spread still exceeds the tree stage's by up to 0.4 ns, because the routed delays of long driver nets and of small taps differ from the estimate tap by tap.
+     - ``make clock-targets``; ``signoff/pending``
+   * - 34
+     - Registers of one unit on either side of a group boundary share their clock only down to the gate or driver. The unshared 1.07 to 1.23 ns costs 0.17 to 0.19 ns of setup between the late and the early derate, more than a lane path near the worst has.
+     - moderate
+     - None in the structure. Setup is repaired with the built tree, and sign-off reads it: one routed run missed by 0.154 ns on five paths inside lane 2 whose launch and capture registers lie under different taps, and the next passed.
+     - Sign-off slack at ss; run kept-nets
+   * - 35
+     - The plan covered ``core_clk`` alone, and ``fe_clk`` (1,059 registers, 2.48 pF of clock pins) would have had no tree.
+     - serious
+     - ``fe_clk`` keeps the builder's own tree, built in the same call as the leaf trees, and the clock target script reads the slew at every pin of every clock.
+     - ``make clock-targets``
+   * - 36
+     - The opening of the clock tree plan put the 506 ungated registers on the root net, while its Structure section put them behind a ``clkbuf_16``.
+     - minor
+     - The opening now says that they hang behind a ``clkbuf_16`` in the place of a gate.
+     - The tree stage's check of inversion counts
+   * - 37
+     - The specification said that the insertion delay leaves out the pin's driver, and row 27 read the tables the same way, but the timer puts the driver's delay (0.23 ns at ss on the designed tree) on the pin's net, after the pin's own arrival, and the clock target script counts from that arrival.
+     - minor
+     - The specification now counts the driver's delay, as the script measures it, which is the stricter reading.
+     - ``make clock-targets``
+
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
+
+The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).

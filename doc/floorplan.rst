@@ -118,146 +118,172 @@ The trunk nets, from the root to the last buffer level above the registers, carr
 Clock tree plan
 ---------------
 
-``core_clk`` must reach its 16,105 sinks (16,077 registers and the 28 memory clock pins) within 4.5 ns at the aged slow corner, with a skew of 0.6 ns and a slew of at most 0.40 ns at every pin of the tree. The specification defines these figures (Clock targets). The root is the ``core_clk`` pin at the middle of the south edge, and every sink lies behind one of ten unit clock gates or, for 506 ungated registers, directly on the root net.
+``core_clk`` must reach its 16,105 sinks (16,077 registers and the 28 memory clock pins) within 4.5 ns at the aged slow corner, with a skew of 0.6 ns and a slew of at most 0.40 ns at every pin of the tree. The specification defines these figures (Clock targets). The root is the ``core_clk`` pin at the middle of the south edge, and every sink lies behind one of ten unit clock gates or, for the 506 ungated registers, a clock buffer in the place of a gate.
 
 .. image:: eru-units.png
    :width: 100%
 
 The picture shows the final layout, run trunk-met5, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
 
-The tree that the flow builds (``flow/cts.tcl``) is the tree builder's, with a trunk buffer after each unit gate. A designed tree was planned and tried against it, and it is described here with its budget, because its measurements show why the targets are missed on this floorplan.
+The flow builds the trunk by design (``flow/cts.tcl``, cells by ``flow/clock_cells.tcl``) and leaves only the leaf trees to the tree builder. The builder's own tree of release 1.0 was 12 to 18 buffers deep and reached its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst``.
 
-Designed tree
-~~~~~~~~~~~~~
+Structure
+~~~~~~~~~
 
-Each unit gate is moved to the centre of its registers, so that its leaf tree spreads evenly around it. The ungated registers are split into two groups by place, and each group gets a tap of the same depth as a gate: a clock buffer in the place of the gate, at the centre of the group. The taps are grouped under branch buffers, as few as keep each branch buffer's load (wire at double width plus pins) within what a ``clkbuf_16`` drives at a 0.35 ns slew. Each branch buffer is driven from a root buffer at the ``core_clk`` pin by a chain of three equal steps, east along the south rows and then north, so that every tap is four trunk buffers from the port. Each trunk buffer is the smallest clock buffer that drives its estimated load (0.22 fF/um of wire, from the sign-off extraction of the trunk nets of run trunk-met5) at a 0.35 ns slew. The builder then builds only the leaf trees, from each gate and tap, to one common target.
-
-Budget
-~~~~~~
-
-The longest branch runs from the pin (x = 1560 um) to the east units (scorer, precompute, formatter, staging), 2.9 mm of trunk. The table gives its stages with the graded slow Liberty at the loads planned, and the aged delay with the late cell derate of 1.1235. The branch buffer's load is 0.9 mm of wire to four gates and their clock pins.
+Every ``core_clk`` sink passes the same kinds of stage, in this order:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cell
+     - Place
+     - Drives
+   * - Root
+     - ``clkinv_16``
+     - at the pin
+     - one head per branch, beside it
+   * - Head
+     - clock inverter sized by load
+     - at the pin
+     - the step of its branch
+   * - Step
+     - clock inverter sized by load
+     - halfway, along the south rows and then north
+     - the branch inverter
+   * - Branch
+     - clock inverter sized by load
+     - centre of its gates
+     - up to 0.30 pF of gates and wide wire
+   * - Unit gate
+     - ``sdlclkp_4``, or a ``clkbuf_16`` for the ungated registers
+     - centre of the unit's groups
+     - up to 0.07 pF of taps and drivers
+   * - Unit driver
+     - ``clkbuf_16`` (``clkinv`` in the inverter form)
+     - beside the gate
+     - up to 0.22 pF of far taps and wide wire
+   * - Tap
+     - ``clkbuf_16`` (``clkinv_8`` in the inverter form)
+     - beside the gate, at the reach, or at the group's centre in the inverter form
+     - the wide wire to its group and the builder's leaf tree there
+   * - Delay buffers
+     - ``clkbuf_4``
+     - ahead of an early tap
+     - the tap
+
+Root, head, step and branch make four inversions, so every gate sees the true clock. A unit's sinks are split into groups whose box is at most 600 um across (width plus height), memories and the registers in their channels together. The gate moves to the centre of its groups.
+
+Below the gate there are two forms, both with an even count of inversions. The gate's slew limit of 0.40 ns allows it about 0.07 pF, two clock inverters. A unit whose groups one or two inverters reach over wide wire (the formatter) gets an inverting driver beside the gate and a ``clkinv_8`` tap at each group's centre. Every other unit takes clock buffers, whose input is a fifth of an inverter's: a ``clkbuf_16`` tap beside the gate for each group within reach (0.22 pF less 0.04 pF for the builder's first level, about 0.75 mm), which drives the wide wire to its group itself, and for each group beyond, a tap at the reach on the way to its group, driven by a ``clkbuf_16`` driver beside the gate. A unit whose taps and drivers would load the gate over 0.07 pF gets wider groups, in steps of a quarter. The ungated registers are a unit of their own behind a ``clkbuf_16`` in the place of a gate. The units' gates are grouped under branch inverters, as few as keep each branch's load within 0.30 pF. The stage checks that every sink sees an even count of inversions before it goes on.
+
+The builder then builds a tree below each tap, and the ``fe_clk`` tree, with a skew aim of 0.3 ns and a slew aim of 0.25 ns (``clock_tree_synthesis -clk_nets``). Trees below small taps, such as a group of two memory clock pins, come out early. Each tap whose sinks' mean arrival lies more than half a step before the latest tap's mean gets ``clkbuf_4`` delay buffers ahead of it (0.24 ns a step), and the stage measures again and adds buffers, up to four rounds, until none is more than half a step early. Every cell of the designed trunk, the gates, the taps and the delay buffers are kept from later repair. Every clock net is marked as one, the gates' output nets included, so that repair leaves them alone, and every clock net above the builder's last level carries the wide rule on met4 and met5.
+
+Wire
+~~~~
+
+The tree stage prices every clock net at 0.24 fF/um: the clock wire and the met4 and met5 layers, by which the layout tool prices a trunk net, with half the layers' own resistance for double width. The platform's values (0.148 and 0.154 fF/um on met4 and met5, 0.215 fF/um for clock wire) read 12% less trunk capacitance than sign-off's extraction of the routed trunk of run trunk-met5, and on that run's tree-stage database they put the latest sink at 4.98 ns, against 5.90 ns at 0.24 fF/um and 6.06 ns routed. At 0.24 fF/um the placement estimate comes within 1.1% of the extracted mean arrival and 3% of the latest, on the final layout and on the tree-stage layout alike (``scripts/clock_wire_rc.tcl``, ``runs/clock-wire.rst``), so the 21% between trunk-met5's tree stage and its routed tree came from the tree stage's pricing and not from routing. The leaf nets' estimate agrees with extraction within 2%.
+
+Budget
+~~~~~~
+
+The longest branch runs from the pin to the staging unit's groups at the north-east, 3.2 mm of trunk. The table gives its stages at the loads that the clock tree stage plans, with the builder's leaf tree taken as two levels of ``buf_12``, from the graded slow Liberty with the late derates (``make clock-budget``, which ``scripts/clock_budget.py`` writes from ``scripts/clock_budget_stages.txt``). The edge enters the pin with a slew of 0.30 ns, and the pin's driver is left out.
+
+.. list-table:: Branch east, ss_100C_1v60, cell derate 1.1235, net derate 1.05
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Edge out
      - Load (pF)
      - Delay (ns)
      - Aged delay (ns)
-     - Output slew (ns)
-     - Sum, aged (ns)
-   * - Root, at the pin
-     - clkbuf_16
-     - 0.22
-     - 0.508
-     - 0.571
-     - 0.350
-     - 0.571
-   * - Chain step 1
-     - clkbuf_16
-     - 0.22
+     - Wire (ns)
+     - Slew out (ns)
+     - Sum (ns)
+   * - root
+     - clkinv_16
+     - fall
+     - 0.1546
+     - 0.276
+     - 0.310
+     - 0.001
+     - 0.193
+     - 0.311
+   * - head
+     - clkinv_16
+     - rise
+     - 0.3959
+     - 0.386
+     - 0.434
+     - 0.027
+     - 0.392
+     - 0.772
+   * - step
+     - clkinv_16
+     - fall
+     - 0.3959
+     - 0.505
      - 0.567
-     - 0.637
-     - 0.350
-     - 1.209
-   * - Chain step 2
-     - clkbuf_16
-     - 0.22
-     - 0.568
-     - 0.638
-     - 0.350
-     - 1.846
-   * - Branch, four taps 0.3 mm apart
-     - clkbuf_16
-     - 0.214
-     - 0.561
-     - 0.630
-     - 0.342
-     - 2.476
-   * - Unit gate
-     - sdlclkp_4
-     - 0.015
-     - 0.428
-     - 0.481
-     - 0.116
-     - 2.957
-   * - Leaf root
-     - clkbuf_16
-     - 0.20
-     - 0.445
-     - 0.500
-     - 0.321
-     - 3.457
-   * - Leaf middle
-     - clkbuf_8
-     - 0.10
-     - 0.502
-     - 0.564
+     - 0.027
+     - 0.438
+     - 1.365
+   * - branch
+     - clkinv_16
+     - rise
+     - 0.2488
+     - 0.406
+     - 0.456
+     - 0.011
      - 0.281
-     - 4.021
-   * - Leaf, about 40 registers
+     - 1.832
+   * - gate
+     - sdlclkp_4
+     - rise
+     - 0.0692
+     - 0.594
+     - 0.667
+     - 0.000
+     - 0.341
+     - 2.499
+   * - driver
      - clkbuf_16
-     - 0.114
-     - 0.425
-     - 0.477
-     - 0.201
-     - 4.498
+     - rise
+     - 0.2403
+     - 0.585
+     - 0.657
+     - 0.010
+     - 0.380
+     - 3.166
+   * - tap
+     - clkbuf_16
+     - rise
+     - 0.1160
+     - 0.468
+     - 0.526
+     - 0.019
+     - 0.209
+     - 3.711
+   * - leaf_top
+     - buf_12
+     - rise
+     - 0.1739
+     - 0.429
+     - 0.482
+     - 0.043
+     - 0.330
+     - 4.237
+   * - leaf
+     - buf_12
+     - rise
+     - 0.0814
+     - 0.359
+     - 0.403
+     - 0.008
+     - 0.166
+     - 4.648
 
-Eight stages give 4.50 ns. The wire of the three chain steps adds 17 ps more with the net derate, most of it on the last step's 0.97 mm of met4 at double width (90 ohm), so the longest branch comes to 4.52 ns and does not close at 4.5 ns with a leaf tree of three levels. It closes only where a branch's leaf tree has two levels or its trunk one step less. A leaf tree of three levels covers a unit whose registers lie within about 0.5 mm of its gate. The figures here, like the target, leave out the pin's driver (0.16 to 0.18 ns in the runs below). The skew budget is 0.6 ns: the trunk brings the taps within about 0.25 ns of each other, so the leaf trees must agree to within 0.35 ns.
+The branch comes to 4.65 ns on paper, 0.15 ns over the target, where the target asks for 0.4 ns of margin. A lane's branch comes to 3.81 ns and the formatter's, in the inverter form, to 3.80 ns, so the delay buffers bring every other tap up to the east branch, and the plan does not close. Its costly stages are the gate at 0.07 pF (0.67 ns), the buffer driver and tap below it (1.18 ns together) and the leaf tree (0.89 ns). The gate cannot drive inverters for these units, and a unit split under several gates parts its registers' clock paths (row 29 of the design review). The tree stage put the staging unit's tap means at 4.19 ns with the pin's driver (run near-taps), less than the paper, which takes the heaviest planned load at every stage of the branch and two full levels of leaf tree.
 
-Measured against the plan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The designed tree was built at the tree stage and timed there on placement estimates, with the grade's derates (run designed-trunk, commit ``9618891``). The trunk came within 10% of the plan: the east branch reached its gates at 2.39 ns with the pin's driver (0.16 ns), against 2.46 ns planned without it, and each chain step took 0.50 to 0.55 ns against 0.64 ns planned, because the placement estimate reads less wire than 0.22 fF/um. The leaf trees missed the plan by up to a factor of two:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate or tap
-     - Sinks
-     - Gate and leaf tree (ns), planned 2.01
-     - Latest sink (ns)
-     - Cause of a difference over 10%
-   * - formatter
-     - 617
-     - 1.56
-     - 3.95
-     - compact unit, 0.8 by 0.13 mm
-   * - precompute, lanes, scorer
-     - 1,701 to 2,404
-     - 1.91 to 2.29
-     - 4.19 to 4.62
-     - lane 3 (+14%) and the scorer (+11%) span 1 mm or more
-   * - ungated group of the band
-     - 163
-     - 2.58
-     - 4.65
-     - FIFO read side and parser registers along the band
-   * - splitter
-     - 1,116
-     - 2.95
-     - 5.10
-     - registers along 1.1 mm of the corrector strip
-   * - ungated group of the strip
-     - 343
-     - 3.30
-     - 5.45
-     - parser and reset registers along the strip and in the band
-   * - staging
-     - 889
-     - 3.79
-     - 6.21
-     - five memory clock pins round the array, 1.1 mm from the gate
-   * - corrector
-     - 1,676
-     - 4.06
-     - 6.51
-     - nine memory clock pins across the west half, 1.5 mm from the gate
-
-The builder balances each leaf tree to its farthest sink, so a gate whose memories lie far from its registers delays all its registers with them. Moving the root east to x = 2640 um, where the longest trunk falls from 2.9 to 2.1 mm, left the corrector branch as it was (run root-east: latest sink 6.42 ns, spread 2.76 ns). Building the leaf trees in the flow as well, by grouping each level's loads under buffers sized for them, gave 3 to 10 levels and a latest sink at 9.11 ns (run own-leaves, commit ``65d9459``). A copy of each unit's gate for every group of its sinks within 900 um, with early taps brought up by buffers, spread the sinks by 0.92 ns at the tree stage and, routed, missed by more than the builder's tree (run gate-copies: insertion 6.27 ns, skew 1.86 ns) with setup at -0.97 ns. Its registers of one lane under different copies shared no clock path, and the grade's late derate (1.1235 against 0.95 early) costs about 15% of every unshared clock path in setup slack. The builder's own tree, with the gates where placement puts them, reaches its latest sink at 4.98 ns at the tree stage and 6.05 ns after routing (run trunk-met5), so the flow keeps it. The records are in ``runs/clock-tree-plan.rst``.
-
-The targets need a tree that is shallow, with every unit's sinks within about 0.5 mm of a gate, and shared, so that registers that exchange data keep one clock path until late. On this floorplan the corrector's nine memories and the staging's five lie up to 1.5 mm from the registers that share their gate, and no tree tried meets both. Placing each unit's memories beside the registers that read them is the change that the runs point to. It moves the macro arrangement derived above and has not been tried.
 
 Scan
 ----
