@@ -198,9 +198,11 @@ gds: eco sram_lef
 
 # Sign-off
 # The target scripts run whatever the sign-off command finds, and the rule fails if either misses
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a change that moves them
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@status=0; \
-	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) || status=1; \
+	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets || status=1; \
 	exit $$status
 

@@ -306,18 +306,18 @@ report_trees $RESULTS_DIR/reports/cts_clocks.rpt
 set by_tap [report_clock_stages $RESULTS_DIR/reports/clock_stages_cts.txt]
 
 # Bring each tap whose sinks see the edge early up towards the latest, with delay buffers ahead of it.
+# Each tap's latest sink is brought towards the latest of all, so that no tap is pushed past it.
 # Each further round measures again and adds buffers where the last fell short.
-proc tap_means {by_tap} {
-  set means [dict create]
+proc tap_latest {by_tap} {
+  set latest [dict create]
   dict for {tap entries} $by_tap {
     if {[string match clock_tap_* $tap]} {
-      set arrivals [lmap entry $entries {lindex $entry 0}]
-      dict set means $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      dict set latest $tap [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
     }
   }
-  return $means
+  return $latest
 }
-set means [tap_means $by_tap]
+set means [tap_latest $by_tap]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set pads {}
 foreach round {1 2 3 4} {
@@ -341,7 +341,7 @@ foreach round {1 2 3 4} {
       incr added
     }
   }
-  puts [format "round %d: %d delay buffers ahead of the early taps, towards a mean of %.3f ns" $round $added $target]
+  puts [format "round %d: %d delay buffers ahead of the early taps, towards a latest sink at %.3f ns" $round $added $target]
   if {$added == 0} {
     break
   }
@@ -349,7 +349,7 @@ foreach round {1 2 3 4} {
   set_dont_touch $pads
   legalise
   estimate_parasitics -placement
-  set means [tap_means [report_clock_stages $RESULTS_DIR/reports/clock_stages_padded_$round.txt]]
+  set means [tap_latest [report_clock_stages $RESULTS_DIR/reports/clock_stages_padded_$round.txt]]
 }
 
 # Give the trunks double width and spacing. A trunk is a clock net that drives no register or macro clock pin,

@@ -145,7 +145,7 @@ setting CLOCK_WIRE_R 0.0001567
 # Trunk wire resistance at double width, half the layer's own, in kohm per um
 setting TRUNK_WIRE_R {met4 0.0000784 met5 0.0000089}
 setting CLOCK_MAX_SKEW 0.3
-setting CLOCK_MAX_SLEW 0.25
+setting CLOCK_MAX_SLEW 0.16
 setting CTS_SETUP_MARGIN 0.0
 setting HOLD_MARGIN 0.1
 
