@@ -117,34 +117,8 @@ setting ROUTE_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 setting DONT_USE {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* *_16}
 
 # Clock trees
-# The core_clk trunk is built of clock inverters chosen by load: a root inverter at the pin, a head inverter beside it
-# for each branch, TRUNK_STEPS inverters at equal steps and a branch inverter over a group of unit gates. Below each
-# gate, taps over groups of the unit's sinks within GROUP_SPAN, driven from beside the gate (floorplan document,
-# Clock tree plan). Loads are in pF.
-setting TRUNK_INVERTERS {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-setting TRUNK_INVERTER_LOADS {0.075 0.15 0.30}
-setting TRUNK_STEPS 1
-setting BRANCH_MAX_LOAD 0.30
-setting SUB_ROOT_MAX_LOAD 0.22
-setting GATE_MAX_LOAD 0.07
-setting GROUP_SPAN 600.0
-setting CLOCK_TAP_CELL sky130_fd_sc_hd__clkinv_8
-setting UNIT_BUFFER sky130_fd_sc_hd__clkbuf_16
-# Input load of the builder's first level below a tap, left out of the tap's wire reach, in pF
-setting LEAF_ROOT_LOAD 0.04
-setting PAD_CELL sky130_fd_sc_hd__clkbuf_4
-setting PAD_STEP 0.24
-setting FREE_TAP_CELL sky130_fd_sc_hd__clkbuf_16
-# Wire of a trunk at double width and spacing on met4 and met5 for sizing the stages, in pF per um, 4% over
-# the extracted figure below
-setting TRUNK_WIRE_CAP 0.00025
-# Clock wire for the tree builder and the tree stage's timing, in pF and kohm per um. The capacitance is the
-# layer's estimate raised to agree with sign-off's extraction of the routed trunk (runs/clock-wire.rst).
-setting CLOCK_WIRE_C 0.00024
-setting CLOCK_WIRE_R 0.0001567
-# Trunk wire resistance at double width, half the layer's own, in kohm per um
-setting TRUNK_WIRE_R {met4 0.0000784 met5 0.0000089}
-setting CLOCK_MAX_SKEW 0.3
+setting TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_8
+setting CLOCK_MAX_SKEW 0.4
 setting CLOCK_MAX_SLEW 0.16
 setting CTS_SETUP_MARGIN 0.0
 setting HOLD_MARGIN 0.1
