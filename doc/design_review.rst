@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19. Rows 20 to 22 review the unit clock gates beside their units, rows 23 to 29 the clock tree plan of release 1.0, and rows 30 to 37 the inverter trunk of release 1.1.
+Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19. Rows 20 to 22 review the unit clock gates beside their units, rows 23 to 29 the clock tree plan of release 1.0, and rows 30 to 37 the inverter trunk tried after it.
 
 .. list-table::
    :header-rows: 1
@@ -218,4 +218,4 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
 
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
 
-The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).
+The fixes of rows 30 to 36 stand in the clock tree stage of commits ``547b86c`` and ``0d229c6``. That tree was routed and not kept, because its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (``runs/clock-tree-inverters.rst``), and the flow keeps the builder's tree of release 1.0. The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).

@@ -125,12 +125,12 @@ Clock tree plan
 
 The picture shows the final layout, run trunk-met5, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
 
-The flow builds the trunk by design (``flow/cts.tcl``, cells by ``flow/clock_cells.tcl``) and leaves only the leaf trees to the tree builder. The builder's own tree of release 1.0 was 12 to 18 buffers deep and reached its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst``.
+The tree that the flow builds (``flow/cts.tcl``) is the tree builder's, with a trunk buffer after each unit gate. It is 12 to 18 buffers deep and reaches its latest sink at 6.05 ns routed (run trunk-met5). The plan below, a trunk of clock inverters built by design with the builder's trees only at the leaves, was built and routed in five runs (commits ``547b86c`` and ``0d229c6``, recorded in ``runs/clock-tree-inverters.rst``). It brought the latest sink to 4.49 to 4.59 ns, but its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (347 ps and, with a tighter slew aim, 275 ps, against 150), which the builder's tree meets (107 ps), so the flow keeps the builder's tree. The designed trees tried before it are recorded in ``runs/clock-tree-plan.rst``.
 
 Structure
 ~~~~~~~~~
 
-Every ``core_clk`` sink passes the same kinds of stage, in this order:
+In the plan, every ``core_clk`` sink passes the same kinds of stage, in this order (the clock tree stage of commit ``547b86c``):
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ The builder then builds a tree below each tap, and the ``fe_clk`` tree, with a s
 Wire
 ~~~~
 
-The tree stage prices every clock net at 0.24 fF/um: the clock wire and the met4 and met5 layers, by which the layout tool prices a trunk net, with half the layers' own resistance for double width. The platform's values (0.148 and 0.154 fF/um on met4 and met5, 0.215 fF/um for clock wire) read 12% less trunk capacitance than sign-off's extraction of the routed trunk of run trunk-met5, and on that run's tree-stage database they put the latest sink at 4.98 ns, against 5.90 ns at 0.24 fF/um and 6.06 ns routed. At 0.24 fF/um the placement estimate comes within 1.1% of the extracted mean arrival and 3% of the latest, on the final layout and on the tree-stage layout alike (``scripts/clock_wire_rc.tcl``, ``runs/clock-wire.rst``), so the 21% between trunk-met5's tree stage and its routed tree came from the tree stage's pricing and not from routing. The leaf nets' estimate agrees with extraction within 2%.
+The plan's tree stage prices every clock net at 0.24 fF/um: the clock wire and the met4 and met5 layers, by which the layout tool prices a trunk net, with half the layers' own resistance for double width. The platform's values (0.148 and 0.154 fF/um on met4 and met5, 0.215 fF/um for clock wire) read 12% less trunk capacitance than sign-off's extraction of the routed trunk of run trunk-met5, and on that run's tree-stage database they put the latest sink at 4.98 ns, against 5.90 ns at 0.24 fF/um and 6.06 ns routed. At 0.24 fF/um the placement estimate comes within 1.1% of the extracted mean arrival and 3% of the latest, on the final layout and on the tree-stage layout alike (``scripts/clock_wire_rc.tcl``, ``runs/clock-wire.rst``), so the 21% between trunk-met5's tree stage and its routed tree came from the tree stage's pricing and not from routing. The leaf nets' estimate agrees with extraction within 2%.
 
 Budget
 ~~~~~~
@@ -284,6 +284,59 @@ The longest branch runs from the pin to the staging unit's groups at the north-e
 
 The branch comes to 4.65 ns on paper, 0.15 ns over the target, where the target asks for 0.4 ns of margin. A lane's branch comes to 3.81 ns and the formatter's, in the inverter form, to 3.80 ns, so the delay buffers bring every other tap up to the east branch, and the plan does not close. Its costly stages are the gate at 0.07 pF (0.67 ns), the buffer driver and tap below it (1.18 ns together) and the leaf tree (0.89 ns). The gate cannot drive inverters for these units, and a unit split under several gates parts its registers' clock paths (row 29 of the design review). The tree stage put the staging unit's tap means at 4.19 ns with the pin's driver (run near-taps), less than the paper, which takes the heaviest planned load at every stage of the branch and two full levels of leaf tree.
 
+
+Measured against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last routed run of the plan is run clock-nets (``runs/clock-tree-inverters.rst``). The tree stage and the routed layout, each timed at the slow corner with the grade's derates, agree stage by stage on the branch to the staging unit. Delays are in ns, and the tree stage's figures are on placement estimates, the routed ones on the open extractor's wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Tree stage delay
+     - Routed delay
+     - Routed output slew
+   * - Root
+     - clkinv_16
+     - 0.289
+     - 0.288
+     - 0.172
+   * - Head
+     - clkinv_16
+     - 0.380
+     - 0.388
+     - 0.387
+   * - Step
+     - clkinv_16
+     - 0.486
+     - 0.425
+     - 0.329
+   * - Branch
+     - clkinv_16
+     - 0.366
+     - 0.384
+     - 0.266
+   * - Staging gate
+     - sdlclkp_4
+     - 0.612
+     - 0.662
+     - 0.346
+   * - Driver
+     - clkbuf_16
+     - 0.429
+     - 0.440
+     - 0.123
+   * - Tap at the reach
+     - clkbuf_16
+     - 0.532
+     - 0.514
+     - 0.339
+
+The edge reaches the staging gate at 1.81 ns routed with the pin's driver (0.23 ns), 1.79 ns at the tree stage. Over all 89 taps the routed mean arrival is 0.055 ns later than the tree stage's, 1.3%. The latest sink is at 4.36 ns at the tree stage and 4.59 ns routed (5% later), and the spread is 0.34 ns at the tree stage and 0.85 ns routed: single taps differ by up to 0.6 ns, most of them small groups of ungated registers and memory pins whose delay buffers were set on the estimate. The paper budget (4.65 ns on the east branch) is 0.3 ns above the tree stage's, because it stacks the heaviest load of each stage. The targets are not met: insertion delay 4.59 ns against 4.5, skew 0.85 ns against 0.6 and 44 clock pins over 0.40 ns. Sign-off's own clock check failed on it as well: 434 register clock pins over 150 ps at the typical corner, the worst 347 ps, on the leaf nets below the staging unit's far taps. With the builder's slew aim at 0.16 ns in place of 0.25 (run slew-16), 11 pins were still over (275 ps), the latest sink came at 4.76 ns at the tree stage, and setup kept only +0.018 ns.
+
+The next attempt that the records point to is of another kind: each unit's memories beside the registers that read them, so that a unit's groups lie within one driver's reach of its gate and the far taps and their driver stage fall away. It moves the macro arrangement derived above and has not been tried. The designed trees tried before this one, with clock buffers and the builder's leaf trees below whole units, are recorded in ``runs/clock-tree-plan.rst``.
 
 Scan
 ----

@@ -354,7 +354,7 @@ Note that entries which end without a record and wait in staging behind a record
 Clock targets
 -------------
 
-The insertion delay of ``core_clk`` is the latest arrival of its rising edge at a ``core_clk`` sink, counted from the edge at the input of the driver that the constraints put in front of the ``core_clk`` pin (a ``buf_4``). A sink is a register clock pin or a memory clock pin, 16,105 in all. Arrivals are read with the corner's graded library, the grade's late derates (1.1235 on cells and 1.05 on nets at the slow corner) and the layout's wires, extracted with the kit's maximum, nominal or minimum rules at the slow, typical or fast corner by the open extractor that sign-off runs. The driver's delay into the pin's load (about 0.23 ns at the slow corner) is part of the figure, because the timer puts it on the pin's net and the clock target script counts from the pin's own arrival. The skew is the latest of these arrivals less the earliest. It is a spread of late arrivals over all sinks, with no early derate and no common-path credit, so it bounds the difference of late arrivals between any two sinks. The early derate and the on-chip variation between a launch and a capture path are left to the setup and hold checks. The slew limit of 0.40 ns holds at every pin of the clock network: buffers, gates and the sinks' clock pins, the slower of rise and fall.
+The insertion delay of ``core_clk`` is the latest arrival of its rising edge at a ``core_clk`` sink, counted from the edge at the input of the driver that the constraints put in front of the ``core_clk`` pin (a ``buf_4``). A sink is a register clock pin or a memory clock pin, 16,105 in all. Arrivals are read with the corner's graded library, the grade's late derates (1.1235 on cells and 1.05 on nets at the slow corner) and the layout's wires, extracted with the kit's maximum, nominal or minimum rules at the slow, typical or fast corner by the open extractor that sign-off runs. The driver's delay into the pin's load (0.16 to 0.23 ns at the slow corner, by the tree's first stage) is part of the figure, because the timer puts it on the pin's net and the clock target script counts from the pin's own arrival. The skew is the latest of these arrivals less the earliest. It is a spread of late arrivals over all sinks, with no early derate and no common-path credit, so it bounds the difference of late arrivals between any two sinks. The early derate and the on-chip variation between a launch and a capture path are left to the setup and hold checks. The slew limit of 0.40 ns holds at every pin of the clock network: buffers, gates and the sinks' clock pins, the slower of rise and fall.
 
 The limits (insertion delay 4.5 ns, skew 0.6 ns, slew 0.40 ns) hold in both modes at every corner, and ``make clock-targets`` measures each mode at each corner on the final layout.
 

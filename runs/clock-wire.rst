@@ -35,4 +35,6 @@ With 0.24 fF/um the estimate predicts the routed tree within 3%, on the final la
 
 The clock tree stage now sets the clock wire and the met4 and met5 layer capacitance to 0.24 fF/um, and the trunk resistance to half the layer's own, for double width (``CLOCK_WIRE_C`` and ``TRUNK_WIRE_R`` in ``flow/settings.tcl``). The leaf nets need no change.
 
+The comparison stops on a net or sink that one pass has and the other has not: given run clock-nets' final layout against trunk-met5's extracted pass, it stopped at the first new clock net with exit code 2.
+
 Not checked: the typical and fast corners (the wire ratio does not depend on the corner, the arrivals' share of wire does), and the resistance, which the passes did not separate from the capacitance.

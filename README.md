@@ -4,17 +4,17 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Routed layout, cells coloured by unit, memories in grey and the clock trunk in white](runs/eru-layout.png)
 
-**Release 1.0, not signed off.** The layout is run trunk-met5, the flow of commit `666e9cb` (unchanged since). With the specification's die-area goal of 6,890,102 um2, which holds the outline fixed at RTL freeze (3105.44 x 2218.72 um), the whole sign-off run on it gives SIGNOFF PASS: 29 checks pass in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included (`runs/whole-signoff.txt`, run whole4 at commit `b04d9b5`). Of the project's own target scripts, the clock targets at the slow corner and the trunk report miss, so the design is not signed off, and `signoff/pending` gives each open item with its figure and cause. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test.
+**Release 1.0, not signed off.** The layout is run trunk-met5, the flow of commit `666e9cb`, which the flow of this commit is again. With the specification's die-area goal of 6,890,102 um2, which holds the outline fixed at RTL freeze (3105.44 x 2218.72 um), the whole sign-off run on it gives SIGNOFF PASS: 29 checks pass in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included (`runs/whole-signoff.txt`, run whole4 at commit `b04d9b5`). Of the project's own target scripts, the clock targets at the slow corner and the trunk report miss, so the design is not signed off, and `signoff/pending` gives each open item with its figure and cause. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test.
 
 Open items:
 
-- core_clk at the aged slow corner: insertion delay 6.05 ns against 4.5 ns, skew 0.92 ns against 0.6 ns, and 75 clock tree pins over the 0.40 ns slew limit (worst 0.60 ns). The typical and fast corners meet all three, and sign-off's own clock and electrical checks pass. The tree builder's settings and four designed trees were tried, and none came closer ([floorplan, Clock tree plan](doc/floorplan.rst), `runs/clock-tree-plan.rst`). The corrector's and staging's memories lie up to 1.5 mm from the registers that share their gate, so a single gate's tree is deep, and splitting a unit under several gates parts clock paths that the aged late derate makes expensive in setup.
-- Clock trunk wire on met4/met5 at double width and spacing: 97.72% of the wire outside pin access (96.50% of all trunk wire). The 2.91 mm drawn narrow lies mostly within 50 um of a pin, and routing the trunks ahead of the signal nets did not change it (`runs/trunk-clock.rst`).
+- core_clk at the aged slow corner: insertion delay 6.05 ns against 4.5 ns, skew 0.92 ns against 0.6 ns, and 75 clock tree pins over the 0.40 ns slew limit (worst 0.60 ns). The typical and fast corners meet all three, and sign-off's own clock and electrical checks pass. A trunk of clock inverters built by design, with taps over groups of each unit's sinks, came closest: 4.49 to 4.59 ns, skew 0.69 to 0.85 ns, routed with sign-off setup and hold met (`runs/clock-tree-inverters.rst`, commits `547b86c` and `0d229c6`). It is not kept, because its leaf nets below the staging unit's far taps break sign-off's clock-pin slew at the typical corner (347 ps against 150, where this tree has 107 ps). The tree builder's settings and four earlier designed trees missed by more ([floorplan, Clock tree plan](doc/floorplan.rst), `runs/clock-tree-plan.rst`). The staging unit's and the corrector's memories lie up to 1.5 mm from the registers that share their gate, so their far groups set the delay that every other branch is brought up to. Placing each unit's memories beside the registers that read them is the next step, and it has not been tried.
+- Clock trunk wire on met4/met5 at double width and spacing: 97.72% of the wire outside pin access (96.50% of all trunk wire). The 2.91 mm drawn narrow lies mostly within 50 um of a pin, and routing the trunks ahead of the signal nets did not change it (`runs/trunk-clock.rst`). The inverter trunk reached 98.50%, but it is not kept.
 - The hand-off timing models' late clock-to-output arcs are up to 1.3% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.015 on the block ([integration notes](doc/integration.rst)).
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.4%).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `076fa91` (78 minutes on 8 threads). Run release-1.0b did so with an empty home folder, reproduced the final DEF of trunk-met5 and every figure below, and gave SIGNOFF PASS before the target scripts missed as listed (`runs/release.rst`); later commits change only documents and run records. A CI rehearsal of `.ci/run` from a clean clone of commit `3821a5e` with an empty home folder passed in about 27 minutes. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-tree-plan.rst`, `runs/trunk-clock.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `076fa91` (78 minutes on 8 threads). Run release-1.0b did so with an empty home folder, reproduced the final DEF of trunk-met5 and every figure below, and gave SIGNOFF PASS before the target scripts missed as listed (`runs/release.rst`). Of the later commits, `547b86c` and `0d229c6` tried the inverter trunk in the clock tree stage and `039de86` returned the stage to the release's, so the layout flow of this commit is that of `666e9cb`; the others change documents, run records and scripts that build no result of the release (`make clock-budget`, `make clock-wire`). A CI rehearsal of `.ci/run` from a clean clone of commit `3821a5e` with an empty home folder passed in about 27 minutes. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-tree-inverters.rst`, `runs/clock-wire.rst`, `runs/clock-tree-plan.rst`, `runs/trunk-clock.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
@@ -61,7 +61,7 @@ The testbench, the latency bench and the reset X bench take their packet source,
 - the pass and fail procedures of the floorplan check against those of the target scripts, which end with other exit codes
 - the scan shift bench against itself and against the X bench's opening lines
 
-Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (see the [integration notes](doc/integration.rst)). Until commit `c3683fe` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load. The hand-off SPEF comes from the layout tool's own extraction, which reads 6 to 23% more capacitance on the wide trunk wires than the open extractor that sign-off and the target scripts run, so the views' core_clk arrivals are 0.46 ns later on average than sign-off's (see the integration notes). The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22). The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers, and layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
+Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (see the [integration notes](doc/integration.rst)). The clock target script counts the delay of the driver that the constraints put in front of the `core_clk` pin (0.16 to 0.23 ns at the slow corner), which the specification until commit `547b86c` said it left out; the specification now counts it (design review row 37). The tree stage of the release's flow times the clock trunk on the platform's layer values, which put trunk-met5's latest sink at 4.98 ns against 5.90 ns on the extracted 0.24 fF/um and 6.05 ns routed (`runs/clock-wire.rst`). Until commit `c3683fe` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load. The hand-off SPEF comes from the layout tool's own extraction, which reads 6 to 23% more capacitance on the wide trunk wires than the open extractor that sign-off and the target scripts run, so the views' core_clk arrivals are 0.46 ns later on average than sign-off's (see the integration notes). The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22). The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers, and layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
 
 ## Using the repository
 
