@@ -31,6 +31,9 @@ slew-16
     FAIL  clocks       14 of 16 items passed, 864 s
             fail slew/func/tt_025C_1v80: 274.76 ps (at most 150), u_staging.read_busy_pointer[3]$_DFF_PP0_/CLK; 11 of 17136 pins over
 
+wires
+  The flow of run clock-nets with OpenROAD's ``repair_clock_nets`` after the delay buffers, which put 93 buffers on 85 long clock nets, to find whether the typical-corner slew came from long leaf wires. Made in a scratch worktree of commit ``0d229c6`` with the builder's slew aim back at 0.25 ns, at 7 threads, and not committed. It routed with the flow's final setup at +0.131 ns and sign-off's at +0.236 ns, the insertion delay at 4.557 ns, the skew at 0.725 ns, 30 pins over 0.40 ns (worst 0.550 ns) and the trunk report at 98.80%, but 439 register clock pins stayed over 150 ps at the typical corner (344 ps). The typical-corner misses therefore come from the builder's slew aim over all leaf trees, with the far staging taps' leaves the worst, and not from a few long wires.
+
 Tree-stage trials, not routed: a gate load of 0.05 pF in place of 0.07 widened the groups and put the latest sink at 4.56 ns, and a builder slew aim of 0.20 or 0.22 ns in place of 0.25 made the leaf trees deeper and the delay buffers overshoot (4.56 and 4.80 ns). A met5 adjustment for global routing changed nothing, because the global router does not route on met5, above the signal layers. The layout tool's own repair of a routed clock tree, tried on run clock-nets, made the skew worse by its own measure (1.075 to 1.134 ns) and was not kept.
 
 Figures
@@ -95,6 +98,13 @@ Figures
      - 14 (0.629)
      - 80.41%
      - +0.018 / +0.141
+   * - wires, 7 threads
+     - 4.490
+     - 4.557
+     - 0.725
+     - 30 (0.550)
+     - 98.80%
+     - +0.236 / +0.147
 
 The remaining misses have three causes. The slowest taps (the staging unit's groups round its memories, and the scorer's largest group) pass a gate loaded to 0.07 pF and two buffer stages before their leaf trees, and the delay buffers bring every other tap up to them. The routed spread is 0.3 to 0.5 ns wider than the tree stage's, because the routed delay of a long driver net or of a small tap differs from the estimate tap by tap, and the tree stage balances on the estimate. The slew misses are on the builder's leaf nets below the staging unit's far taps (0.50 to 0.56 ns), which repair leaves alone because they are clock nets, and on a few long driver nets (up to 0.66 ns at a splitter driver), whose routed wire runs round the memories. The equivalence of run near-taps' routed netlist with the sources was proved (the check of ``make equiv-final``: equivalent), so the inverters in the clock path change no function.
 
