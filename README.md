@@ -14,7 +14,7 @@ Open items:
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.4%).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `076fa91` (78 minutes on 8 threads). Run release-1.0b did so with an empty home folder, reproduced the final DEF of trunk-met5 and every figure below, and gave SIGNOFF PASS before the target scripts missed as listed (`runs/release.rst`). Of the later commits, `547b86c` and `0d229c6` tried the inverter trunk in the clock tree stage and `039de86` returned the stage to the release's, so the layout flow of this commit is that of `666e9cb`; the others change documents, run records and scripts that build no result of the release (`make clock-budget`, `make clock-wire`). A CI rehearsal of `.ci/run` from a clean clone of commit `3821a5e` with an empty home folder passed in about 27 minutes. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-tree-inverters.rst`, `runs/clock-wire.rst`, `runs/clock-tree-plan.rst`, `runs/trunk-clock.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `076fa91` (78 minutes on 8 threads). Run release-1.0b did so with an empty home folder, reproduced the final DEF of trunk-met5 and every figure below, and gave SIGNOFF PASS before the target scripts missed as listed (`runs/release.rst`). Of the later commits, `547b86c` and `0d229c6` tried the inverter trunk in the clock tree stage and `039de86` returned the stage to the release's, so the layout flow of this commit is that of `666e9cb`; the others change documents, run records and scripts that build no result of the release (`make clock-budget`, `make clock-wire`). A CI rehearsal of `.ci/run` from a clean clone of commit `3c0d41d` with an empty home folder passed in 22 minutes, with the layout's sign-off setup at +0.109 ns as on trunk-met5. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-tree-inverters.rst`, `runs/clock-wire.rst`, `runs/clock-tree-plan.rst`, `runs/trunk-clock.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
