@@ -33,7 +33,7 @@ Run trunk-met5's tree reached its latest sink at 4.98 ns at the tree stage and a
 
 With 0.24 fF/um the estimate predicts the routed tree within 3%, on the final layout and on the tree-stage layout alike, so the repairs and routing after the tree stage moved the tree little. The 21% came from the tree stage's own timing. The layout tool prices a trunk net by the layers that it will be routed on (met4 and met5, 0.148 and 0.154 fF/um in the platform's settings, at the layer's own width), not by the clock wire value. Read in the layout tool on trunk-met5's tree-stage database, the latest sink came at 4.984 ns with the platform's values and at 5.903 ns with met4 and met5 priced at 0.24 fF/um. The tree builder had built and balanced the tree against the lower figure.
 
-The clock tree stage now sets the clock wire and the met4 and met5 layer capacitance to 0.24 fF/um, and the trunk resistance to half the layer's own, for double width (``CLOCK_WIRE_C`` and ``TRUNK_WIRE_R`` in ``flow/settings.tcl``). The leaf nets need no change.
+The inverter trunk's clock tree stage (commits ``547b86c`` and ``0d229c6``) set the clock wire and the met4 and met5 layer capacitance to 0.24 fF/um, and the trunk resistance to half the layer's own, for double width, and its tree stage then predicted the routed tap means within 1.3% (``runs/clock-tree-inverters.rst``). That stage was not kept, and the release's flow, with the builder's tree, still times the trunk at the platform's values, so its tree-stage report reads the tree about 0.9 ns early. The leaf nets need no change.
 
 The comparison stops on a net or sink that one pass has and the other has not: given run clock-nets' final layout against trunk-met5's extracted pass, it stopped at the first new clock net with exit code 2.
 

@@ -39,6 +39,7 @@ set clock_nets [sta::find_all_clk_nets]
 if {[llength $clock_nets] == 0} {
   stop "no clock nets found"
 }
+
 # Read the wire capacitance that the timer holds for a net, in pF
 proc wire_cap {net_name} {
   set net [sta::find_net $net_name]
@@ -53,11 +54,11 @@ set net_lines {}
 foreach net $clock_nets {
   set class [expr {[$net getNonDefaultRule] ne "NULL" ? "trunk" : "leaf"}]
   set name [$net getName]
-  set length [expr {[$net getWire] eq "NULL" ? 0 : 1}]
+  set routed [expr {[$net getWire] eq "NULL" ? 0 : 1}]
   set cap [wire_cap $name]
-  lassign [dict get $classes $class] count total_length total_cap
-  dict set classes $class [list [incr count] [expr {$total_length + $length}] [expr {$total_cap + $cap}]]
-  lappend net_lines [format "%-6s %d %10.5f %s" $class $length $cap $name]
+  lassign [dict get $classes $class] count routed_count total_cap
+  dict set classes $class [list [incr count] [expr {$routed_count + $routed}] [expr {$total_cap + $cap}]]
+  lappend net_lines [format "%-6s %d %10.5f %s" $class $routed $cap $name]
 }
 
 # Read the late clock arrival at every core_clk sink, taken as the earlier of rise and fall
@@ -114,7 +115,7 @@ if {$WIRE_RC_PASS eq "estimated"} {
   set reference_nets [dict create]
   set reference_sinks [dict create]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^net (\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> class length cap name]} {
+    if {[regexp {^net (\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> class routed cap name]} {
       dict set reference_nets $name [list $class $cap]
     } elseif {[regexp {^sink (\S+) (\S+)$} $line -> late name]} {
       dict set reference_sinks $name $late
@@ -123,7 +124,7 @@ if {$WIRE_RC_PASS eq "estimated"} {
   close $channel
   set ratio {trunk {0.0 0.0} leaf {0.0 0.0}}
   foreach line $net_lines {
-    lassign $line class length cap name
+    lassign $line class routed cap name
     if {![dict exists $reference_nets $name]} {
       stop "net $name is not in $CALIBRATION_TABLE"
     }
