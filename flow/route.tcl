@@ -62,6 +62,12 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_pin_swap {*}$tool_repair_in_place
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
+
+# Move taps by a delay buffer where setup paths between them miss
+source [file join [file dirname [info script]] clock_skew.tcl]
+clock_skew_step
+global_connect
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
 detailed_placement
 global_route -congestion_report_file $RESULTS_DIR/reports/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -73,8 +79,12 @@ repair_antennas $DIODE_CELL -iterations 5 -ratio_margin $ANTENNA_MARGIN
 check_antennas -report_file $RESULTS_DIR/reports/route_antenna_global.rpt
 
 # Route in detail, with the trunks on met4 and met5 and their wide rule back on
-foreach {net rule} $trunk_rules {
-  $net setNonDefaultRule $rule
+# A trunk net that the clock skew step took away with its delay buffer is passed over
+foreach name $trunk_names {net rule} $trunk_rules {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
 }
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
   -output_drc $RESULTS_DIR/reports/route_drc.rpt -verbose 1

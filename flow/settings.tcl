@@ -117,15 +117,52 @@ setting ROUTE_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 setting DONT_USE {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* *_16}
 
 # Clock trees
-setting TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_8
-setting CLOCK_MAX_SKEW 0.4
-setting CLOCK_MAX_SLEW 0.16
+# The core_clk trunk is built of clock inverters chosen by load: a root inverter at the pin, a head inverter beside it
+# for each branch, TRUNK_STEPS inverters at equal steps and a branch inverter over a group of unit gates. Below each
+# gate, taps over groups of the unit's sinks within GROUP_SPAN, driven from beside the gate (floorplan document,
+# Clock tree plan). Loads are in pF.
+setting TRUNK_INVERTERS {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+setting TRUNK_INVERTER_LOADS {0.075 0.15 0.30}
+setting TRUNK_STEPS 1
+setting BRANCH_MAX_LOAD 0.30
+setting SUB_ROOT_MAX_LOAD 0.22
+setting GATE_MAX_LOAD 0.07
+setting GROUP_SPAN 600.0
+setting CLOCK_TAP_CELL sky130_fd_sc_hd__clkinv_8
+setting UNIT_BUFFER sky130_fd_sc_hd__clkbuf_16
+# Input load of the builder's first level below a tap, left out of the tap's wire reach, in pF
+setting LEAF_ROOT_LOAD 0.04
+setting PAD_CELL sky130_fd_sc_hd__clkbuf_4
+setting PAD_STEP 0.24
+setting FREE_TAP_CELL sky130_fd_sc_hd__clkbuf_16
+# Wire of a trunk at double width and spacing on met4 and met5 for sizing the stages, in pF per um, 4% over
+# the extracted figure below
+setting TRUNK_WIRE_CAP 0.00025
+# Clock wire for the tree builder and the tree stage's timing, in pF and kohm per um. The capacitance is the
+# layer's estimate raised to agree with sign-off's extraction of the routed trunk (runs/clock-wire.rst).
+setting CLOCK_WIRE_C 0.00024
+setting CLOCK_WIRE_R 0.0001567
+# Trunk wire resistance at double width, half the layer's own, in kohm per um
+setting TRUNK_WIRE_R {met4 0.0000784 met5 0.0000089}
+setting CLOCK_MAX_SKEW 0.3
+# Halo round each macro that the designed clock cells keep out of, in um
+setting CLOCK_KEEPOUT_HALO 10.0
+# The builder's slew aim at the slow corner. Its leaf nets come out at about 0.62 of it at the typical corner,
+# where sign-off holds register clock pins to 150 ps: 0.25 left 439 pins at 151 to 157 ps (run clock-nets).
+setting CLOCK_MAX_SLEW 0.22
 setting CTS_SETUP_MARGIN 0.0
 setting HOLD_MARGIN 0.1
 
 # Routing
 setting SRAM_GATE_AREA 0.06
 setting ROUTE_SETUP_MARGIN 0.2
+# Clock skew step between taps at global route: rounds, missing paths read each round, and the latest sink that a
+# delayed tap may reach at the slow corner, 0.1 ns inside the insertion delay limit of 4.5 ns
+setting SKEW_ROUNDS 3
+setting SKEW_PATHS 400
+setting SKEW_INSERTION_AIM 4.4
+# Worst hold slack that a move may leave at global route, ahead of the hold repair that follows it
+setting SKEW_HOLD_FLOOR 0.04
 setting SLEW_MARGIN 50
 setting CAP_MARGIN 20
 setting ANTENNA_MARGIN 30
