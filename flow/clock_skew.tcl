@@ -1,16 +1,11 @@
-# Clock skew step between taps, at global-route parasitics
-#
-# A register pair under two taps of the same unit shares its clock path only down to the unit's gate, so the late
-# and early derates of the grade cost the pair about 15% of the path below the gate, and the delay buffers ahead of
-# the taps leave each tap up to half a step from the target. Where a setup path between two taps misses, this step
-# moves one tap by one delay buffer: a buffer more ahead of the capturing tap, or one less ahead of the launching
-# tap. A move stays only if the total negative setup slack falls, the worst hold slack stays at SKEW_HOLD_FLOOR or
-# above (or no worse than before, where it was already under; hold repair follows the step), and every sink of a tap that it delays still sees
-# the edge by the insertion aim. Sources clock_cells.tcl for the cell procedures.
+# Clock skew between taps
+
+# Registers under two taps of one unit share their clock path only down to the gate, so the grade's late and early
+# derates cost such a pair about 15% of the path below it. A tap moves by one delay buffer where such a path misses.
 
 source [file join [file dirname [info script]] clock_cells.tcl]
 
-# The tap above a register clock pin, or "" where the pin hangs under no tap
+# Find the tap above a register clock pin
 proc tap_above {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -34,7 +29,7 @@ proc tap_above {inst} {
   return ""
 }
 
-# The first cell of a tap's chain of delay buffers, or the tap itself
+# Find the first cell of a tap's chain of delay buffers
 proc chain_top {tap} {
   set inst $tap
   while 1 {
@@ -46,7 +41,7 @@ proc chain_top {tap} {
   }
 }
 
-# Sink clock pins below a tap, for the insertion check
+# List the sink clock pins below a tap
 proc tap_sinks {tap} {
   set pins {}
   set nets [list [[output_iterm $tap] getNet]]
@@ -82,7 +77,7 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-# Add a delay buffer ahead of a tap's chain, and return it
+# Add a delay buffer ahead of a tap's chain
 proc add_pad {tap label} {
   set top [chain_top $tap]
   unset_dont_touch $top
@@ -91,7 +86,7 @@ proc add_pad {tap label} {
   return $pad
 }
 
-# Take the first delay buffer off a tap's chain; its loads go back to its input net
+# Take the first delay buffer off a tap's chain
 proc remove_pad {tap} {
   set pad [chain_top $tap]
   if {$pad eq $tap} {
@@ -119,7 +114,7 @@ proc skew_state {} {
   return [list [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::worst_slack -max]]
 }
 
-# Undo a move: a removed pad is put back as a new one, an added pad is removed
+# Undo a move
 proc undo_move {kind tap label} {
   if {$kind eq "add"} {
     remove_pad $tap
@@ -134,7 +129,7 @@ proc clock_skew_step {} {
   puts [format "clock skew step: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $wns $tns $hold]
   set moves 0
   for {set round 1} {$round <= $::SKEW_ROUNDS} {incr round} {
-    # Tap pairs of the missing setup paths, worst first
+    # Find the tap pairs of the missing setup paths
     set pairs [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count $::SKEW_PATHS -endpoint_path_count 1 -slack_max 0.0] {
       set start [get_property $path startpoint]
@@ -161,7 +156,6 @@ proc clock_skew_step {} {
       }
       set launch [$block findInst $launch_name]
       set capture [$block findInst $capture_name]
-      set accepted 0
       foreach {kind tap} [list add $capture remove $launch] {
         set label skew_[$tap getName]_${round}
         if {$kind eq "add"} {
@@ -182,7 +176,6 @@ proc clock_skew_step {} {
           set hold $new_hold
           lappend moved $launch_name $capture_name
           incr round_moves
-          set accepted 1
           break
         }
         undo_move $kind $tap $label
