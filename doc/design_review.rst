@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19. Rows 20 to 22 review the unit clock gates beside their units, rows 23 to 29 the clock tree plan of release 1.0, and rows 30 to 37 the inverter trunk tried after it.
+Each row below is a failing case of the plan, worked through against the requirements and the plan alone before design work. The plan was fixed for every one, and the table names the test or run that covers it. A second round of cases, also found from the plan, follows as rows 14 to 19. Rows 20 to 22 review the unit clock gates beside their units, rows 23 to 29 the clock tree plan of release 1.0, rows 30 to 37 the inverter trunk tried after it, and rows 38 to 46 the inverter trunk as the flow builds it.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,54 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - minor
      - The specification now counts the driver's delay, as the script measures it, which is the stricter reading.
      - ``make clock-targets``
+   * - 38
+     - Once the taps split a memory unit's gate net, registers that placement had left in the memory channels no longer share a net with a macro, and the clock tree stage's legalisation moved about 30 staging registers up to 540 um out of the channels after their groups were chosen. Their leaf nets spanned 1.1 mm, with 347 ps of clock-pin slew at typical.
+     - serious
+     - The clock tree stage holds every cell that was allowed in a channel when the stage began, and the designed clock cells keep out of the macros and a 10 um halo only.
+     - Sign-off's clock check at typical on run skew-step; ``runs/clock-tree-channels.rst``
+   * - 39
+     - Held registers stand in the channels although the floorplan's channel rule names only taps, buffers, inverters and cells on macro nets. An estimate on the tree stage's DEF finds 68 cells there outside that wording (49 flops). The floorplan check reads only the placed DEF, so it cannot see this.
+     - minor
+     - The floorplan document now says that cells left in a channel by placement stay there through the clock tree stage. No check of the channels runs after placement.
+     - Open: the floorplan check on the placed DEF only
+   * - 40
+     - Paths between two taps of one lane missed setup by up to 0.25 ns at sign-off (run halo-keepout), because the two clock paths part at the gate and the delay buffers leave taps up to half a step apart. A setup margin at the tree stage did not reach them (run tree-margin).
+     - serious
+     - The route stage's clock skew step moves a tap by one delay buffer where a setup path between taps misses, after the repairs at global route.
+     - Sign-off slack on run skew-step (+0.157 ns)
+   * - 41
+     - The skew step checks a delayed tap's latest sink against 4.4 ns on global-route estimates, which time the clock wire on the platform's layer values. The tap that it delayed on run skew-step read 4.106 ns there and 4.443 ns routed, 0.34 ns later, against the 0.1 ns between the aim and the limit.
+     - serious
+     - None in the flow. The clock target script judges the routed result (4.443 ns against 4.5 ns on run skew-step). A later change to the flow can move a delayed tap past the limit, and the script then fails.
+     - Open: ``make clock-targets``
+   * - 42
+     - The skew step has no check on skew, and a delay buffer that it removes can set the earliest sink.
+     - moderate
+     - None in the flow. Run skew-step routed with a skew of 0.522 ns, and the clock target script judges every run.
+     - Open: ``make clock-targets``
+   * - 43
+     - Delay buffers that the skew step adds drive nets without the wide rule or the hold to met4 and met5, because the trunk nets are listed before the step. On run skew-step two such nets of 8.9 and 4.6 um were routed on met1 and met2.
+     - minor
+     - None in the flow. Both lie within the trunk report's pin access or count as its narrow wire.
+     - Open: ``make trunk-report``
+   * - 44
+     - The skew step accepts a move down to 0.04 ns of hold, and the hold repair that follows works to 0.1 ns and takes back setup: run skew-step went from +0.072 ns after the step to -0.073 ns at global route.
+     - minor
+     - The ECO's routed repair closes the rest. Sign-off setup on run skew-step is +0.157 ns.
+     - Sign-off slack
+   * - 45
+     - The port budgets count from a register near the mean clock arrival, chosen when the constraints are read before the skew step. A move on that register's tap would shift every port budget by one delay buffer in the step's own judgement.
+     - minor
+     - None in the flow. Sign-off reads the constraints again on the routed layout, and its port skew check passed on run skew-step.
+     - Sign-off slack and clock checks
+   * - 46
+     - The memory arrangement that the records of the inverter trunk pointed to cannot bring a memory within one group: each memory's clock pins lie on opposite corners, 818 um apart on the 32x256 memory and 1,028 um on the 32x512 one, against a group span of 600 um, and the staging memories are written from the corrector strip and read from the east.
+     - moderate
+     - Not built. The far groups' long leaf nets came from moved registers (row 38), and with them held the insertion delay and skew targets are met on the present arrangement.
+     - The floorplan document, Memory arrangement
 
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
 
-The fixes of rows 30 to 36 stand in the clock tree stage of commits ``547b86c`` and ``0d229c6``. That tree was routed and not kept, because its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (``runs/clock-tree-inverters.rst``), and the flow keeps the builder's tree of release 1.0. The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).
+The fixes of rows 30 to 36 stand in the clock tree stage of commits ``547b86c`` and ``0d229c6``. That tree was first routed and not kept, because its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (``runs/clock-tree-inverters.rst``). Row 38 found the cause, and the flow builds the inverter trunk from commit ``7dc0374`` on. The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).
+
+Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.

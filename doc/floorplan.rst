@@ -62,7 +62,7 @@ Cells are assigned to a region by their unit. Synthesis keeps hierarchical names
 Outline
 -------
 
-The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``). The final layout, run trunk-met5, has the same outline, macro places and regions, since its changes begin at the power grid.
+The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``). The final layout, run skew-step, has the same outline, macro places and regions, since its changes and those of run trunk-met5 before it begin at the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +123,9 @@ Clock tree plan
 .. image:: eru-units.png
    :width: 100%
 
-The picture shows the final layout, run trunk-met5, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
+The picture shows the final layout, run skew-step, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
 
-The tree that the flow builds (``flow/cts.tcl``) is the tree builder's, with a trunk buffer after each unit gate. It is 12 to 18 buffers deep and reaches its latest sink at 6.05 ns routed (run trunk-met5). The plan below, a trunk of clock inverters built by design with the builder's trees only at the leaves, was built and routed in five runs (commits ``547b86c`` and ``0d229c6``, recorded in ``runs/clock-tree-inverters.rst``). It brought the latest sink to 4.49 to 4.59 ns, but its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (347 ps and, with a tighter slew aim, 275 ps, against 150), which the builder's tree meets (107 ps), so the flow keeps the builder's tree. The designed trees tried before it are recorded in ``runs/clock-tree-plan.rst``.
+The flow builds this plan (``flow/cts.tcl``): a trunk of clock inverters from the pin to the unit gates, taps over groups of each unit's sinks, the builder's leaf trees below the taps and delay buffers ahead of early taps. On the final layout, run skew-step, the latest sink comes at 4.443 ns and the skew is 0.522 ns at the aged slow corner, and 16 tree pins on three long driver and tap nets stay over the 0.40 ns slew limit (``runs/clock-tree-channels.rst``). Release 1.0 had the tree builder's own tree, with a trunk buffer after each unit gate, 12 to 18 buffers deep and its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst`` and ``runs/clock-tree-inverters.rst``.
 
 Structure
 ~~~~~~~~~
@@ -176,7 +176,11 @@ Root, head, step and branch make four inversions, so every gate sees the true cl
 
 Below the gate there are two forms, both with an even count of inversions. The gate's slew limit of 0.40 ns allows it about 0.07 pF, two clock inverters. A unit whose groups one or two inverters reach over wide wire (the formatter) gets an inverting driver beside the gate and a ``clkinv_8`` tap at each group's centre. Every other unit takes clock buffers, whose input is a fifth of an inverter's: a ``clkbuf_16`` tap beside the gate for each group within reach (0.22 pF less 0.04 pF for the builder's first level, about 0.75 mm), which drives the wide wire to its group itself, and for each group beyond, a tap at the reach on the way to its group, driven by a ``clkbuf_16`` driver beside the gate. A unit whose taps and drivers would load the gate over 0.07 pF gets wider groups, in steps of a quarter. The ungated registers are a unit of their own behind a ``clkbuf_16`` in the place of a gate. The units' gates are grouped under branch inverters, as few as keep each branch's load within 0.30 pF. The stage checks that every sink sees an even count of inversions before it goes on.
 
-The builder then builds a tree below each tap, and the ``fe_clk`` tree, with a skew aim of 0.3 ns and a slew aim of 0.25 ns (``clock_tree_synthesis -clk_nets``). Trees below small taps, such as a group of two memory clock pins, come out early. Each tap whose sinks' mean arrival lies more than half a step before the latest tap's mean gets ``clkbuf_4`` delay buffers ahead of it (0.24 ns a step), and the stage measures again and adds buffers, up to four rounds, until none is more than half a step early. Every cell of the designed trunk, the gates, the taps and the delay buffers are kept from later repair. Every clock net is marked as one, the gates' output nets included, so that repair leaves them alone, and every clock net above the builder's last level carries the wide rule on met4 and met5.
+The designed cells keep out of the memories and a 10 um halo round them, and may stand in the channels, where the memories' registers lie. Every cell that placement left in a channel stays there through the stage's legalisation. The channel rule lets a cell stand in a channel when it shares a net with a macro, and each register under a memory unit's gate shares the gate's net with the memory clock pins only until the taps split that net, so without the hold about 30 staging registers were moved up to 540 um from their groups, and their leaf nets broke the clock-pin slew at the typical corner.
+
+The builder then builds a tree below each tap, and the ``fe_clk`` tree, with a skew aim of 0.3 ns and a slew aim of 0.22 ns (``clock_tree_synthesis -clk_nets``). Its leaf nets come out at about 0.62 of the aim at the typical corner, where sign-off holds register clock pins to 150 ps. Trees below small taps, such as a group of two memory clock pins, come out early. Each tap whose sinks' mean arrival lies more than half a step before the latest tap's mean gets ``clkbuf_4`` delay buffers ahead of it (0.24 ns a step), and the stage measures again and adds buffers, up to four rounds, until none is more than half a step early. Every cell of the designed trunk, the gates, the taps and the delay buffers are kept from later repair.
+
+Registers under two taps of one unit share their clock path only down to the gate, so the grade's late and early derates act on the 2 ns below it, about 0.3 ns of setup. After the repairs at global route, the route stage's clock skew step (``flow/clock_skew.tcl``) takes each pair of taps with a missing setup path between them and puts one more delay buffer ahead of the capturing tap, or takes one from the launching tap. A move stays if the total negative slack falls, the worst hold slack stays at 0.04 ns or more (hold repair follows), and a delayed tap's latest sink stays within 4.4 ns. On the final layout it made three moves in lanes 1 and 2. Every clock net is marked as one, the gates' output nets included, so that repair leaves them alone, and every clock net above the builder's last level carries the wide rule on met4 and met5.
 
 Wire
 ~~~~
@@ -336,7 +340,12 @@ The last routed run of the plan is run clock-nets (``runs/clock-tree-inverters.r
 
 The edge reaches the staging gate at 1.81 ns routed with the pin's driver (0.23 ns), 1.79 ns at the tree stage. Over all 89 taps the routed mean arrival is 0.055 ns later than the tree stage's, 1.3%. The latest sink is at 4.36 ns at the tree stage and 4.59 ns routed (5% later), and the spread is 0.34 ns at the tree stage and 0.85 ns routed: single taps differ by up to 0.6 ns, most of them small groups of ungated registers and memory pins whose delay buffers were set on the estimate. The paper budget (4.65 ns on the east branch) is 0.3 ns above the tree stage's, because it stacks the heaviest load of each stage. The targets are not met: insertion delay 4.59 ns against 4.5, skew 0.85 ns against 0.6 and 44 clock pins over 0.40 ns. Sign-off's own clock check failed on it as well: 434 register clock pins over 150 ps at the typical corner, the worst 347 ps, on the leaf nets below the staging unit's far taps. With the builder's slew aim at 0.16 ns in place of 0.25 (run slew-16), 11 pins were still over (275 ps), the latest sink came at 4.76 ns at the tree stage, and setup kept only +0.018 ns.
 
-The next attempt that the records point to is of another kind: each unit's memories beside the registers that read them, so that a unit's groups lie within one driver's reach of its gate and the far taps and their driver stage fall away. It moves the macro arrangement derived above and has not been tried. The designed trees tried before this one, with clock buffers and the builder's leaf trees below whole units, are recorded in ``runs/clock-tree-plan.rst``.
+Run skew-step, the final layout, keeps the registers in the channels and the clock skew step. Its tree stage put the latest sink at 4.31 ns with a spread of 0.31 ns, and routing at 4.44 ns and 0.52 ns, so the routed spread now stays within 0.22 ns of the tree stage's, against 0.51 ns on run clock-nets (``runs/clock-tree-channels.rst``). Sign-off's clock-pin slew at typical passes. The insertion delay and skew targets are met at every corner, and the slew target misses on 16 pins at the slow corner, worst 0.483 ns, on a unit driver of the splitter whose wire to its far tap the router drew 1.53 mm long round a gain memory, and on two taps at 0.40 to 0.41 ns.
+
+Memory arrangement
+~~~~~~~~~~~~~~~~~~
+
+The runs of the inverter trunk had pointed to the memories' places: each unit's memories beside the registers that read them, so that a unit's groups lie within one driver's reach of its gate. It was not built, for two reasons found on the way. The far groups' long leaf nets came from registers moved out of the channels, not from the memories' places, and with those registers held the insertion delay and skew targets are met on the present arrangement. And no arrangement can bring a memory within one group, because its two clock pins lie on opposite corners: ``clk0`` on the south face at x = 29 um and ``clk1`` on the north face at x = 450 um for the 32x256 memory, 818 um apart, and 1,028 um apart for the 32x512 one, against a group span of 600 um. Their ports are read and written from opposite sides as well: the staging memories' port 0 from the corrector strip (register centroids at x = 1,644 to 1,700 um) and their port 1 from the array's channels and the east strip (x = 2,198 to 2,760 um).
 
 Scan
 ----
@@ -348,7 +357,7 @@ Each chain ends on a flop whose asynchronous reset or set comes from its own dom
 Placement
 ---------
 
-Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run trunk-met5 (``runs/trunk-clock.rst``), the final layout, at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
+Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run trunk-met5 (``runs/trunk-clock.rst``), which the final layout, run skew-step, shares unchanged, at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
 
 .. list-table::
    :header-rows: 1
