@@ -63,3 +63,34 @@ A clean clone of commit ``076fa91``, with an empty build folder and an empty hom
      - miss: 97.72% outside pin access, 96.50% of all trunk wire
    * - Idle ratio
      - pass: 10.43%
+
+Run release-1.1: make signoff of the inverter trunk
+---------------------------------------------------
+
+A clean clone of commit ``41a9755``, with an empty build folder and an empty home folder, ran ``make signoff`` at 8 threads in 76 minutes 7 seconds. Its layout flow is that of commit ``7dc0374`` (run skew-step), and the final DEF came out identical to run skew-step's (sha256 ``7317a417...``). The lock check was not applicable in the clone, which has no copy of the locked limits beside it. The rule failed, as it must while the clock slew at the slow corner and the trunk report miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks; record passes against ``runs/signoff.csv`` (21 of 21 items)
+   * - Setup, hold (worst, both modes, every corner)
+     - +0.157 ns, +0.157 ns
+   * - Power, IR drop, DRC, clock-pin slew at typical
+     - 221.0 mW, 0.52%, 0, 149.0 ps
+   * - Coverage, mutants
+     - 99.57% lines, 98.43% branches, 26 of 30, 19 of 20 control
+   * - Hand-off views and their checks
+     - pass, late clock-to-output arcs at most 1.6% short of the timer
+   * - Latency, scan shift, routed equivalence
+     - 22 cycles, 16 of 16 chains, proved
+   * - Clock targets, slow corner, both modes
+     - miss: slew 0.483 ns (16 pins); pass: skew 0.522 ns, insertion 4.443 ns
+   * - Clock targets, typical and fast corners, both modes
+     - pass: slew 0.308 and 0.232 ns, skew 0.234 and 0.158 ns, insertion 2.283 and 1.534 ns
+   * - Trunk report
+     - miss: 97.57% outside pin access
+   * - Idle ratio
+     - pass: 10.76%
