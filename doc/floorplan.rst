@@ -32,7 +32,7 @@ Each SRAM top edge is moved to the nearest position 0.8 um above a multiple of 6
 
 The west gain column is mirrored (MY) in the north block, so that both columns face their port 0 control into the shared vertical channel. The south block is mirrored about the x axis (MX and R180), so that in both blocks the port 0 face, which carries 72 pins, faces the band between them and the port 1 face, with 35 pins, faces the core edge. The horizontal channels between the rows open east onto the corrector strip, where the bank capture registers are placed. The staging macros are R0. Their port 0 (write) control faces west toward the corrector and their port 1 (read) control faces east toward the precompute. The depth table takes the south-west slot of the array, next to the corrector strip and level with the band.
 
-Channels carry soft placement blockages. After global placement, logic that is not wired to a macro pin is moved out of the channels, and legalisation is repeated. Taps, buffers and the cells on macro nets may stay.
+Channels carry soft placement blockages. After global placement, logic that is not wired to a macro pin is moved out of the channels, and legalisation is repeated. Taps, buffers and the cells on macro nets may stay. The clock tree stage keeps every cell that placement left in a channel where it is, registers included (see Clock tree plan, Structure).
 
 Regions
 -------
