@@ -218,9 +218,18 @@ proc clock_cell {name master_name point loads} {
   return $inst
 }
 
-# Count the inversions from a port to every sink below a net, and return the sinks that see an odd count
-proc odd_sinks {net {inversions 0}} {
-  set odd {}
+# Clock tree cells, and the inverting ones among them, by master name
+proc clock_tree_master {master_name} {
+  return [regexp {__(clkinv|inv|clkbuf|buf|clkdlybuf4s)} $master_name]
+}
+proc inverting_master {master_name} {
+  return [regexp {__(clkinv|clkinvlp|inv|bufinv)_} $master_name]
+}
+
+# Walk the tree from a net, listing each cell with its input's inversion count, and each sink with its tap
+proc walk_clock {net inversions tap cells_var sinks_var} {
+  upvar 1 $cells_var cells
+  upvar 1 $sinks_var sinks
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -228,13 +237,33 @@ proc odd_sinks {net {inversions 0}} {
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
     set output [output_iterm $inst]
-    if {[regexp {__(clkinv|clkinvlp|inv|bufinv)_} $master_name]} {
-      lappend odd {*}[odd_sinks [$output getNet] [expr {$inversions + 1}]]
-    } elseif {[regexp {__(clkbuf|buf|clkdlybuf4s)} $master_name] ||
-              ([string match $::CLOCK_GATE_MASTER $master_name] && [[$iterm getMTerm] getName] eq "CLK")} {
-      lappend odd {*}[odd_sinks [$output getNet] $inversions]
-    } elseif {$inversions % 2} {
-      lappend odd "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin_name [[$iterm getMTerm] getName]
+    set tree_cell [expr {[clock_tree_master $master_name] ||
+                         ([string match $::CLOCK_GATE_MASTER $master_name] && $pin_name eq "CLK")}]
+    if {$tree_cell && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set below_tap $tap
+      if {[string match clock_tap_* [$inst getName]]} {
+        set below_tap [$inst getName]
+      }
+      lappend cells [list $inst $inversions $pin_name [[$output getMTerm] getName]]
+      set next [expr {$inversions + ([inverting_master $master_name] ? 1 : 0)}]
+      walk_clock [$output getNet] $next $below_tap cells sinks
+    } else {
+      lappend sinks [list [sta::find_pin "[$inst getName]/$pin_name"] $inversions $tap]
+    }
+  }
+}
+
+# List the sinks below a net that see an odd count of inversions
+proc odd_sinks {net} {
+  set cells {}
+  set sinks {}
+  walk_clock $net 0 none cells sinks
+  set odd {}
+  foreach entry $sinks {
+    lassign $entry pin inversions
+    if {$inversions % 2} {
+      lappend odd [get_full_name $pin]
     }
   }
   return $odd

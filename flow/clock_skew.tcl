@@ -54,7 +54,7 @@ proc tap_sinks {tap} {
       }
       set inst [$iterm getInst]
       set output [output_iterm $inst]
-      if {[regexp {__(clkbuf|buf|clkinv|clkinvlp|inv)_} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      if {[clock_tree_master [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
       } else {
         lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]

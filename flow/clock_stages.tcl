@@ -5,34 +5,6 @@ proc edge_arrival {pin inverted} {
   return [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
 }
 
-# Walk the tree from a net, listing each cell with its input's inversion count, and each sink with its tap
-proc walk_clock {net inversions tap cells_var sinks_var} {
-  upvar 1 $cells_var cells
-  upvar 1 $sinks_var sinks
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    set output [output_iterm $inst]
-    set pin_name [[$iterm getMTerm] getName]
-    set tree_cell [expr {[regexp {__(clkinv|inv|clkbuf|buf|clkdlybuf4s)} $master_name] ||
-                         ([string match $::CLOCK_GATE_MASTER $master_name] && $pin_name eq "CLK")}]
-    if {$tree_cell && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      set below_tap $tap
-      if {[string match clock_tap_* [$inst getName]]} {
-        set below_tap [$inst getName]
-      }
-      lappend cells [list $inst $inversions $pin_name [[$output getMTerm] getName]]
-      set next [expr {$inversions + ([regexp {__(clkinv|clkinvlp|inv|bufinv)_} $master_name] ? 1 : 0)}]
-      walk_clock [$output getNet] $next $below_tap cells sinks
-    } else {
-      lappend sinks [list [sta::find_pin "[$inst getName]/$pin_name"] $inversions $tap]
-    }
-  }
-}
-
 # Write each designed tree cell's arrival, delay and output slew, and each tap's sink arrivals, at the loaded corner
 proc report_clock_stages {path} {
   set block [ord::get_db_block]
@@ -49,7 +21,7 @@ proc report_clock_stages {path} {
     }
     set in_pin [sta::find_pin "$name/$input"]
     set out_pin [sta::find_pin "$name/$output"]
-    set inverting [regexp {__(clkinv|clkinvlp|inv|bufinv)_} $master]
+    set inverting [inverting_master $master]
     set arrival_in [edge_arrival $in_pin [expr {$inversions % 2}]]
     set arrival_out [edge_arrival $out_pin [expr {($inversions + $inverting) % 2}]]
     set box [$inst getBBox]

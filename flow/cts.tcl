@@ -20,38 +20,18 @@ set_dont_use $DONT_USE
 # Cells that placement left in a channel stay there. The channel rule lets a cell stand in a channel when it shares a
 # net with a macro, and a register under a memory's gate shared the gate's net with the memory clock pins until taps
 # split that net, after which legalisation moved such registers out by up to 540 um, away from their taps' groups.
-set channel_settled [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![is_macro $inst] && [$inst isPlaced] && ![$inst isFixed] && [channel_allowed $inst]} {
-    dict set channel_settled [$inst getName] 1
+    dict set ::channel_held [$inst getName] 1
   }
 }
-rename channel_allowed channel_allowed_by_net
-proc channel_allowed {inst} {
-  return [expr {[dict exists $::channel_settled [$inst getName]] || [channel_allowed_by_net $inst]}]
-}
+
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set block [ord::get_db_block]
+
 # Designed clock cells keep out of the macros and a halo round them. The channels stay open to them, since the
 # memories' registers lie there and a tap pushed out of a channel landed across the macro from its group.
-proc macro_halo_keepouts {halo} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set keepouts {}
-  foreach inst [$block getInsts] {
-    if {![is_macro $inst]} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend keepouts [list \
-      [expr {max([microns [$box xMin]] - $halo, [microns [$core xMin]])}] \
-      [expr {max([microns [$box yMin]] - $halo, [microns [$core yMin]])}] \
-      [expr {min([microns [$box xMax]] + $halo, [microns [$core xMax]])}] \
-      [expr {min([microns [$box yMax]] + $halo, [microns [$core yMax]])}]]
-  }
-  return $keepouts
-}
-set keepouts [macro_halo_keepouts $CLOCK_KEEPOUT_HALO]
+set keepouts [macro_keepouts $CLOCK_KEEPOUT_HALO $CLOCK_KEEPOUT_HALO]
 set clock_cells {}
 file mkdir $RESULTS_DIR/reports
 set plan [open $RESULTS_DIR/reports/clock_tree_plan.txt w]
@@ -290,7 +270,7 @@ proc clock_network {} {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {([regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf)} $master_name] && $pin eq "A") ||
+      if {([clock_tree_master $master_name] && $pin eq "A") ||
           ([string match $::CLOCK_GATE_MASTER $master_name] && $pin eq "CLK")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

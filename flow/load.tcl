@@ -123,8 +123,14 @@ proc unit_labels {rules} {
   return [array get label]
 }
 
-# Macros with their nominal channels, clipped to the core
-proc macro_keepouts {} {
+# Macros with their nominal channels, or a given margin, clipped to the core
+proc macro_keepouts {{x_margin ""} {y_margin ""}} {
+  if {$x_margin eq ""} {
+    set x_margin $::CONTROL_CHANNEL
+  }
+  if {$y_margin eq ""} {
+    set y_margin $::DATA_CHANNEL
+  }
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set keepouts {}
@@ -134,10 +140,10 @@ proc macro_keepouts {} {
     }
     set box [$inst getBBox]
     lappend keepouts [list \
-      [expr {max([microns [$box xMin]] - $::CONTROL_CHANNEL, [microns [$core xMin]])}] \
-      [expr {max([microns [$box yMin]] - $::DATA_CHANNEL, [microns [$core yMin]])}] \
-      [expr {min([microns [$box xMax]] + $::CONTROL_CHANNEL, [microns [$core xMax]])}] \
-      [expr {min([microns [$box yMax]] + $::DATA_CHANNEL, [microns [$core yMax]])}]]
+      [expr {max([microns [$box xMin]] - $x_margin, [microns [$core xMin]])}] \
+      [expr {max([microns [$box yMin]] - $y_margin, [microns [$core yMin]])}] \
+      [expr {min([microns [$box xMax]] + $x_margin, [microns [$core xMax]])}] \
+      [expr {min([microns [$box yMax]] + $y_margin, [microns [$core yMax]])}]]
   }
   return $keepouts
 }
@@ -167,9 +173,11 @@ proc open_region_utilisation {} {
   return [list $cell_area $open_area [expr {$cell_area / $open_area}] $channel_cells]
 }
 
-# Cells that may stand in a channel: taps, buffers, inverters and the cells on macro nets
+# Cells that may stand in a channel: taps, buffers, inverters, the cells on macro nets and those a stage holds there
+set ::channel_held [dict create]
 proc channel_allowed {inst} {
-  return [expr {[regexp {__(tap|fill|decap|buf|clkbuf|inv|clkinv)} [[$inst getMaster] getName]] || [on_macro_net $inst]}]
+  return [expr {[dict exists $::channel_held [$inst getName]] ||
+                [regexp {__(tap|fill|decap|buf|clkbuf|inv|clkinv)} [[$inst getMaster] getName]] || [on_macro_net $inst]}]
 }
 
 # Legalise, then again with the channels closed, so that logic that landed in them moves out.
