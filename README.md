@@ -14,7 +14,7 @@ Open items:
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.76% on release 1.1, 10.43% on release 1.0).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `41a9755` (76 minutes on 8 threads). Run release-1.1 did so with an empty home folder, reproduced the final DEF of run skew-step and every figure below, and gave SIGNOFF PASS, the record check included, before the target scripts missed as listed (`runs/release.rst`). The commits after it change documents and run records, and commit `85d3b2a` shares repeated code of the clock tree scripts, after which the layout rebuilt the same final DEF at 8 threads. Release 1.0 (run trunk-met5, the builder's own clock tree) stays buildable from commit `076fa91`. The layout stages repeat exactly at a fixed thread count: run skew-step, made at 7 threads in a scratch worktree, and the project's build at 8 threads gave the same final DEF (sha256 `7317a417...`). A CI rehearsal of `.ci/run` from a clean clone of commit `4fa294f` with an empty home folder passed in 25 minutes, with the same final DEF and the layout's sign-off setup at +0.157 ns. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-tree-channels.rst`, `runs/clock-tree-inverters.rst`, `runs/clock-wire.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `41a9755` (76 minutes on 8 threads). Run release-1.1 did so with an empty home folder, reproduced the final DEF of run skew-step and every figure below, and gave SIGNOFF PASS, the record check included, before the target scripts missed as listed (`runs/release.rst`). The commits after it change documents and run records, and commit `85d3b2a` shares repeated code of the clock tree scripts, after which the layout rebuilt the same final DEF at 8 threads. Release 1.0 (run trunk-met5, the builder's own clock tree) stays buildable from commit `076fa91`. The layout stages repeat exactly at a fixed thread count: run skew-step, made at 7 threads in a scratch worktree, and the project's build at 8 threads gave the same final DEF (sha256 `7317a417...`). A CI rehearsal of `.ci/run` from a clean clone of commit `aa06f0c` with an empty home folder passed in 23 minutes, with the same final DEF and the layout's sign-off setup at +0.157 ns (one at commit `4fa294f` passed in 25 minutes). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-tree-channels.rst`, `runs/clock-tree-inverters.rst`, `runs/clock-wire.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
