@@ -20,6 +20,20 @@ proc extract {} {
 }
 extract
 
+# Cut the designed clock nets whose extracted slew is over the aim, in rounds, and time the result
+source [file join [file dirname [info script]] clock_slew.tcl]
+for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS} {incr round} {
+  if {![clock_slew_repair]} {
+    break
+  }
+  extract
+}
+foreach net [designed_clock_nets] {
+  if {[load_slew $net] > $CLOCK_SLEW_AIM} {
+    puts [format "clock slew: %s %.3f ns is left over the aim" [$net getName] [load_slew $net]]
+  }
+}
+
 # Measure the slacks and the slew and capacitance misses
 proc misses {label} {
   set ::setup_slack [sta::worst_slack -max]

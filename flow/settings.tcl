@@ -171,6 +171,16 @@ setting FILL_CELLS sky130_fd_sc_hd__fill_*
 # Extract the routed design with the kit's maximum rules, which sign-off takes for the slow corner.
 # The platform's rules read about a tenth less capacitance, and slews that the flow passed missed in sign-off.
 setting RC_RULES $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Clock slew repair on the routed design (flow/clock_slew.tcl). The aim at the slow corner is the clock targets' 0.40 ns
+# limit as the layout tool's extraction reads it: on the designed clock nets of run skew-step that read 6% higher at the
+# median than the clock target script's extraction (0.85 to 1.34 times), which leaves that much margin. A net's routed
+# wire is followed on a grid of CLOCK_SLEW_GRID um. The relay is the unit drivers' cell. A buffer with up to
+# CLOCK_SPLIT_LOADS loads has its split chosen from all ways; the repair runs up to CLOCK_SLEW_ROUNDS rounds.
+setting CLOCK_SLEW_AIM 0.40
+setting CLOCK_SLEW_GRID 5.0
+setting CLOCK_RELAY_CELL $UNIT_BUFFER
+setting CLOCK_SPLIT_LOADS 12
+setting CLOCK_SLEW_ROUNDS 2
 setting ECO_ROUNDS 3
 setting ECO_SETUP_MARGIN 0.15
 setting ECO_HOLD_MARGIN 0.05

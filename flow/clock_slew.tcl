@@ -1,0 +1,331 @@
+# Clock slew repair on the routed design
+#
+# The extracted wire of the routed trunk can exceed what the clock tree stage planned: the router drew one unit
+# driver's wire to a far tap round a memory, 1.8 times its length by the rows, and some taps' wide wire to the
+# builder's first level came out longer than its estimate. Each designed clock net whose slowest load sees more
+# than CLOCK_SLEW_AIM at the slow corner is cut at that cause, and the nets that change are routed again:
+# - a net whose one load is the first delay buffer of a tap's chain gets a relay at the middle of its routed wire:
+#   that buffer moves there and takes the relay's cell, so that the tap's arrival stays about where the chain put it.
+# - a net of a clock buffer with several loads (a tap, or a unit driver of far taps) is split: a twin of the
+#   buffer beside it, on the same input net, takes the loads of one of two groups by place.
+# Antenna diodes and loads that antenna repair put on a changed net go, and antenna repair runs again on the nets
+# that break the rule, without the route stage's margin, so that it leaves other nets' wires as they are.
+
+source [file join [file dirname [info script]] clock_cells.tcl]
+
+# Slowest slew at a net's load pins, over both edges and every corner
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Output nets of the designed clock cells, from the clock port down
+proc designed_clock_nets {} {
+  set cells {}
+  set sinks {}
+  walk_clock [[[ord::get_db_block] findBTerm $::CORE_CLOCK] getNet] 0 none cells sinks
+  set nets {}
+  foreach entry $cells {
+    set inst [lindex $entry 0]
+    if {[string match clock_* [$inst getName]]} {
+      lappend nets [[output_iterm $inst] getNet]
+    }
+  }
+  return $nets
+}
+
+# Loads that take part in the clock tree, leaving out antenna diodes and the loads that antenna repair adds
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {$master_name eq $::DIODE_CELL || [string match antload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Points along a net's routed wire from one point to another, one for each grid step. The wire's shapes are drawn
+# on a grid of CLOCK_SLEW_GRID um, all layers as one, and the path is the shortest walk through the cells drawn.
+proc wire_path {net from to} {
+  set grid $::CLOCK_SLEW_GRID
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set drawn [dict create]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    for {set i [expr {int(floor([microns [$shape xMin]] / $grid))}]} {$i <= int(floor([microns [$shape xMax]] / $grid))} {incr i} {
+      for {set j [expr {int(floor([microns [$shape yMin]] / $grid))}]} {$j <= int(floor([microns [$shape yMax]] / $grid))} {incr j} {
+        dict set drawn $i,$j 1
+      }
+    }
+  }
+  set ends {}
+  foreach point [list $from $to] {
+    lassign $point x y
+    set best {}
+    foreach cell [dict keys $drawn] {
+      lassign [split $cell ,] i j
+      set d [expr {abs(($i + 0.5) * $grid - $x) + abs(($j + 0.5) * $grid - $y)}]
+      if {$best eq {} || $d < [lindex $best 0]} {
+        set best [list $d $cell]
+      }
+    }
+    lappend ends [lindex $best 1]
+  }
+  lassign $ends start goal
+  set parent [dict create $start {}]
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    if {$cell eq $goal} {
+      break
+    }
+    lassign [split $cell ,] i j
+    foreach next [list [expr {$i + 1}],$j [expr {$i - 1}],$j $i,[expr {$j + 1}] $i,[expr {$j - 1}]] {
+      if {[dict exists $drawn $next] && ![dict exists $parent $next]} {
+        dict set parent $next $cell
+        lappend queue $next
+      }
+    }
+  }
+  if {![dict exists $parent $goal]} {
+    return {}
+  }
+  set path {}
+  for {set cell $goal} {$cell ne {}} {set cell [dict get $parent $cell]} {
+    lassign [split $cell ,] i j
+    lappend path [list [expr {($i + 0.5) * $grid}] [expr {($j + 0.5) * $grid}]]
+  }
+  return [lreverse $path]
+}
+
+# The point of a path nearest its middle that lies outside the macros' keep-outs
+proc free_middle {path} {
+  set middle [expr {[llength $path] / 2}]
+  for {set step 0} {$step < [llength $path]} {incr step} {
+    foreach index [list [expr {$middle - $step}] [expr {$middle + $step}]] {
+      if {$index < 0 || $index >= [llength $path]} {
+        continue
+      }
+      lassign [lindex $path $index] x y
+      if {![inside_any $x $y $::keepouts]} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+
+# Find the designed clock nets over the aim and what to do with each
+proc clock_slew_plan {} {
+  set actions {}
+  foreach net [designed_clock_nets] {
+    set slew [load_slew $net]
+    if {$slew <= $::CLOCK_SLEW_AIM} {
+      continue
+    }
+    set driver [driver_of $net]
+    set loads [tree_loads $net]
+    set inverting [inverting_master [[$driver getMaster] getName]]
+    if {[llength $loads] == 1 && [string match clock_pad_* [[[lindex $loads 0] getInst] getName]]} {
+      set path [wire_path $net [pin_point [output_iterm $driver]] [pin_point [lindex $loads 0]]]
+      set point [free_middle $path]
+      if {$point eq {}} {
+        puts [format "clock slew: %s %.3f ns, no free point along its wire: left" [$net getName] $slew]
+        continue
+      }
+      lappend actions [list relay $net $slew $point [expr {[llength $path] * $::CLOCK_SLEW_GRID}]]
+    } elseif {[llength $loads] >= 2 && !$inverting} {
+      lappend actions [list split $net $slew]
+    } else {
+      # A relay ahead of any other single load would make its branch later by a stage, and a twin of an inverter
+      # would load a trunk stage sized for one
+      puts [format "clock slew: %s %.3f ns, driven by %s with %d loads: left" [$net getName] $slew [$driver getName] [llength $loads]]
+    }
+  }
+  return $actions
+}
+
+# Split a driver's loads in two, each group with the driver's point, so that the longer of the two wires is shortest.
+# Returns the indices of the group that goes to the twin. Up to CLOCK_SPLIT_LOADS loads are tried in every way.
+proc balanced_split {origin points} {
+  set count [llength $points]
+  if {$count > $::CLOCK_SPLIT_LOADS} {
+    return [lindex [split_points $points 2] 1]
+  }
+  set best {}
+  # The last load stays with the driver, so that each split is tried once
+  for {set mask 1} {$mask < (1 << ($count - 1))} {incr mask} {
+    set kept [list $origin]
+    set moved [list $origin]
+    set indices {}
+    for {set index 0} {$index < $count} {incr index} {
+      if {$mask & (1 << $index)} {
+        lappend moved [lindex $points $index]
+        lappend indices $index
+      } else {
+        lappend kept [lindex $points $index]
+      }
+    }
+    set longer [expr {max([tree_length $kept], [tree_length $moved])}]
+    if {$best eq {} || $longer < [lindex $best 0]} {
+      set best [list $longer $indices]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# A name for a driver's twin that no cell or net has yet
+proc twin_name {driver} {
+  set block [ord::get_db_block]
+  set number 0
+  while 1 {
+    set name [$driver getName]_twin[expr {$number ? $number : ""}]
+    if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_clock] eq "NULL"} {
+      return $name
+    }
+    incr number
+  }
+}
+
+# Carry out the plan and return the nets whose pins changed
+proc clock_slew_edit {actions} {
+  set block [ord::get_db_block]
+  set relay_master [[ord::get_db] findMaster $::CLOCK_RELAY_CELL]
+  set touched {}
+  foreach action $actions {
+    lassign $action kind net slew
+    set driver [driver_of $net]
+    if {$kind eq "relay"} {
+      lassign $action kind net slew point length
+      set load [lindex [tree_loads $net] 0]
+      set load_inst [$load getInst]
+      unset_dont_touch $load_inst
+      $load_inst swapMaster $relay_master
+      $load_inst setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
+      set_dont_touch $load_inst
+      set relay $load_inst
+      lappend ::clock_cells $relay
+      lappend touched $net [[output_iterm $relay] getNet]
+      puts [format "clock slew: %s %.3f ns over %.0f um of wire: relay %s (%s) at %.1f %.1f" [$net getName] $slew $length \
+        [$relay getName] [string map {sky130_fd_sc_hd__ {}} $::CLOCK_RELAY_CELL] {*}$point]
+    } else {
+      set loads [tree_loads $net]
+      set moved [lmap index [balanced_split [location $driver] [lmap iterm $loads {pin_point $iterm}]] {lindex $loads $index}]
+      set input_net [[input_iterm $driver] getNet]
+      set moved_insts [lmap iterm $moved {$iterm getInst}]
+      unset_dont_touch [concat [list $driver] $moved_insts]
+      set twin [clock_cell [twin_name $driver] [[$driver getMaster] getName] [location $driver] $moved]
+      [input_iterm $twin] disconnect
+      [input_iterm $twin] connect $input_net
+      [[output_iterm $twin] getNet] setNonDefaultRule [$net getNonDefaultRule]
+      set_dont_touch [concat [list $driver $twin] $moved_insts]
+      lappend touched $net [[output_iterm $twin] getNet] $input_net
+      puts [format "clock slew: %s %.3f ns: twin %s takes %d of its %d loads" [$net getName] $slew [$twin getName] \
+        [llength $moved] [llength $loads]]
+    }
+  }
+  return [lsort -unique $touched]
+}
+
+# Place the new and moved cells with every other cell held, and route the changed nets again
+proc clock_slew_route {touched} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::clock_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set removed 0
+  foreach net $touched {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::DIODE_CELL || [string match antload* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  puts "clock slew: $removed antenna diodes and loads taken off the changed nets"
+  set rules {}
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+  tool_route_on_layers [get_nets [lmap net $touched {$net getName}]] $::CLOCK_LAYERS
+  global_route -end_incremental -allow_congestion
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc $::RESULTS_DIR/reports/eco_clock_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $::RESULTS_DIR/reports/eco_clock_antenna.rpt]
+  if {![string is integer -strict $violations]} {
+    puts "ERROR: the antenna check gave no count of violations ('$violations')"
+    exit 1
+  }
+  if {$violations > 0} {
+    repair_antennas $::DIODE_CELL -iterations 5
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+      -output_drc $::RESULTS_DIR/reports/eco_clock_drc.rpt -verbose 1
+    check_antennas -report_file $::RESULTS_DIR/reports/eco_clock_antenna.rpt
+  }
+  filler_placement $::FILL_CELLS
+  global_connect
+  check_placement -verbose
+}
+
+proc clock_slew_repair {} {
+  set ::keepouts [macro_keepouts $::CLOCK_KEEPOUT_HALO $::CLOCK_KEEPOUT_HALO]
+  set ::clock_cells {}
+  set actions [clock_slew_plan]
+  puts "clock slew: [llength $actions] designed clock nets over [format %.3f $::CLOCK_SLEW_AIM] ns to repair"
+  if {[llength $actions] == 0} {
+    return 0
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {[catch {clock_slew_edit $actions} touched]} {
+    puts "ERROR: clock slew edit: $::errorInfo"
+    exit 1
+  }
+  clock_slew_route $touched
+  return 1
+}
