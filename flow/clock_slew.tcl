@@ -1,15 +1,4 @@
-# Clock slew repair on the routed design
-#
-# The extracted wire of the routed trunk can exceed what the clock tree stage planned: the router drew one unit
-# driver's wire to a far tap round a memory, 1.8 times its length by the rows, and some taps' wide wire to the
-# builder's first level came out longer than its estimate. Each designed clock net whose slowest load sees more
-# than CLOCK_SLEW_AIM at the slow corner is cut at that cause, and the nets that change are routed again:
-# - a net whose one load is the first delay buffer of a tap's chain gets a relay at the middle of its routed wire:
-#   that buffer moves there and takes the relay's cell, so that the tap's arrival stays about where the chain put it.
-# - a net of a clock buffer with several loads (a tap, or a unit driver of far taps) is split: a twin of the
-#   buffer beside it, on the same input net, takes the loads of one of two groups by place.
-# Antenna diodes and loads that antenna repair put on a changed net go, and antenna repair runs again on the nets
-# that break the rule, without the route stage's margin, so that it leaves other nets' wires as they are.
+# Clock slew repair
 
 source [file join [file dirname [info script]] clock_cells.tcl]
 
@@ -39,11 +28,23 @@ proc designed_clock_nets {} {
   set nets {}
   foreach entry $cells {
     set inst [lindex $entry 0]
-    if {[string match clock_* [$inst getName]]} {
+    if {[string match clock_* [$inst getName]] || [string match $::CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
       lappend nets [[output_iterm $inst] getNet]
     }
   }
   return $nets
+}
+
+# Sinks below the clock pin that see an inverted clock. Antenna diodes on trunk nets between two inversions are
+# no sinks.
+proc inverted_sinks {} {
+  set odd {}
+  foreach name [odd_sinks [[[ord::get_db_block] findBTerm $::CORE_CLOCK] getNet]] {
+    if {[get_property [get_cells -of_objects [get_pins $name]] ref_name] ne $::DIODE_CELL} {
+      lappend odd $name
+    }
+  }
+  return $odd
 }
 
 # Loads that take part in the clock tree, leaving out antenna diodes and the loads that antenna repair adds
@@ -143,7 +144,9 @@ proc free_middle {path} {
   return {}
 }
 
-# Find the designed clock nets over the aim and what to do with each
+# Plan a repair for each designed clock net over the aim.
+# A net whose one load is the first delay buffer of a tap's chain gets that buffer moved to the middle of its routed
+# wire as a relay, which keeps the chain's delay. A clock buffer with several loads gets a twin on its input net.
 proc clock_slew_plan {} {
   set actions {}
   foreach net [designed_clock_nets] {
@@ -153,8 +156,10 @@ proc clock_slew_plan {} {
     }
     set driver [driver_of $net]
     set loads [tree_loads $net]
-    set inverting [inverting_master [[$driver getMaster] getName]]
-    if {[llength $loads] == 1 && [string match clock_pad_* [[[lindex $loads 0] getInst] getName]]} {
+    set buffer [regexp {__clkbuf_} [[$driver getMaster] getName]]
+    set load_inst [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match clock_pad_* [$load_inst getName]] &&
+        [[$load_inst getMaster] getName] ne $::CLOCK_RELAY_CELL} {
       set path [wire_path $net [pin_point [output_iterm $driver]] [pin_point [lindex $loads 0]]]
       set point [free_middle $path]
       if {$point eq {}} {
@@ -162,11 +167,11 @@ proc clock_slew_plan {} {
         continue
       }
       lappend actions [list relay $net $slew $point [expr {[llength $path] * $::CLOCK_SLEW_GRID}]]
-    } elseif {[llength $loads] >= 2 && !$inverting} {
+    } elseif {[llength $loads] >= 2 && $buffer} {
       lappend actions [list split $net $slew]
     } else {
-      # A relay ahead of any other single load would make its branch later by a stage, and a twin of an inverter
-      # would load a trunk stage sized for one
+      # Leave inverters, gates, relays and other single loads. A relay ahead of any other single load would make
+      # its branch later by a stage, and a twin of an inverter would load a trunk stage sized for one.
       puts [format "clock slew: %s %.3f ns, driven by %s with %d loads: left" [$net getName] $slew [$driver getName] [llength $loads]]
     }
   }
@@ -215,7 +220,7 @@ proc twin_name {driver} {
   }
 }
 
-# Carry out the plan and return the nets whose pins changed
+# Make the planned edits and return the nets whose pins changed
 proc clock_slew_edit {actions} {
   set block [ord::get_db_block]
   set relay_master [[ord::get_db] findMaster $::CLOCK_RELAY_CELL]
@@ -241,21 +246,25 @@ proc clock_slew_edit {actions} {
       set moved [lmap index [balanced_split [location $driver] [lmap iterm $loads {pin_point $iterm}]] {lindex $loads $index}]
       set input_net [[input_iterm $driver] getNet]
       set moved_insts [lmap iterm $moved {$iterm getInst}]
-      unset_dont_touch [concat [list $driver] $moved_insts]
+      set kept_insts [lmap inst $moved_insts {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+      unset_dont_touch [concat [list $driver] $kept_insts]
       set twin [clock_cell [twin_name $driver] [[$driver getMaster] getName] [location $driver] $moved]
       [input_iterm $twin] disconnect
       [input_iterm $twin] connect $input_net
       [[output_iterm $twin] getNet] setNonDefaultRule [$net getNonDefaultRule]
-      set_dont_touch [concat [list $driver $twin] $moved_insts]
+      set_dont_touch [concat [list $driver $twin] $kept_insts]
       lappend touched $net [[output_iterm $twin] getNet] $input_net
       puts [format "clock slew: %s %.3f ns: twin %s takes %d of its %d loads" [$net getName] $slew [$twin getName] \
         [llength $moved] [llength $loads]]
     }
   }
-  return [lsort -unique $touched]
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
 }
 
-# Place the new and moved cells with every other cell held, and route the changed nets again
+# Place the new and moved cells with every other cell held, and route the changed nets again.
+# Antenna diodes and loads on the changed nets go, because they stood at the old far end. Antenna repair runs where
+# the check fails, without the route stage's margin, with which it had put jumpers on 68 nets.
 proc clock_slew_route {touched} {
   set block [ord::get_db_block]
   set held {}
@@ -289,7 +298,10 @@ proc clock_slew_route {touched} {
     lappend rules $net [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
   }
-  tool_route_on_layers [get_nets [lmap net $touched {$net getName}]] $::CLOCK_LAYERS
+  set trunks [lmap {net rule} $rules {expr {$rule ne "NULL" ? [$net getName] : [continue]}}]
+  if {[llength $trunks] > 0} {
+    tool_route_on_layers [get_nets $trunks] $::CLOCK_LAYERS
+  }
   global_route -end_incremental -allow_congestion
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
@@ -305,7 +317,8 @@ proc clock_slew_route {touched} {
     repair_antennas $::DIODE_CELL -iterations 5
     detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
       -output_drc $::RESULTS_DIR/reports/eco_clock_drc.rpt -verbose 1
-    check_antennas -report_file $::RESULTS_DIR/reports/eco_clock_antenna.rpt
+    set violations [check_antennas -report_file $::RESULTS_DIR/reports/eco_clock_antenna.rpt]
+    puts "clock slew: $violations antenna violations left after antenna repair"
   }
   filler_placement $::FILL_CELLS
   global_connect

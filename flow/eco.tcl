@@ -20,7 +20,7 @@ proc extract {} {
 }
 extract
 
-# Cut the designed clock nets whose extracted slew is over the aim, in rounds, and time the result
+# Repair clock slew in rounds
 source [file join [file dirname [info script]] clock_slew.tcl]
 for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS} {incr round} {
   if {![clock_slew_repair]} {
@@ -28,10 +28,12 @@ for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS} {incr round} {
   }
   extract
 }
-foreach net [designed_clock_nets] {
-  if {[load_slew $net] > $CLOCK_SLEW_AIM} {
-    puts [format "clock slew: %s %.3f ns is left over the aim" [$net getName] [load_slew $net]]
-  }
+
+# Check that the relays and twins kept every sink on the true clock
+set odd [inverted_sinks]
+if {[llength $odd] > 0} {
+  puts "ERROR: [llength $odd] core_clk sinks see an inverted clock after the clock slew repair, such as [lindex $odd 0]"
+  exit 1
 }
 
 # Measure the slacks and the slew and capacitance misses
@@ -59,6 +61,13 @@ while {[misses [expr {$round == 0 ? "routed" : "after round $round,"}]] && $roun
 }
 if {$round == 0} {
   puts "nothing to repair: the routed design is written through unchanged"
+}
+
+# List the designed clock nets that end over the slew aim
+foreach net [designed_clock_nets] {
+  if {[load_slew $net] > $CLOCK_SLEW_AIM} {
+    puts [format "clock slew: %s %.3f ns is left over the aim" [$net getName] [load_slew $net]]
+  }
 }
 
 # Report the final timing

@@ -172,10 +172,11 @@ setting FILL_CELLS sky130_fd_sc_hd__fill_*
 # The platform's rules read about a tenth less capacitance, and slews that the flow passed missed in sign-off.
 setting RC_RULES $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 # Clock slew repair on the routed design (flow/clock_slew.tcl). The aim at the slow corner is the clock targets' 0.40 ns
-# limit as the layout tool's extraction reads it: on the designed clock nets of run skew-step that read 6% higher at the
-# median than the clock target script's extraction (0.85 to 1.34 times), which leaves that much margin. A net's routed
-# wire is followed on a grid of CLOCK_SLEW_GRID um. The relay is the unit drivers' cell. A buffer with up to
-# CLOCK_SPLIT_LOADS loads has its split chosen from all ways; the repair runs up to CLOCK_SLEW_ROUNDS rounds.
+# limit as the layout tool's extraction reads it. On the designed clock nets of run skew-step that extraction read 6%
+# higher than the clock target script's at the median, but 0.85 times on the lowest, so the target script still judges
+# the result. A net's routed wire is followed on a grid of CLOCK_SLEW_GRID um, the relay is the unit drivers' cell, a
+# buffer with up to CLOCK_SPLIT_LOADS loads has its split chosen from all ways, and the repair runs up to
+# CLOCK_SLEW_ROUNDS rounds.
 setting CLOCK_SLEW_AIM 0.40
 setting CLOCK_SLEW_GRID 5.0
 setting CLOCK_RELAY_CELL $UNIT_BUFFER
