@@ -260,9 +260,29 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - moderate
      - Not built. The far groups' long leaf nets came from moved registers (row 38), and with them held the insertion delay and skew targets are met on the present arrangement.
      - The floorplan document, Memory arrangement
+   * - 47
+     - The clock tree stage prices a driver's wire by the rows, but the router drew the wire of a splitter unit driver to its far tap round gain memory 4, 1.53 mm where the rows give 0.84 mm, and two taps' wide wire to the builder's first level came out just over the limit. On run skew-step 16 tree pins missed 0.40 ns at the slow corner, worst 0.483 ns.
+     - serious
+     - The ECO stage repairs clock slew on the extracted routed design before its timing repair: a relay at the middle of the routed wire in place of the first delay buffer of a tap's chain, or a twin beside a tap or unit driver that takes half of its loads, with only the changed nets routed again.
+     - ``make clock-targets`` on run slew-repair (no pin over, worst 0.365 ns); ``runs/clock-slew-repair.rst``
+   * - 48
+     - The repair judges slew with the layout tool's extraction, which reads the designed clock nets 6% higher than the clock target script at the median, but as low as 0.85 times on some nets, so a net can pass the repair's 0.40 ns and miss the limit.
+     - moderate
+     - None in the flow. The clock target script judges each routed result.
+     - Open: ``make clock-targets``
+   * - 49
+     - The repair has no check on insertion delay or skew. A relay can make its tap later, and on run slew-wide-pads the relayed splitter tap gave the latest sink at 4.520 ns.
+     - moderate
+     - None in the flow. On run slew-repair the insertion delay is 4.450 ns and the skew 0.566 ns.
+     - Open: ``make clock-targets``
+   * - 50
+     - The repair's routing moves other trunk wire, and the trunk report fell from 97.57% to 96.94% (narrow wire outside pin access 3.05 to 3.98 mm), part of it on nets that the repair did not touch.
+     - minor
+     - None in the flow.
+     - Open: ``make trunk-report``
 
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
 
 The fixes of rows 30 to 36 stand in the clock tree stage of commits ``547b86c`` and ``0d229c6``. That tree was first routed and not kept, because its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (``runs/clock-tree-inverters.rst``). Row 38 found the cause, and the flow builds the inverter trunk from commit ``7dc0374`` on. The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).
 
-Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.
+Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``, and rows 47 to 50 from those of ``runs/clock-slew-repair.rst``. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.

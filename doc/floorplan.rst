@@ -125,7 +125,7 @@ Clock tree plan
 
 The picture shows the final layout, run skew-step, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
 
-The flow builds this plan (``flow/cts.tcl``): a trunk of clock inverters from the pin to the unit gates, taps over groups of each unit's sinks, the builder's leaf trees below the taps and delay buffers ahead of early taps. On the final layout, run skew-step, the latest sink comes at 4.443 ns and the skew is 0.522 ns at the aged slow corner, and 16 tree pins on three long driver and tap nets stay over the 0.40 ns slew limit (``runs/clock-tree-channels.rst``). Release 1.0 had the tree builder's own tree, with a trunk buffer after each unit gate, 12 to 18 buffers deep and its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst`` and ``runs/clock-tree-inverters.rst``.
+The flow builds this plan (``flow/cts.tcl``): a trunk of clock inverters from the pin to the unit gates, taps over groups of each unit's sinks, the builder's leaf trees below the taps and delay buffers ahead of early taps. The ECO stage then repairs the clock slew of the routed design. On the final layout, run slew-repair, the latest sink comes at 4.450 ns, the skew is 0.566 ns and the worst tree pin slew is 0.365 ns at the aged slow corner (``runs/clock-slew-repair.rst``). Release 1.0 had the tree builder's own tree, with a trunk buffer after each unit gate, 12 to 18 buffers deep and its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst`` and ``runs/clock-tree-inverters.rst``.
 
 Structure
 ~~~~~~~~~
@@ -181,6 +181,8 @@ The designed cells keep out of the memories and a 10 um halo round them, and may
 The builder then builds a tree below each tap, and the ``fe_clk`` tree, with a skew aim of 0.3 ns and a slew aim of 0.22 ns (``clock_tree_synthesis -clk_nets``). Its leaf nets come out at about 0.62 of the aim at the typical corner, where sign-off holds register clock pins to 150 ps. Trees below small taps, such as a group of two memory clock pins, come out early. Each tap whose sinks' mean arrival lies more than half a step before the latest tap's mean gets ``clkbuf_4`` delay buffers ahead of it (0.24 ns a step), and the stage measures again and adds buffers, up to four rounds, until none is more than half a step early. Every cell of the designed trunk, the gates, the taps and the delay buffers are kept from later repair.
 
 Registers under two taps of one unit share their clock path only down to the gate, so the grade's late and early derates act on the 2 ns below it, about 0.3 ns of setup. After the repairs at global route, the route stage's clock skew step (``flow/clock_skew.tcl``) takes each pair of taps with a missing setup path between them and puts one more delay buffer ahead of the capturing tap, or takes one from the launching tap. A move stays if the total negative slack falls, the worst hold slack stays at 0.04 ns or more (hold repair follows), and a delayed tap's latest sink stays within 4.4 ns. On the final layout it made three moves in lanes 1 and 2. Every clock net is marked as one, the gates' output nets included, so that repair leaves them alone, and every clock net above the builder's last level carries the wide rule on met4 and met5.
+
+The routed wire of a trunk net can still come out longer than the stage priced it. On run skew-step the router drew the wire of a splitter unit driver to its far tap round gain memory 4, 1.53 mm where the rows give 0.84 mm, and 16 tree pins missed 0.40 ns at the slow corner. The ECO stage therefore repairs clock slew before its timing repair (``flow/clock_slew.tcl``). It extracts the routed design and takes each designed clock net whose slowest load pin reads over 0.40 ns at the slow corner. Where the net's one load is the first delay buffer of a tap's chain, that buffer moves to the middle of the routed wire and becomes a ``clkbuf_16`` relay, which keeps the chain's delay. Where a tap or unit driver has several loads, a twin beside it on the same input net takes one of two groups of its loads, split so that the longer of the two wires is as short as possible. Only the changed nets are routed again, and a second round follows on a new extraction. Inverters and other single loads are left, because a relay would add a stage to their branch. The layout tool's extraction reads these nets about 6% higher than the clock target script at the median, which is the margin that the aim leaves. It has no check on insertion delay or skew, which the clock target script judges on the routed result.
 
 Wire
 ~~~~
@@ -340,7 +342,7 @@ The last routed run of the plan is run clock-nets (``runs/clock-tree-inverters.r
 
 The edge reaches the staging gate at 1.81 ns routed with the pin's driver (0.23 ns), 1.79 ns at the tree stage. Over all 89 taps the routed mean arrival is 0.055 ns later than the tree stage's, 1.3%. The latest sink is at 4.36 ns at the tree stage and 4.59 ns routed (5% later), and the spread is 0.34 ns at the tree stage and 0.85 ns routed: single taps differ by up to 0.6 ns, most of them small groups of ungated registers and memory pins whose delay buffers were set on the estimate. The paper budget (4.65 ns on the east branch) is 0.3 ns above the tree stage's, because it stacks the heaviest load of each stage. The targets are not met: insertion delay 4.59 ns against 4.5, skew 0.85 ns against 0.6 and 44 clock pins over 0.40 ns. Sign-off's own clock check failed on it as well: 434 register clock pins over 150 ps at the typical corner, the worst 347 ps, on the leaf nets below the staging unit's far taps. With the builder's slew aim at 0.16 ns in place of 0.25 (run slew-16), 11 pins were still over (275 ps), the latest sink came at 4.76 ns at the tree stage, and setup kept only +0.018 ns.
 
-Run skew-step, the final layout, keeps the registers in the channels and the clock skew step. Its tree stage put the latest sink at 4.31 ns with a spread of 0.31 ns, and routing at 4.44 ns and 0.52 ns, so the routed spread now stays within 0.22 ns of the tree stage's, against 0.51 ns on run clock-nets (``runs/clock-tree-channels.rst``). Sign-off's clock-pin slew at typical passes. The insertion delay and skew targets are met at every corner, and the slew target misses on 16 pins at the slow corner, worst 0.483 ns, on a unit driver of the splitter whose wire to its far tap the router drew 1.53 mm long round a gain memory, and on two taps at 0.40 to 0.41 ns.
+Run skew-step, the layout of release 1.1, keeps the registers in the channels and the clock skew step. Its tree stage put the latest sink at 4.31 ns with a spread of 0.31 ns, and routing at 4.44 ns and 0.52 ns, so the routed spread now stays within 0.22 ns of the tree stage's, against 0.51 ns on run clock-nets (``runs/clock-tree-channels.rst``). Sign-off's clock-pin slew at typical passes. The insertion delay and skew targets are met at every corner, and the slew target misses on 16 pins at the slow corner, worst 0.483 ns, on a unit driver of the splitter whose wire to its far tap the router drew 1.53 mm long round a gain memory, and on two taps at 0.40 to 0.41 ns. Run slew-repair, the final layout, adds the ECO stage's clock slew repair to run skew-step's routed design. It made 14 relays and twins in two rounds, and no tree pin is over 0.40 ns (worst 0.365 ns), with the latest sink at 4.450 ns and the skew at 0.566 ns (``runs/clock-slew-repair.rst``).
 
 Memory arrangement
 ~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ ERU integration notes
 
 The ERU is delivered as one hardened block, ``eru``, for the module controller's top level. This page tells you what the block needs from the chip around it and how to use its views. The ports, formats and the order rules are in the interface document, and the function in the specification.
 
-The figures on this page come from the views of run skew-step (``make views`` in ``make signoff`` at commit ``4fa294f``), written from its final database in ``build/eru``. Run skew-step is the layout flow of commit ``7dc0374``, with 3.2 um met5 straps, the clock trunks on met4 and met5 and a core_clk trunk of clock inverters built by design. The views of release 1.0 (run trunk-met5) are recorded in the run record "Hand-off views of run trunk-met5".
+The figures on this page come from the views of run slew-repair (``make views`` in ``make signoff`` at commit ``f598558``), written from its final database in ``build/eru``. Run slew-repair is the layout flow of commit ``f598558`` (commit ``aeb1eed`` gives the same layout), with 3.2 um met5 straps, the clock trunks on met4 and met5, a core_clk trunk of clock inverters built by design and the ECO stage's clock slew repair. The views of release 1.0 (run trunk-met5) are recorded in the run record "Hand-off views of run trunk-met5".
 
 Hand-off views
 --------------
@@ -64,8 +64,8 @@ Checks of the views
 
 The timer figures of the model check are taken with the whole grade, an ideal edge at each clock port, no clock uncertainty and the constraints' 20 fF output load. An input's figure is the period minus the worst setup slack with a zero input delay, and the negated hold slack.
 
-Figures of the views of run skew-step
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the views of run slew-repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check passed. The model against the timer, as the largest difference of the model's figure from the timer's:
 
@@ -78,20 +78,20 @@ Every check passed. The model against the timer, as the largest difference of th
      - Late clock-to-output (ns)
      - Early clock-to-output (ns)
    * - ss_100C_1v60
-     - +0.0303
-     - +0.0332
-     - -0.0577 (1.0%)
-     - -0.0780 (1.5%)
+     - +0.0304
+     - +0.0318
+     - -0.0579 (1.0%)
+     - -0.0779 (1.5%)
    * - tt_025C_1v80
      - +0.0063
-     - +0.0065
+     - +0.0066
      - -0.0454 (1.5%)
      - -0.0346 (1.3%)
    * - ff_n40C_1v95
-     - +0.0037
-     - +0.0034
-     - -0.0311 (1.6%)
-     - -0.0183 (1.0%)
+     - +0.0038
+     - +0.0035
+     - -0.0310 (1.6%)
+     - -0.0184 (1.0%)
 
 Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or ends at a memory. The models' other figures:
 
@@ -103,19 +103,19 @@ Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or end
      - Least early clock-to-output (ns)
      - Total wire capacitance (pF)
    * - ss_100C_1v60
-     - 6.832 (``scan_out[15]``)
-     - 4.194 (``in_ready``)
-     - 1228.8
+     - 6.835 (``scan_out[15]``)
+     - 4.197 (``in_ready``)
+     - 1234.2
    * - tt_025C_1v80
-     - 3.328 (``scan_out[1]``)
+     - 3.321 (``scan_out[15]``)
      - 2.169 (``in_ready``)
-     - 1092.0
+     - 1097.1
    * - ff_n40C_1v95
-     - 2.184 (``scan_out[1]``)
-     - 1.407 (``in_ready``)
-     - 970.4
+     - 2.177 (``scan_out[1]``)
+     - 1.408 (``in_ready``)
+     - 974.5
 
-All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 125,322 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0068 ns of the committed SDCs'. The abstract matched the final DEF in its size (3105.44 x 2218.72 um), its 172 pins and their shapes.
+All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 125,563 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0068 ns of the committed SDCs'. The abstract matched the final DEF in its size (3105.44 x 2218.72 um), its 172 pins and their shapes.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,22 +142,22 @@ The arrivals below count from the clock edge at the block's port. They include t
      - fe_clk mean, early / late (ns)
      - fe_clk earliest, latest (ns)
    * - ss_100C_1v60
-     - 3.789 / 4.460
-     - 3.449, 4.747
-     - 3.173 / 3.741
-     - 3.086, 3.848
+     - 3.798 / 4.471
+     - 3.452, 4.774
+     - 3.175 / 3.744
+     - 3.112, 3.846
    * - tt_025C_1v80
-     - 2.033 / 2.247
-     - 1.882, 2.379
-     - 1.657 / 1.831
-     - 1.615, 1.881
+     - 2.039 / 2.254
+     - 1.894, 2.391
+     - 1.657 / 1.832
+     - 1.626, 1.878
    * - ff_n40C_1v95
-     - 1.354 / 1.497
-     - 1.252, 1.580
+     - 1.358 / 1.501
+     - 1.258, 1.586
      - 1.088 / 1.203
-     - 1.060, 1.232
+     - 1.066, 1.231
 
-core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run skew-step the target script puts core_clk's insertion delay at 4.443 ns (mean 4.207 ns over registers and memory clock pins) at the slow corner in the functional mode, 0.30 ns before the table's latest. On release 1.0's layout the whole gap came from the extraction: the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance on the wide trunk wires than the open extractor, and both timers gave the same arrivals on sign-off's SPEF. That comparison was not repeated on run skew-step. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals. On that extraction, ``make clock-targets`` gives core_clk's insertion delay, the latest arrival at any register or memory clock pin with the port's driver, as 4.443 ns at ss_100C_1v60, 2.283 ns at tt_025C_1v80 and 1.534 ns at ff_n40C_1v95, with a spread over all sinks of 0.522, 0.234 and 0.158 ns.
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run slew-repair the target script puts core_clk's insertion delay at 4.450 ns (mean 4.217 ns over registers and memory clock pins) at the slow corner in the functional mode, 0.32 ns before the table's latest. On release 1.0's layout the whole gap came from the extraction: the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance on the wide trunk wires than the open extractor, and both timers gave the same arrivals on sign-off's SPEF. That comparison was not repeated on runs skew-step or slew-repair. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals. On that extraction, ``make clock-targets`` gives core_clk's insertion delay, the latest arrival at any register or memory clock pin with the port's driver, as 4.450 ns at ss_100C_1v60, 2.283 ns at tt_025C_1v80 and 1.532 ns at ff_n40C_1v95, with a spread over all sinks of 0.566, 0.240 and 0.156 ns.
 
 Resets
 ------
@@ -169,7 +169,7 @@ In test mode the reset synchronisers are bypassed, so the tester drives every re
 Test
 ----
 
-``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run skew-step, whose placement and chains are those of run trunk-met5:
+``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run slew-repair, whose placement and chains are those of run trunk-met5:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The abstract's obstructions cover the whole die on every layer from li1 to met5,
 Limits of the views
 -------------------
 
-* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On the views of run skew-step no port arc starts or ends at a memory.
+* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On the views of run slew-repair no port arc starts or ends at a memory.
 * The late clock-to-output arcs leave out the grade's net derate and are up to 1.6% short of the timer. The early ones are up to 1.5% short too, which errs to the safe side for hold.
 * The models leave out the exceptions with ``-to`` (the crossing bounds) and give the reset pins a clock-relative setup arc in place of the block's 9.0 ns bound.
 * There is no timing model of the shift mode.
