@@ -90,4 +90,4 @@ The flow of commit ``f598558`` built in ``build/eru`` by ``make signoff`` (run w
 
 Run slew-wide-pads routed differently from the route stage on, as any change there does, and the splitter's tap 2, whose first delay buffer had become a relay, gave the latest sink at 4.520 ns: the repair has no check on the insertion delay or the skew, so a relay can make a tap later. Run slew-repair's flow is the one committed (commit ``f598558``), and design review row 43 stays open.
 
-The trunk report fell from 97.57% to 96.94%: the narrow trunk wire outside pin access grew from 3.05 to 3.98 mm, and all narrow trunk wire, pin access included, from 6.05 to 7.11 mm. Of the latter growth, 0.40 mm is on the nets of the eight twins (0.37 mm on four of them), and the rest on nets that the ECO's routing drew again, among them nets that the repair did not touch, such as the unit driver of scorer lane 3's tap 1 (2.6 to 149.5 um narrow).
+The trunk report fell from 97.57% to 96.94%: the narrow trunk wire outside pin access grew from 3.05 to 3.98 mm, and all narrow trunk wire, pin access included, from 6.05 to 7.11 mm. Of the latter growth, 0.40 mm is on the nets of the eight twins (0.37 mm on four of them), and the rest on nets that the ECO's routing drew again, among them nets that the repair did not touch, such as the unit driver of scorer lane 3's tap 1 (2.6 to 149.5 um narrow). By distance from the nearest pin of its net, the narrow wire outside pin access within 50 um of a pin hardly changed (2.67 to 2.73 mm), and the narrow wire further out grew from 0.37 to 1.25 mm, much of it as TAPER segments in the middle of long met5 and met4 runs. Why the router drew those runs narrow was not found.

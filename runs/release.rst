@@ -94,3 +94,36 @@ A clean clone of commit ``41a9755``, with an empty build folder and an empty hom
      - miss: 97.57% outside pin access
    * - Idle ratio
      - pass: 10.76%
+
+Run release-1.2: make signoff with the clock slew repair
+--------------------------------------------------------
+
+A clean clone of commit ``0619d50``, with an empty build folder and an empty home folder, ran ``make signoff`` at 8 threads in 69 minutes 45 seconds. Its layout flow is that of commit ``aeb1eed`` (run slew-repair), and the final DEF came out identical to run slew-repair's (sha256 ``8cf0904b...``). The lock check was not applicable in the clone, which has no copy of the locked limits beside it. The rule failed, as it must while the trunk report misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks; record passes against ``runs/signoff.csv`` (21 of 21 items)
+   * - Setup, hold (worst, both modes, every corner)
+     - +0.188 ns, +0.139 ns
+   * - Power, IR drop, DRC, clock-pin slew at typical
+     - 221.4 mW, 0.51%, 0, 145.7 ps
+   * - Coverage, mutants
+     - 99.57% lines, 98.43% branches, 26 of 30, 19 of 20 control
+   * - Hand-off views and their checks
+     - pass, late clock-to-output arcs at most 1.6% short of the timer
+   * - Latency, scan shift, routed equivalence
+     - 22 cycles, 16 of 16 chains, proved
+   * - Clock targets, slow corner, both modes
+     - pass: slew 0.365 ns, skew 0.566 ns, insertion 4.450 ns
+   * - Clock targets, typical and fast corners, both modes
+     - pass: slew 0.227 and 0.167 ns, skew 0.240 and 0.156 ns, insertion 2.283 and 1.532 ns
+   * - Trunk report
+     - miss: 96.94% outside pin access
+   * - Idle ratio
+     - pass: 10.78%
+
+A CI rehearsal of ``.ci/run`` from another clean clone of commit ``0619d50``, with an empty home folder, passed in 23 minutes 23 seconds. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.188 ns and hold +0.139 ns.
