@@ -62,7 +62,7 @@ Cells are assigned to a region by their unit. Synthesis keeps hierarchical names
 Outline
 -------
 
-The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``). The final layout, run skew-step, has the same outline, macro places and regions, since its changes and those of run trunk-met5 before it begin at the power grid.
+The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``). The final layout, run slew-repair, has the same outline, macro places and regions, since its changes and those of run trunk-met5 before it begin at the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Clock tree plan
 .. image:: eru-units.png
    :width: 100%
 
-The picture shows the final layout, run skew-step, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
+The picture shows the final layout, run slew-repair, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
 
 The flow builds this plan (``flow/cts.tcl``): a trunk of clock inverters from the pin to the unit gates, taps over groups of each unit's sinks, the builder's leaf trees below the taps and delay buffers ahead of early taps. The ECO stage then repairs the clock slew of the routed design. On the final layout, run slew-repair, the latest sink comes at 4.450 ns, the skew is 0.566 ns and the worst tree pin slew is 0.365 ns at the aged slow corner (``runs/clock-slew-repair.rst``). Release 1.0 had the tree builder's own tree, with a trunk buffer after each unit gate, 12 to 18 buffers deep and its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst`` and ``runs/clock-tree-inverters.rst``.
 
@@ -359,7 +359,7 @@ Each chain ends on a flop whose asynchronous reset or set comes from its own dom
 Placement
 ---------
 
-Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run trunk-met5 (``runs/trunk-clock.rst``), which the final layout, run skew-step, shares unchanged, at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
+Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run trunk-met5 (``runs/trunk-clock.rst``), which the final layout, run slew-repair, shares unchanged, at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
 
 .. list-table::
    :header-rows: 1
