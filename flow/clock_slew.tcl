@@ -47,20 +47,25 @@ proc inverted_sinks {} {
   return $odd
 }
 
-# Loads that take part in the clock tree, leaving out antenna diodes and the loads that antenna repair adds
+# Antenna diodes and the gate loads that antenna repair adds
+proc antenna_cell {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::DIODE_CELL || [string match antload* [$inst getName]]}]
+}
+
+# Loads that take part in the clock tree
 proc tree_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
+    if {![$iterm isOutputSignal] && ![antenna_cell [$iterm getInst]]} {
+      lappend loads $iterm
     }
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {$master_name eq $::DIODE_CELL || [string match antload* [[$iterm getInst] getName]]} {
-      continue
-    }
-    lappend loads $iterm
   }
   return $loads
+}
+
+proc route_in_detail {} {
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc $::RESULTS_DIR/reports/eco_clock_drc.rpt -verbose 1
 }
 
 # Points along a net's routed wire from one point to another, one for each grid step. The wire's shapes are drawn
@@ -222,7 +227,6 @@ proc twin_name {driver} {
 
 # Make the planned edits and return the nets whose pins changed
 proc clock_slew_edit {actions} {
-  set block [ord::get_db_block]
   set relay_master [[ord::get_db] findMaster $::CLOCK_RELAY_CELL]
   set touched {}
   foreach action $actions {
@@ -282,7 +286,7 @@ proc clock_slew_route {touched} {
   foreach net $touched {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $::DIODE_CELL || [string match antload* [$inst getName]]} {
+      if {[antenna_cell $inst]} {
         odb::dbInst_destroy $inst
         incr removed
       }
@@ -306,8 +310,7 @@ proc clock_slew_route {touched} {
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-    -output_drc $::RESULTS_DIR/reports/eco_clock_drc.rpt -verbose 1
+  route_in_detail
   set violations [check_antennas -report_file $::RESULTS_DIR/reports/eco_clock_antenna.rpt]
   if {![string is integer -strict $violations]} {
     puts "ERROR: the antenna check gave no count of violations ('$violations')"
@@ -315,8 +318,7 @@ proc clock_slew_route {touched} {
   }
   if {$violations > 0} {
     repair_antennas $::DIODE_CELL -iterations 5
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-      -output_drc $::RESULTS_DIR/reports/eco_clock_drc.rpt -verbose 1
+    route_in_detail
     set violations [check_antennas -report_file $::RESULTS_DIR/reports/eco_clock_antenna.rpt]
     puts "clock slew: $violations antenna violations left after antenna repair"
   }
