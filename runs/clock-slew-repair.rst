@@ -86,7 +86,7 @@ Runs
 
 The router left no violation in any of them. Run slew-relays-all put relays ahead of two of the trunk's head inverters, which made their branches a stage later (insertion 4.748 ns), and it kept the antenna diode and the load that antenna repair had put at the far end of the splitter driver's net, so that net still ran to the far end and read 0.530 ns after the repair. In run slew-aim antenna repair with the route stage's 30% margin rerouted 68 nets with jumpers after the repair, and the unit driver of free tap 1, which the repair had not touched, came out at 0.429 ns. Run slew-repair met all three clock targets at the slow corner (typical corner: 0.227 ns worst slew, 0.240 ns skew, 2.283 ns insertion). Its partial sign-off (slack, clocks, electrical) passed with setup +0.188 ns and hold +0.139 ns. Its extracted clock nets left over the aim after two rounds were a head inverter of the trunk (0.448 ns; 0.362 ns by the clock target script on run skew-step) and a tap with one load (0.419 ns; 0.339 ns), which the repair leaves. The ECO's timing repair after the slew repair moved more trunk wire: the layout tool's extraction then read scorer lane 0's first tap at 0.42 ns (0.367 ns before the ECO), and the clock target script reads a pin below it as the worst at 0.365 ns.
 
-The flow of commit ``f598558`` built in ``build/eru`` by ``make signoff`` (run whole6) gave run slew-repair's final DEF again (sha256 ``8cf0904b...``), in a process of its own. A review of that commit found that the repair edited the touched nets in the order of their database handles, which need not repeat between runs, set dont_touch on every load that a twin took, could move a relay a second time or split a clock gate, and held nets without the wide rule to the clock layers, none of which happened on run slew-repair. Commit ``aeb1eed`` edits the nets in name order and mends the rest, checks after the repair that no sink sees an inverted clock, and lists the nets still over the aim after the ECO's timing repair. The check passed on run slew-repair's final database and failed with 35 sinks once a clock inverter was put ahead of one leaf buffer, both in a scratch session. A scratch ECO run of commit ``aeb1eed`` from the same routed design gave the same final DEF, and listed a head inverter of the trunk (0.449 ns) and scorer lane 0's first tap (0.419 ns) as left over the aim.
+The flow of commit ``f598558`` built in ``build/eru`` by ``make signoff`` (run whole6) gave run slew-repair's final DEF again (sha256 ``8cf0904b...``), in a process of its own. A review of that commit found that the repair edited the touched nets in the order of their database handles, which need not repeat between runs, set dont_touch on every load that a twin took, could move a relay a second time or split a clock gate, and held nets without the wide rule to the clock layers, none of which happened on run slew-repair. Commit ``aeb1eed`` edits the nets in name order and mends the rest, checks after the repair that no sink sees an inverted clock, and lists the nets still over the aim after the ECO's timing repair. The check passed on run slew-repair's final database and failed with 35 sinks once a clock inverter was put ahead of one leaf buffer, both in a scratch session. A scratch ECO run of commit ``aeb1eed`` from the same routed design gave the same final DEF, and listed a head inverter of the trunk (0.449 ns) and scorer lane 0's first tap (0.419 ns) as left over the aim. Commit ``2db8b10`` shares the test for antenna cells and the detailed route call within the repair, and a scratch ECO run of it gave the same final DEF again.
 
 Run slew-wide-pads routed differently from the route stage on, as any change there does, and the splitter's tap 2, whose first delay buffer had become a relay, gave the latest sink at 4.520 ns: the repair has no check on the insertion delay or the skew, so a relay can make a tap later. Run slew-repair's flow is the one committed (commit ``f598558``), and design review row 43 stays open.
 
