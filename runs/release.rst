@@ -127,3 +127,5 @@ A clean clone of commit ``0619d50``, with an empty build folder and an empty hom
      - pass: 10.78%
 
 A CI rehearsal of ``.ci/run`` from another clean clone of commit ``0619d50``, with an empty home folder, passed in 23 minutes 23 seconds. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.188 ns and hold +0.139 ns.
+
+A second rehearsal, from a clean clone of commit ``f58b25d`` (which shares repeated code of the clock slew repair), passed in 26 minutes 39 seconds with the same final DEF.

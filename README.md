@@ -15,7 +15,7 @@ The clock targets, which release 1.1 missed on 16 tree pins at the aged slow cor
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.78% on release 1.2, 10.76% on release 1.1).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `0619d50` (70 minutes on 8 threads). Run release-1.2 did so with an empty home folder, reproduced the final DEF of run slew-repair and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). Commit `2db8b10` after it shares two repeated pieces of the clock slew repair's code, and its ECO stage rebuilt the same final DEF at 8 threads in a scratch run; the other commits after it change documents and run records only. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The layout stages repeat exactly at a fixed thread count: run slew-repair, made at 8 threads in a scratch worktree, the project's build of commit `f598558`, a scratch run of the ECO stage of commit `aeb1eed` and run release-1.2 gave the same final DEF (sha256 `8cf0904b...`). Release 1.1 (run skew-step) stays buildable from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `0619d50` with an empty home folder passed in 23 minutes, with the same final DEF and the layout's sign-off setup at +0.188 ns. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-slew-repair.rst`, `runs/clock-tree-channels.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `0619d50` (70 minutes on 8 threads). Run release-1.2 did so with an empty home folder, reproduced the final DEF of run slew-repair and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). Commit `2db8b10` after it shares two repeated pieces of the clock slew repair's code, and its ECO stage rebuilt the same final DEF at 8 threads in a scratch run; the other commits after it change documents and run records only. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The layout stages repeat exactly at a fixed thread count: run slew-repair, made at 8 threads in a scratch worktree, the project's build of commit `f598558`, a scratch run of the ECO stage of commit `aeb1eed` and run release-1.2 gave the same final DEF (sha256 `8cf0904b...`). Release 1.1 (run skew-step) stays buildable from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `f58b25d` with an empty home folder passed in 27 minutes, with the same final DEF (one of commit `0619d50` passed in 23 minutes, with the layout's sign-off setup at +0.188 ns). The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/clock-slew-repair.rst`, `runs/clock-tree-channels.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
