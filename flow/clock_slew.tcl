@@ -35,12 +35,13 @@ proc designed_clock_nets {} {
   return $nets
 }
 
-# Sinks below the clock pin that see an inverted clock. Antenna diodes on trunk nets between two inversions are
-# no sinks.
+# Sinks below the clock pin that see an inverted clock. Antenna diodes, and the gates with an open output that
+# antenna repair adds as loads, on trunk nets between two inversions are no sinks.
 proc inverted_sinks {} {
+  set block [ord::get_db_block]
   set odd {}
-  foreach name [odd_sinks [[[ord::get_db_block] findBTerm $::CORE_CLOCK] getNet]] {
-    if {[get_property [get_cells -of_objects [get_pins $name]] ref_name] ne $::DIODE_CELL} {
+  foreach name [odd_sinks [[$block findBTerm $::CORE_CLOCK] getNet]] {
+    if {![antenna_cell [$block findInst [get_name [get_cells -of_objects [get_pins $name]]]]]} {
       lappend odd $name
     }
   }
