@@ -54,14 +54,25 @@ if {[info commands tool_repair_routed] eq ""} {
   exit 1
 }
 set round 0
-while {[misses [expr {$round == 0 ? "routed" : "after round $round,"}]] && $round < $ECO_ROUNDS} {
-  incr round
-  tool_repair_routed $RC_RULES $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN
-  extract
+proc repair_rounds {label} {
+  while {[misses $label] && $::round < $::ECO_ROUNDS} {
+    incr ::round
+    tool_repair_routed $::RC_RULES $::ECO_SETUP_MARGIN $::ECO_HOLD_MARGIN
+    extract
+    set label "after round $::round,"
+  }
 }
+repair_rounds routed
 if {$round == 0} {
-  puts "nothing to repair: the routed design is written through unchanged"
+  puts "no timing repair: the routed design met its margins"
 }
+
+# Give tapered trunk wire its wide rule back where it keeps its spacing, time the wider wires, and repair again
+# if they leave misses and rounds are left
+source [file join [file dirname [info script]] trunk_widen.tcl]
+trunk_widen
+extract
+repair_rounds "after trunk widening,"
 
 # List the designed clock nets that end over the slew aim
 foreach net [designed_clock_nets] {

@@ -27,6 +27,25 @@ foreach master [concat [[ord::get_db] findMaster $GAIN_MASTER] [[ord::get_db] fi
 }
 puts "gave $antenna_pins memory input pins a gate area of $SRAM_GATE_AREA um2"
 
+# Below the clock layers the trunk rule takes each layer's own width and spacing, for the way down to the cell
+# pins. With double spacing there too, the router drew 2.24 mm of trunk wire on met4 and met5 at their own width
+# outside pin access on run slew-repair's routed design, against 0.99 mm with the lower layers' own rules
+# (runs/trunk-widening.rst). The tree stage keeps the rule on every layer, under which its estimates and repair
+# were made: given there, the lower layers' rule changed that repair and the clock targets missed (run tree-rule).
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  puts "ERROR: the tree stage left no clock_trunk rule"
+  exit 1
+}
+set lowest_clock_level [[[ord::get_db_tech] findLayer [lindex [split $CLOCK_LAYERS -] 0]] getRoutingLevel]
+foreach layer_rule [$trunk_rule getLayerRules] {
+  set layer [$layer_rule getLayer]
+  if {[$layer getRoutingLevel] < $lowest_clock_level} {
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+}
+
 # Hold the trunks to met4 and met5 and take their wide rule off for global routing, because the global router
 # keeps a net with a non-default rule off met5 and outside the clock layers. The detailed router draws them wide.
 set trunk_rules {}

@@ -58,6 +58,12 @@ setting PIN_LAYER_HORIZONTAL met3
 setting PIN_LAYER_VERTICAL met2
 setting SIGNAL_LAYERS met1-met4
 setting CLOCK_LAYERS met4-met5
+# Trunk widening in the ECO stage: reach of a cell pin's access from the trunk layers (um), within which a tapered
+# path is left as it is, as the trunk report counts pin access; bin size of its shape index (um); and the design
+# rule checks after which it stops with an error if violations are left
+setting TRUNK_WIDEN_REACH 5.0
+setting TRUNK_WIDEN_BIN 20.0
+setting TRUNK_WIDEN_ROUNDS 3
 
 # Macro roles, found by master and instance name
 setting GAIN_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
