@@ -41,7 +41,14 @@ proc inverted_sinks {} {
   set block [ord::get_db_block]
   set odd {}
   foreach name [odd_sinks [[$block findBTerm $::CORE_CLOCK] getNet]] {
-    if {![antenna_cell [$block findInst [get_name [get_cells -of_objects [get_pins $name]]]]]} {
+    set inst [$block findInst [get_name [get_cells -of_objects [get_pins $name]]]]
+    set open 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set open 0
+      }
+    }
+    if {!([antenna_cell $inst] && ([[$inst getMaster] getName] eq $::DIODE_CELL || $open))} {
       lappend odd $name
     }
   }

@@ -67,12 +67,18 @@ if {$round == 0} {
   puts "no timing repair: the routed design met its margins"
 }
 
-# Give tapered trunk wire its wide rule back where it keeps its spacing, time the wider wires, and repair again
-# if they leave misses and rounds are left
+# Widen tapered trunk wire
 source [file join [file dirname [info script]] trunk_widen.tcl]
 trunk_widen
 extract
+
+# Repair what the wider wires miss, if rounds are left, and widen again behind the rerouting
+set widened_round $round
 repair_rounds "after trunk widening,"
+if {$round > $widened_round} {
+  trunk_widen
+  extract
+}
 
 # List the designed clock nets that end over the slew aim
 foreach net [designed_clock_nets] {

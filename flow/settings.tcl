@@ -58,12 +58,6 @@ setting PIN_LAYER_HORIZONTAL met3
 setting PIN_LAYER_VERTICAL met2
 setting SIGNAL_LAYERS met1-met4
 setting CLOCK_LAYERS met4-met5
-# Trunk widening in the ECO stage: reach of a cell pin's access from the trunk layers (um), within which a tapered
-# path is left as it is, as the trunk report counts pin access; bin size of its shape index (um); and the design
-# rule checks after which it stops with an error if violations are left
-setting TRUNK_WIDEN_REACH 5.0
-setting TRUNK_WIDEN_BIN 20.0
-setting TRUNK_WIDEN_ROUNDS 3
 
 # Macro roles, found by master and instance name
 setting GAIN_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
@@ -191,3 +185,10 @@ setting CLOCK_SLEW_ROUNDS 2
 setting ECO_ROUNDS 3
 setting ECO_SETUP_MARGIN 0.15
 setting ECO_HOLD_MARGIN 0.05
+
+# Trunk widening at the end of the ECO stage (flow/trunk_widen.tcl). A tapered path within TRUNK_WIDEN_REACH um of
+# a pin of its net is left as it is, as the trunk report counts pin access. After each design rule check with
+# violations the step takes back the paths they touch, up to TRUNK_WIDEN_ROUNDS times, and then stops the stage.
+setting TRUNK_WIDEN_REACH 5.0
+setting TRUNK_WIDEN_BIN 20.0
+setting TRUNK_WIDEN_ROUNDS 3

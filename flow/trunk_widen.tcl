@@ -1,17 +1,10 @@
 # Trunk wire widening
-#
-# The router draws parts of a trunk net at the layer's own width (a taper) where it could not keep the net's wide
-# rule, also far from any pin. This step gives such a tapered path the net's rule back where the wide shapes keep
-# the rule's spacing to every other shape on met4 and met5, then runs the design rule check and takes back each
-# widened path that a violation touches, until none is left.
 
-# Distance from a point to a box, in database units
 proc widen_box_distance {box x y} {
   lassign $box x0 y0 x1 y1
   return [expr {max(max($x0 - $x, $x - $x1), max($y0 - $y, $y - $y1), 0)}]
 }
 
-# Pin boxes of a net
 proc widen_pin_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -25,7 +18,7 @@ proc widen_pin_boxes {net} {
   return $boxes
 }
 
-# A segment is pin access, as the trunk report counts it, when both ends lie within reach of one pin of its net
+# Count a segment as pin access when both its ends lie within reach of one pin of its net
 proc widen_pin_access {boxes x0 y0 x1 y1 reach} {
   foreach box $boxes {
     if {[widen_box_distance $box $x0 $y0] <= $reach && [widen_box_distance $box $x1 $y1] <= $reach} {
@@ -35,12 +28,15 @@ proc widen_pin_access {boxes x0 y0 x1 y1 reach} {
   return 0
 }
 
-# Decode a net's wire into records {path opcode values...} and describe its paths: for each path, its rule (or
-# {}), whether it holds a segment on a trunk layer outside pin access, and its segments {layer x0 y0 x1 y1}
+# Decode a net's wire into records {path opcode values...} and a dict of its paths. A path holds its rule (or {}),
+# its segments {layer x0 y0 x1 y1}, its first layer, its via count and whether it has trunk-layer wire outside pin
+# access. A net whose wire holds junctions, short or virtual paths or point extensions is not plain, and the step
+# leaves it as it is.
 proc widen_decode {net layers reach} {
   set pins [widen_pin_boxes $net]
   set records {}
   set paths {}
+  set plain 1
   set path -1
   set layer NULL
   set previous {}
@@ -51,22 +47,26 @@ proc widen_decode {net layers reach} {
       0 {
         set layer [$decoder getLayer]
         set record [list 0 $layer [$decoder getWireType]]
+        incr path
+        set previous {}
+        dict set paths $path [dict create rule {} outside 0 segments {} layer $layer vias 0]
       }
-      1 {
+      1 - 2 - 3 {
         set layer [$decoder getLayer]
-        set record [list 1 [$decoder getJunctionValue] [$decoder getWireType] $layer]
-      }
-      2 - 3 {
-        set layer [$decoder getLayer]
-        set record [list $opcode [$decoder getJunctionValue] $layer [$decoder getWireType]]
+        set record [list $opcode]
+        set plain 0
+        incr path
+        set previous {}
+        dict set paths $path [dict create rule {} outside 0 segments {} layer $layer vias 0]
       }
       4 - 5 {
         if {$opcode == 4} {
           lassign [$decoder getPoint] x y
-          set record [list 4 $x $y [$decoder getJunctionId]]
+          set record [list 4 $x $y]
         } else {
           lassign [$decoder getPoint_ext] x y extension
-          set record [list 5 $x $y $extension [$decoder getJunctionId]]
+          set record [list 5]
+          set plain 0
         }
         if {[llength $previous] == 2} {
           lassign $previous x0 y0
@@ -83,8 +83,9 @@ proc widen_decode {net layers reach} {
       }
       6 - 7 {
         set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        set record [list $opcode $via [$decoder getJunctionId]]
+        set record [list $opcode $via]
         set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        dict set paths $path vias [expr {[dict get $paths $path vias] + 1}]
       }
       8 {
         set record [list 8 {*}[$decoder getRect]]
@@ -100,68 +101,41 @@ proc widen_decode {net layers reach} {
         continue
       }
       default {
-        error "unknown wire opcode $opcode in net [$net getName]"
+        puts "ERROR: trunk widen: unknown wire opcode $opcode in net [$net getName]"
+        exit 1
       }
-    }
-    if {$opcode <= 3} {
-      incr path
-      set previous {}
-      dict set paths $path [dict create rule {} outside 0 segments {} layer $layer]
     }
     lappend records [concat [list $path] $record]
   }
-  return [list $records $paths]
+  return [list $plain $records $paths]
 }
 
-# Write a net's wire again from its records, giving the listed paths the net's rule for their first layer
+# Write a plain net's wire again, giving the listed paths the net's rule for their layer
 proc widen_encode {net records paths widened} {
   set ndr [$net getNonDefaultRule]
   set encoder [odb::dbWireEncoder]
   $encoder begin [$net getWire]
-  set ids [dict create]
   foreach record $records {
     set path [lindex $record 0]
-    set opcode [lindex $record 1]
-    set rule {}
-    if {$opcode <= 3} {
-      if {$path in $widened} {
-        set rule [$ndr getLayerRule [dict get $paths $path layer]]
-      } else {
-        set rule [dict get $paths $path rule]
-      }
-    }
-    switch -- $opcode {
+    switch -- [lindex $record 1] {
       0 {
         lassign $record path opcode layer type
+        if {$path in $widened} {
+          set rule [$ndr getLayerRule $layer]
+        } else {
+          set rule [dict get $paths $path rule]
+        }
         $encoder newPath $layer $type {*}$rule
       }
-      1 {
-        lassign $record path opcode junction type layer
-        $encoder newPath [dict get $ids $junction] $type {*}$rule
-      }
-      2 {
-        lassign $record path opcode junction layer type
-        $encoder newPathShort [dict get $ids $junction] $layer $type {*}$rule
-      }
-      3 {
-        lassign $record path opcode junction layer type
-        $encoder newPathVirtualWire [dict get $ids $junction] $layer $type {*}$rule
-      }
       4 {
-        lassign $record path opcode x y id
-        dict set ids $id [$encoder addPoint $x $y]
-      }
-      5 {
-        lassign $record path opcode x y extension id
-        dict set ids $id [$encoder addPoint $x $y $extension]
+        lassign $record path opcode x y
+        $encoder addPoint $x $y
       }
       6 {
-        lassign $record path opcode via id
-        dict set ids $id [$encoder addVia $via]
+        $encoder addVia [lindex $record 2]
       }
       7 {
-        lassign $record path opcode via id
-        dict set ids $id [$encoder addTechVia $via]
+        $encoder addTechVia [lindex $record 2]
       }
       8 {
         lassign $record path opcode a b c d
@@ -178,7 +152,8 @@ proc widen_encode {net records paths widened} {
   $encoder end
 }
 
-# Drawn boxes of a path at its rule's widths: each segment bloated by half the width across and at its ends
+# Boxes of a path's segments drawn at its rule's width, where that is wider than the layer's own:
+# {layer x0 y0 x1 y1 rule_spacing}
 proc widen_path_boxes {net segments} {
   set ndr [$net getNonDefaultRule]
   set boxes {}
@@ -195,8 +170,8 @@ proc widen_path_boxes {net segments} {
   return $boxes
 }
 
-# Shapes on the trunk layers, in bins of TRUNK_WIDEN_BIN: {layer x0 y0 x1 y1 owner}. A via counts with its whole box
-# on both its layers.
+# Index every shape on the trunk layers in bins: wires, vias with their whole box on both layers, supply wires,
+# block pins, and the pins and obstructions of the memories
 proc widen_bin_add {layer x0 y0 x1 y1 owner} {
   set bin $::widen_bin
   for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
@@ -210,9 +185,9 @@ proc widen_index {block layers} {
   array unset ::widen_shapes
   set shape [odb::dbShape]
   foreach net [$block getNets] {
+    set owner [$net getName]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set owner [$net getName]
       set iterator [odb::dbWireShapeItr]
       $iterator begin $wire
       while {[$iterator next $shape]} {
@@ -235,14 +210,17 @@ proc widen_index {block layers} {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
-          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
           set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
         } else {
           set names [list [[$sbox getTechLayer] getName]]
         }
         foreach name $names {
           if {$name in $layers} {
-            widen_bin_add $name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] "special [$net getName]"
+            widen_bin_add $name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] "supply $owner"
           }
         }
       }
@@ -252,13 +230,12 @@ proc widen_index {block layers} {
         foreach box [$bpin getBoxes] {
           set name [[$box getTechLayer] getName]
           if {$name in $layers} {
-            widen_bin_add $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]
+            widen_bin_add $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
           }
         }
       }
     }
   }
-  # Pins and obstructions of the cells and memories on the trunk layers
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -291,9 +268,11 @@ proc widen_index {block layers} {
   }
 }
 
-# Whether a wide box keeps its spacing to every shape of another owner
-proc widen_clear {box owner} {
+# Whether a wide box keeps the rule's spacing to every shape of another owner and, with same set, the layer's own
+# spacing to every shape of its own net that it does not touch
+proc widen_clear {box owner {same 1}} {
   lassign $box name x0 y0 x1 y1 spacing
+  set own $::widen_spacing($name)
   set bin $::widen_bin
   for {set i [expr {($x0 - $spacing) / $bin}]} {$i <= ($x1 + $spacing) / $bin} {incr i} {
     for {set j [expr {($y0 - $spacing) / $bin}]} {$j <= ($y1 + $spacing) / $bin} {incr j} {
@@ -302,12 +281,14 @@ proc widen_clear {box owner} {
       }
       foreach other $::widen_shapes($name,$i,$j) {
         lassign $other a0 b0 a1 b1 who
-        if {$who eq $owner} {
-          continue
-        }
         set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
         set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
-        if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+        set distance [expr {$dx * $dx + $dy * $dy}]
+        if {$who ne $owner} {
+          if {$distance < $spacing * $spacing} {
+            return 0
+          }
+        } elseif {$same && $distance > 0 && $distance < $own * $own} {
           return 0
         }
       }
@@ -316,56 +297,135 @@ proc widen_clear {box owner} {
   return 1
 }
 
-proc trunk_widen {} {
-  set block [ord::get_db_block]
-  lassign [split $::CLOCK_LAYERS -] first last
-  set tech [ord::get_db_tech]
-  set layers {}
-  for {set number [[$tech findLayer $first] getRoutingLevel]} {$number <= [[$tech findLayer $last] getRoutingLevel]} {incr number} {
-    lappend layers [[$tech findRoutingLayer $number] getName]
-  }
-  set reach [expr {round($::TRUNK_WIDEN_REACH * [$block getDbUnitsPerMicron])}]
-  set ::widen_bin [expr {round($::TRUNK_WIDEN_BIN * [$block getDbUnitsPerMicron])}]
-
-  # Tapered paths with trunk-layer wire outside pin access
-  set candidates {}
-  set decoded [dict create]
+# Count the boxes of paths with the rule that do not keep its spacing to other nets. The router's own jogs leave
+# shapes of one net closer than the layer's spacing, which its rule check accepts, so those are not counted.
+proc widen_audit {block layers reach} {
+  widen_index $block $layers
+  set count 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    lassign [widen_decode $net $layers $reach] records paths
-    set found {}
+    lassign [widen_decode $net $layers $reach] plain records paths
     dict for {path info} $paths {
-      if {[dict get $info rule] eq {} && [dict get $info outside]} {
-        lappend found $path
+      if {[dict get $info rule] eq {}} {
+        continue
       }
-    }
-    if {[llength $found] > 0} {
-      dict set decoded [$net getName] [list $records $paths]
-      foreach path $found {
-        set length 0
-        foreach segment [dict get $paths $path segments] {
-          lassign $segment layer x0 y0 x1 y1
-          incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      foreach box [widen_path_boxes $net [dict get $info segments]] {
+        if {![widen_clear $box [$net getName] 0]} {
+          incr count
         }
-        lappend candidates [list [$net getName] $path $length]
       }
     }
   }
-  puts "trunk widen: [llength $candidates] tapered paths on [dict size $decoded] trunk nets reach outside pin access"
+  array unset ::widen_shapes
+  return $count
+}
+
+# Run the design rule check and return its violations as {layer xMin yMin xMax yMax}, read from its report
+proc widen_drc {label} {
+  set report $::RESULTS_DIR/reports/trunk_widen_drc_$label.rpt
+  file delete $report
+  drt::check_drc -output_file $report
+  if {![file isfile $report]} {
+    puts "ERROR: trunk widen: the design rule check wrote no report $report"
+    exit 1
+  }
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set violations {}
+  set types 0
+  foreach line $lines {
+    if {[string match "violation type:*" $line]} {
+      incr types
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)} \
+        $line -> x0 y0 x1 y1 layer]} {
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      lappend violations [list $layer [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+    }
+  }
+  if {$types != [llength $violations]} {
+    puts "ERROR: trunk widen: $report lists $types violations, of which [llength $violations] have a box that could be read"
+    exit 1
+  }
+  puts "trunk widen: design rule check $label: [llength $violations] violations"
+  return $violations
+}
+
+proc trunk_widen {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round($::TRUNK_WIDEN_REACH * $units)}]
+  set ::widen_bin [expr {round($::TRUNK_WIDEN_BIN * $units)}]
+  lassign [split $::CLOCK_LAYERS -] first last
+  set tech [ord::get_db_tech]
+  set layers {}
+  for {set level [[$tech findLayer $first] getRoutingLevel]} {$level <= [[$tech findLayer $last] getRoutingLevel]} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    lappend layers [$layer getName]
+    set ::widen_spacing([$layer getName]) [$layer getSpacing]
+  }
+
+  # Start from a clean routed design
+  if {[llength [widen_drc before]] > 0} {
+    puts "ERROR: trunk widen: the routed design has design rule violations before widening"
+    exit 1
+  }
+  set audit_before [widen_audit $block $layers $reach]
+  puts "trunk widen: $audit_before boxes of wide trunk wire lie inside their rule's spacing to other nets before widening"
+
+  # Find tapered paths with trunk-layer wire outside pin access
+  set candidates {}
+  set decoded [dict create]
+  set skipped 0
+  set spanning 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [widen_decode $net $layers $reach] plain records paths
+    set found {}
+    dict for {path info} $paths {
+      if {[dict get $info rule] ne {} || ![dict get $info outside]} {
+        continue
+      }
+      if {!$plain} {
+        incr skipped
+      } elseif {[dict get $info vias] > 0 || [[$net getNonDefaultRule] getLayerRule [dict get $info layer]] eq "NULL"} {
+        incr spanning
+      } else {
+        lappend found $path
+      }
+    }
+    if {[llength $found] == 0} {
+      continue
+    }
+    dict set decoded [$net getName] [list $records $paths]
+    foreach path $found {
+      set length 0
+      foreach segment [dict get $paths $path segments] {
+        lassign $segment layer x0 y0 x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      lappend candidates [list [$net getName] $path $length]
+    }
+  }
+  puts "trunk widen: [llength $candidates] tapered paths on [dict size $decoded] trunk nets reach outside pin access;\
+    $spanning more span layers and $skipped more lie on nets with junctions or extensions, which are left as they are"
   if {[llength $candidates] == 0} {
     return
   }
 
-  # Widen each path, longest first, whose wide boxes keep the rule's spacing to every other owner's shapes
+  # Widen the longest paths first where they keep their spacing
   widen_index $block $layers
   set widened [dict create]
   set refused 0
   foreach candidate [lsort -integer -decreasing -index 2 $candidates] {
     lassign $candidate name path length
     set net [$block findNet $name]
-    lassign [dict get $decoded $name] records paths
+    set paths [lindex [dict get $decoded $name] 1]
     set boxes [widen_path_boxes $net [dict get $paths $path segments]]
     set clear 1
     foreach box $boxes {
@@ -389,52 +449,73 @@ proc trunk_widen {} {
     lassign [dict get $decoded $name] records info
     widen_encode [$block findNet $name] $records $info $paths
   }
-  set count 0
-  dict for {name paths} $widened {
-    incr count [llength $paths]
-  }
-  puts "trunk widen: $count paths widened on [dict size $widened] nets, $refused refused for want of spacing"
+  puts "trunk widen: [llength [concat {*}[dict values $widened]]] paths widened on [dict size $widened] nets,\
+    $refused refused for want of spacing"
 
-  # Check the rules; take back the widened paths of each net that a violation touches
+  # Take back the widened paths that a violation touches
   for {set round 1} {1} {incr round} {
-    set report $::RESULTS_DIR/reports/trunk_widen_drc_$round.rpt
-    drt::check_drc -output_file $report
-    set category [$block findMarkerCategory DRC]
-    set violations [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-    puts "trunk widen: design rule check $round: $violations violations"
-    if {$violations == 0} {
+    set violations [widen_drc $round]
+    if {[llength $violations] == 0} {
       break
     }
     if {$round > $::TRUNK_WIDEN_ROUNDS} {
-      puts "ERROR: trunk widening leaves $violations design rule violations (report $report)"
+      puts "ERROR: trunk widen: [llength $violations] design rule violations are left after $::TRUNK_WIDEN_ROUNDS rounds"
       exit 1
     }
-    set touched {}
-    foreach marker [$category getAllMarkers] {
-      set bbox [$marker getBBox]
+    set back [dict create]
+    foreach violation $violations {
+      lassign $violation marker_layer m0 n0 m1 n1
       dict for {name paths} $widened {
-        set net [$block findNet $name]
-        lassign [dict get $decoded $name] records info
+        set info [lindex [dict get $decoded $name] 1]
         foreach path $paths {
-          foreach box [widen_path_boxes $net [dict get $info $path segments]] {
+          foreach box [widen_path_boxes [$block findNet $name] [dict get $info $path segments]] {
             lassign $box layer x0 y0 x1 y1 spacing
-            if {$x0 - $spacing <= [$bbox xMax] && $x1 + $spacing >= [$bbox xMin] &&
-                $y0 - $spacing <= [$bbox yMax] && $y1 + $spacing >= [$bbox yMin] && $name ni $touched} {
-              lappend touched $name
+            if {($layer eq $marker_layer || $marker_layer ni $layers) && $x0 - $spacing <= $m1 && $x1 + $spacing >= $m0 &&
+                $y0 - $spacing <= $n1 && $y1 + $spacing >= $n0} {
+              dict set back $name $path 1
             }
           }
         }
       }
     }
-    if {[llength $touched] == 0} {
-      puts "ERROR: trunk widening: $violations design rule violations touch no widened path (report $report)"
+    if {[dict size $back] == 0} {
+      puts "ERROR: trunk widen: [llength $violations] design rule violations touch no widened path"
       exit 1
     }
-    foreach name $touched {
+    set count 0
+    dict for {name taken} $back {
+      set kept {}
+      foreach path [dict get $widened $name] {
+        if {![dict exists $taken $path]} {
+          lappend kept $path
+        }
+      }
+      incr count [dict size $taken]
       lassign [dict get $decoded $name] records info
-      widen_encode [$block findNet $name] $records $info {}
-      dict unset widened $name
+      widen_encode [$block findNet $name] $records $info $kept
+      dict set widened $name $kept
     }
-    puts "trunk widen: took back the widened paths of [llength $touched] nets"
+    puts "trunk widen: took back $count widened paths on [dict size $back] nets"
   }
+
+  # Check that the kept paths add no wide wire inside its rule's spacing
+  set audit_after [widen_audit $block $layers $reach]
+  puts "trunk widen: $audit_after boxes of wide trunk wire lie inside their rule's spacing to other nets after widening"
+  if {$audit_after > $audit_before} {
+    puts "ERROR: trunk widen: widening put [expr {$audit_after - $audit_before}] wide boxes inside their rule's spacing"
+    exit 1
+  }
+  set count 0
+  set length 0
+  dict for {name paths} $widened {
+    set info [lindex [dict get $decoded $name] 1]
+    foreach path $paths {
+      incr count
+      foreach segment [dict get $info $path segments] {
+        lassign $segment layer x0 y0 x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+    }
+  }
+  puts [format "trunk widen: %d paths of %.1f um keep the wide rule" $count [expr {double($length) / $units}]]
 }
