@@ -290,9 +290,29 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - minor
      - None. The router ends with no violation, and sign-off's antenna, routing and DRC checks pass on run slew-repair.
      - Sign-off antenna, routing and DRC checks
+   * - 53
+     - The trunk report reads double spacing from the rule recorded on each wire path, not from the drawn shapes. On run trunk-widen's ECO database 67 boxes of the router's own wide trunk wire lie inside their rule's spacing to another net (vias counted at their whole box), and the router's rule check reports 16 such places.
+     - minor
+     - The trunk widening's audit counts these boxes before and after it and stops the stage if the count grows, so the widening adds none. The router's own places stay.
+     - Open: ``flow/trunk_widen.tcl`` audit, ``make trunk-report``
+   * - 54
+     - The trunk widening of commit ``f320a74`` left out its own net's shapes from the spacing check and took back whole nets (10 violations, 9 nets and 59 widened paths lost), would have blamed a routing violation on the widening, read the rule check from a marker list that could be missing, would have written wire records with junctions or extensions back wrongly, checked nothing after a later repair round, and the inversion check left out antenna loads by name alone.
+     - moderate
+     - Commit ``144fbdb`` mends each. Each of its checks stopped the stage on a bad input in a scratch session.
+     - ``runs/trunk-widening.rst``
+   * - 55
+     - The widening runs after the ECO's timing repair rounds. If those used every round, the wider wire's timing is measured but not repaired.
+     - minor
+     - None in the flow. On run trunk-widen the flow's setup read -0.038 ns before and after widening, and repair runs again only if rounds are left.
+     - Sign-off slack
+   * - 56
+     - The route stage gives the trunk rule the lower layers' own width and spacing, so the tree stage's estimates and repair were made under a rule that the router no longer draws below met4.
+     - minor
+     - None. The trunks are held to met4 and met5, and the clock target script judges the routed tree.
+     - ``make clock-targets``
 
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
 
 The fixes of rows 30 to 36 stand in the clock tree stage of commits ``547b86c`` and ``0d229c6``. That tree was first routed and not kept, because its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (``runs/clock-tree-inverters.rst``). Row 38 found the cause, and the flow builds the inverter trunk from commit ``7dc0374`` on. The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).
 
-Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``, and rows 47 to 50 from those of ``runs/clock-slew-repair.rst``. Rows 51 and 52 come from a review of commit ``f598558`` against its runs' logs and the clock scripts, which ran no layout, sign-off, equivalence or scan check. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.
+Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``, and rows 47 to 50 from those of ``runs/clock-slew-repair.rst``. Rows 53 to 56 come from the runs of ``runs/trunk-widening.rst`` and a review of commit ``f320a74``, which ran the widening on one scratch database and no layout stage or sign-off. Rows 51 and 52 come from a review of commit ``f598558`` against its runs' logs and the clock scripts, which ran no layout, sign-off, equivalence or scan check. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.

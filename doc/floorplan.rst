@@ -62,7 +62,7 @@ Cells are assigned to a region by their unit. Synthesis keeps hierarchical names
 Outline
 -------
 
-The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``). The final layout, run slew-repair, has the same outline, macro places and regions, since its changes and those of run trunk-met5 before it begin at the power grid.
+The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the frozen netlist by ``flow/floorplan.tcl`` as follows, and every figure below comes from run final, the layout of the flow at commit ``614e8dc`` (``runs/route-signoff.rst``). The final layout, run trunk-widen, has the same outline, macro places and regions, since its changes and those of run trunk-met5 before it begin at the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ The met5 pitch is set by the clock trunks, which share met5 with the straps. A t
 Clock trunks
 ------------
 
-The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing on every layer. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net by layer, width and spacing, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
+The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. In the route stage the rule takes each layer's own width and spacing below met4, because double spacing on the way down to the pins among the cell wiring made the router draw more than twice as much met4 and met5 trunk wire narrow. The tree stage keeps the rule on every layer, since its repair was made under it. Where the router still draws a met4 or met5 run narrow, the ECO stage gives the run its rule back if the wide wire keeps the rule's spacing to every other shape and the design rule check stays clean (``flow/trunk_widen.tcl``, ``runs/trunk-widening.rst``). The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net by layer, width and spacing, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
 
 Clock tree plan
 ---------------
@@ -123,9 +123,9 @@ Clock tree plan
 .. image:: eru-units.png
    :width: 100%
 
-The picture shows the final layout, run slew-repair, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
+The picture shows the final layout, run trunk-widen, with the cells coloured by unit, the memories in grey, the trunk nets in white, the clock buffers as small white squares and the unit gates as yellow ones. ``make readme-picture`` draws it from the final DEF with ``scripts/unit_picture.py``, which also writes the README's small copy.
 
-The flow builds this plan (``flow/cts.tcl``): a trunk of clock inverters from the pin to the unit gates, taps over groups of each unit's sinks, the builder's leaf trees below the taps and delay buffers ahead of early taps. The ECO stage then repairs the clock slew of the routed design. On the final layout, run slew-repair, the latest sink comes at 4.450 ns, the skew is 0.566 ns and the worst tree pin slew is 0.365 ns at the aged slow corner (``runs/clock-slew-repair.rst``). Release 1.0 had the tree builder's own tree, with a trunk buffer after each unit gate, 12 to 18 buffers deep and its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst`` and ``runs/clock-tree-inverters.rst``.
+The flow builds this plan (``flow/cts.tcl``): a trunk of clock inverters from the pin to the unit gates, taps over groups of each unit's sinks, the builder's leaf trees below the taps and delay buffers ahead of early taps. The ECO stage then repairs the clock slew of the routed design. On the final layout, run trunk-widen, the latest sink comes at 4.411 ns, the skew is 0.558 ns and the worst tree pin slew is 0.371 ns at the aged slow corner (``runs/trunk-widening.rst``). Release 1.0 had the tree builder's own tree, with a trunk buffer after each unit gate, 12 to 18 buffers deep and its latest sink at 6.05 ns routed (run trunk-met5). The designed trees tried before this one are recorded in ``runs/clock-tree-plan.rst`` and ``runs/clock-tree-inverters.rst``.
 
 Structure
 ~~~~~~~~~
@@ -342,7 +342,7 @@ The last routed run of the plan is run clock-nets (``runs/clock-tree-inverters.r
 
 The edge reaches the staging gate at 1.81 ns routed with the pin's driver (0.23 ns), 1.79 ns at the tree stage. Over all 89 taps the routed mean arrival is 0.055 ns later than the tree stage's, 1.3%. The latest sink is at 4.36 ns at the tree stage and 4.59 ns routed (5% later), and the spread is 0.34 ns at the tree stage and 0.85 ns routed: single taps differ by up to 0.6 ns, most of them small groups of ungated registers and memory pins whose delay buffers were set on the estimate. The paper budget (4.65 ns on the east branch) is 0.3 ns above the tree stage's, because it stacks the heaviest load of each stage. The targets are not met: insertion delay 4.59 ns against 4.5, skew 0.85 ns against 0.6 and 44 clock pins over 0.40 ns. Sign-off's own clock check failed on it as well: 434 register clock pins over 150 ps at the typical corner, the worst 347 ps, on the leaf nets below the staging unit's far taps. With the builder's slew aim at 0.16 ns in place of 0.25 (run slew-16), 11 pins were still over (275 ps), the latest sink came at 4.76 ns at the tree stage, and setup kept only +0.018 ns.
 
-Run skew-step, the layout of release 1.1, keeps the registers in the channels and the clock skew step. Its tree stage put the latest sink at 4.31 ns with a spread of 0.31 ns, and routing at 4.44 ns and 0.52 ns, so the routed spread now stays within 0.22 ns of the tree stage's, against 0.51 ns on run clock-nets (``runs/clock-tree-channels.rst``). Sign-off's clock-pin slew at typical passes. The insertion delay and skew targets are met at every corner, and the slew target misses on 16 pins at the slow corner, worst 0.483 ns, on a unit driver of the splitter whose wire to its far tap the router drew 1.53 mm long round a gain memory, and on two taps at 0.40 to 0.41 ns. Run slew-repair, the final layout, adds the ECO stage's clock slew repair to run skew-step's routed design. It made 14 relays and twins in two rounds, and no tree pin is over 0.40 ns (worst 0.365 ns), with the latest sink at 4.450 ns and the skew at 0.566 ns (``runs/clock-slew-repair.rst``).
+Run skew-step, the layout of release 1.1, keeps the registers in the channels and the clock skew step. Its tree stage put the latest sink at 4.31 ns with a spread of 0.31 ns, and routing at 4.44 ns and 0.52 ns, so the routed spread now stays within 0.22 ns of the tree stage's, against 0.51 ns on run clock-nets (``runs/clock-tree-channels.rst``). Sign-off's clock-pin slew at typical passes. The insertion delay and skew targets are met at every corner, and the slew target misses on 16 pins at the slow corner, worst 0.483 ns, on a unit driver of the splitter whose wire to its far tap the router drew 1.53 mm long round a gain memory, and on two taps at 0.40 to 0.41 ns. Run slew-repair, the final layout, adds the ECO stage's clock slew repair to run skew-step's routed design. It made 14 relays and twins in two rounds, and no tree pin is over 0.40 ns (worst 0.365 ns), with the latest sink at 4.450 ns and the skew at 0.566 ns (``runs/clock-slew-repair.rst``). Run trunk-widen, the final layout, gives the trunks the lower layers' own rule below met4 in the route stage and widens tapered trunk wire in the ECO stage. Its route differs from there on, and the slew repair again made 14 relays and twins, with the latest sink at 4.411 ns, the skew at 0.558 ns and the worst tree pin slew at 0.371 ns (``runs/trunk-widening.rst``).
 
 Memory arrangement
 ~~~~~~~~~~~~~~~~~~
@@ -359,7 +359,7 @@ Each chain ends on a flop whose asynchronous reset or set comes from its own dom
 Placement
 ---------
 
-Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run trunk-met5 (``runs/trunk-clock.rst``), which the final layout, run slew-repair, shares unchanged, at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
+Placement (``flow/place.tcl``) places globally for timing, stitches the scan chains, buffers the ports, repairs slew and capacitance, and then repairs setup twice, the second time by sizing and buffering only. After each repair the cells are legalised twice, the second time with the channels closed and the cells that may stand in them held in place. Logic that still stands in a channel is moved towards the cells it connects to. The figures below are from the placement of run trunk-met5 (``runs/trunk-clock.rst``), which the final layout, run trunk-widen, shares unchanged, at the slow corner with the layout's constraints, the grade's derates and ideal clocks. The placement runs that led to the flow are recorded in ``runs/place-closing.rst`` and ``runs/route-signoff.rst``. Congestion comes from a global route run as a probe, with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,158 @@
+Trunk wire at double width
+==========================
+
+These runs took up the trunk report of release 1.2 (run slew-repair, 96.94% of the trunk wire outside pin access at double width and spacing, 3.98 mm narrow). Each started from run slew-repair's tree stage (its ``cts.odb``, which the project's build of commit ``f598558`` repeats exactly) and ran the route stage at 8 threads, or at 3 or 4 where noted, in a scratch worktree. The route stage repeats exactly at 3 and 8 threads, and the ECO stage of commit ``f320a74`` gave the same final DEF at 4 threads (run widen-4t) as the project's build of that commit at 8. Narrow wire is trunk wire outside pin access (5 um from a pin of its net) that is not on met4 or met5 with the rule, as the trunk report counts it.
+
+Where the narrow wire lies
+--------------------------
+
+On run slew-repair's routed design before the ECO stage, the trunk report reads 97.52%, and the 3.11 mm of narrow wire split into 1.29 mm of met4 and 0.95 mm of met5 that the router wrote as taper, and 0.64 mm of met3, 0.19 mm of met1 and 0.04 mm of met2. The router warned that 1,870 um of wire of 93 nets "could not keep their non-default rule away from pins" and that 43 trunk nets left the clock layers. The rule then had double width and spacing on every layer, li1 to met3 included, so the way down to each cell pin had to keep double spacing among the dense cell wiring as well.
+
+The trunk taper far from pins has two further causes, both seen on the met5 runs of the channel above the corrector's gain memory 4 and in the scorer lanes:
+
+- Between two met5 straps 27.2 um apart there is room for three wide trunk wires, on every second met5 track from 4.8 um inside the gap. The router often holds two of them, 6.8 um apart in the middle of the gap, and then draws a third net narrow on the track beside one of them, or drops it to met3.
+- Nets that the ECO stage routes again (the slew repair's relays and twins) are routed after every other trunk net and find the wide tracks taken. On run lower-rule the ECO stage raised the narrow wire from 2.37 to 3.77 mm, 0.78 mm of it on five nets of relays and twins.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from run slew-repair
+     - Trunk report, route stage
+     - Trunk report, final
+     - Note
+   * - slew-repair (release 1.2)
+     - none
+     - 97.52%
+     - 96.94%
+     - 2.24 mm of met4/met5 taper at the route stage
+   * - lower-rule
+     - rule with the layers' own width and spacing on li1 to met3, set by the route stage
+     - 98.10%
+     - 97.09%
+     - 0.99 mm of met4/met5 taper at the route stage, met3 0.94 mm
+   * - lower-rule-first
+     - lower-rule, trunk nets routed first
+     - 98.10%
+     - not run
+     - the same route as lower-rule
+   * - lower-rule-untimed
+     - lower-rule, detailed route without timing
+     - 98.02%
+     - not run
+     -
+   * - met3-double
+     - lower-rule on li1 to met2 only
+     - 97.61%
+     - not run
+     -
+   * - met4-adjust
+     - lower-rule, met4 capacity adjustment 0.3
+     - 98.14%
+     - not run
+     - global route WNS -0.123 against -0.073 ns
+   * - met34-adjust
+     - lower-rule, met3 and met4 adjustments 0.3
+     - 96.92%
+     - not run
+     -
+   * - met5-adjust
+     - lower-rule, met5 adjustment 0.5 or 0.6
+     - 98.10%
+     - not run
+     - the global router ignores an adjustment above the highest signal layer
+   * - rule-in-global
+     - lower-rule, rule kept in global routing
+     - 96.56%
+     - not run
+     - 84 trunk nets left the clock layers
+   * - met5-wide-pitch
+     - lower-rule, met5 straps at twice the pitch, from the power grid on
+     - 96.30%
+     - not run
+     - 2.10 mm of met5 taper
+   * - reroute-narrow
+     - lower-rule's final design, the 175 nets with narrow wire ripped up and routed again
+     - not run
+     - 97.32%
+     - met3 grew to 1.62 mm
+   * - tree-rule
+     - the lower layers' own rule given by the tree stage instead
+     - not read
+     - 97.02%
+     - tree stage repair changed, slow-corner clock targets missed
+   * - widen-4t
+     - lower-rule with the trunk widening of commit ``f320a74`` in the ECO stage, at 4 threads
+     - 98.10%
+     - 97.55%
+     - clock targets met, same final DEF as the project's build of commit ``f320a74``
+   * - trunk-widen
+     - the flow of commit ``144fbdb``, 8 threads
+     - 98.10%
+     - 97.77%
+     - the layout of release 1.3
+
+Run lower-rule gives the trunk rule the lower layers' own width and spacing in the route stage, and the tree stage keeps the rule on every layer. Run tree-rule gave the lower layers' own rule in the tree stage instead. That changed the tree stage's repair (36 buffers added against 2,690 added and 1,151 removed), the route drew 3.6 mm of trunk taper, and the slow-corner clock targets missed (worst tree pin slew 0.412 ns, skew 0.609 ns, insertion 4.519 ns), so the change stands in the route stage. Capacity adjustments, routing the trunks first, and more room on met5 (run met5-wide-pitch, whose placement also moved) did not reduce the taper. Routing the narrow nets again at the end moved it to met3.
+
+Trunk widening
+--------------
+
+The ECO stage now ends with ``flow/trunk_widen.tcl``. It takes each tapered path of a trunk net that holds met4 or met5 wire outside pin access and gives it the net's rule back where its wide boxes keep the rule's spacing to every shape of another net on the same layer (wires, vias counted with their whole box, supply wires, memory pins and obstructions, block pins) and the layer's own spacing to the shapes of its own net that they do not touch, longest path first. The routed design must pass the design rule check before the step, and after it the step takes back the widened paths that a violation touches and checks again, up to three times, before it stops the stage with an error. An audit then counts the boxes of wide trunk wire that lie inside their rule's spacing to another net, and the count must not grow. On run trunk-widen's ECO database::
+
+    trunk widen: design rule check before: 0 violations
+    trunk widen: 67 boxes of wide trunk wire lie inside their rule's spacing to other nets before widening
+    trunk widen: 315 tapered paths on 86 trunk nets reach outside pin access; 0 more span layers and 0 more lie on nets with junctions or extensions, which are left as they are
+    trunk widen: 158 paths widened on 63 nets, 157 refused for want of spacing
+    trunk widen: design rule check 1: 0 violations
+    trunk widen: 67 boxes of wide trunk wire lie inside their rule's spacing to other nets after widening
+    trunk widen: 158 paths of 881.8 um keep the wide rule
+
+The met4/met5 taper outside pin access fell from 2.03 to 1.15 mm. Of the 157 paths refused, the first box that failed was blocked by another trunk net on 65, by a signal wire on 52 (on met4) and by the path's own net on 40 (a scratch copy of the step that named each blocker). The 67 boxes inside their rule's spacing are the router's own wide wire, with vias counted at their whole box, and the router's rule check reports 16 places where metal lies inside a rule's spacing.
+
+The first version of the step (commit ``f320a74``) checked spacing to other nets only and took back every widened path of a net that a violation touched. On the same database it widened 181 paths, the design rule check found 10 violations, each between a widened met5 wire and a wire of its own net on the next track, and taking back 9 whole nets left 97.55%. A review of that commit also found that a violation left by routing would have been blamed on the widening, that the check's result was read from a marker list that could be missing, that wire records with junctions or extensions would have been written back wrongly (none occur in this design), that nothing checked the wide wire after a later repair round, and that the inversion check left out antenna loads by name alone. Commit ``144fbdb`` mends each of these.
+
+Checks of the step, each in a scratch session on run lower-rule's ECO database:
+
+- Written again without any change, every wire gave the same trunk report (97.09%) and no violation.
+- With the own spacing check made to pass every path, all 315 paths were widened and the design rule check found 51 violations. With ``TRUNK_WIDEN_ROUNDS`` at 0 the step stopped the stage with exit status 1. With 3 rounds it took back 65 paths on 28 nets and the rule check passed, but the audit then counted 173 boxes against 67 and the step stopped with exit status 1.
+- On run met5-wide-pitch's routed design, which the router left with violations, the step stopped before widening.
+- With a rule check report whose violation box could not be read, the step stopped with exit status 1.
+- The inversion check found no inverted sink on the ECO database of commit ``f320a74`` and 35 once a clock inverter was put ahead of one leaf buffer.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Narrow wire outside pin access (mm)
+     - slew-repair
+     - trunk-widen
+   * - met4
+     - 1.35
+     - 0.25
+   * - met5
+     - 1.31
+     - 0.90
+   * - met3
+     - 0.77
+     - 1.14
+   * - met1 and met2
+     - 0.54
+     - 0.60
+   * - total
+     - 3.98
+     - 2.89
+   * - trunk report, outside pin access
+     - 96.94%
+     - 97.77%
+   * - trunk report, all trunk wire
+     - 94.77%
+     - 95.88%
+
+The clock targets hold at the slow corner (worst tree pin slew 0.371 ns with no pin over 0.40 ns, skew 0.558 ns, insertion 4.411 ns) and at the typical one (0.225, 0.264 and 2.286 ns). The flow's own final setup is -0.038 ns against +0.031 ns on run slew-repair. Sign-off's figures are in the release record.
+
+What is left is the met3 wire where trunk nets leave the clock layers for short jogs (1.14 mm), met5 runs that share a strap gap with other trunk nets, and the way down to pins that runs further than 5 um from the pin on met1 to met3. The first two come from the many designed clock nets that cross the same channels, and neither the router's settings nor more met5 room removed them. Run x1, started by mistake from run met5-wide-pitch's placement, stopped at the ECO's inversion check on an antenna load (``antload181/A``) that antenna repair had put on an inverted trunk net. Such a gate with an open output is no sink, and the check has left antenna loads with an open output out since commit ``afcd48f``.
