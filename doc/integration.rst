@@ -3,7 +3,7 @@ ERU integration notes
 
 The ERU is delivered as one hardened block, ``eru``, for the module controller's top level. This page tells you what the block needs from the chip around it and how to use its views. The ports, formats and the order rules are in the interface document, and the function in the specification.
 
-The figures on this page come from the views of run slew-repair (``make views`` in ``make signoff`` at commit ``f598558``), written from its final database in ``build/eru``. Run slew-repair is the layout flow of commit ``f598558`` (commit ``aeb1eed`` gives the same layout), with 3.2 um met5 straps, the clock trunks on met4 and met5, a core_clk trunk of clock inverters built by design and the ECO stage's clock slew repair. The views of release 1.0 (run trunk-met5) are recorded in the run record "Hand-off views of run trunk-met5".
+The figures on this page come from the views of run trunk-widen (``make views`` in ``make signoff`` at commit ``144fbdb``), written from its final database in ``build/eru``. Run trunk-widen is the layout flow of commit ``144fbdb``, with 3.2 um met5 straps, the clock trunks on met4 and met5, a core_clk trunk of clock inverters built by design, the ECO stage's clock slew repair and its widening of tapered trunk wire. The views of release 1.0 (run trunk-met5) are recorded in the run record "Hand-off views of run trunk-met5".
 
 Hand-off views
 --------------
@@ -64,7 +64,7 @@ Checks of the views
 
 The timer figures of the model check are taken with the whole grade, an ideal edge at each clock port, no clock uncertainty and the constraints' 20 fF output load. An input's figure is the period minus the worst setup slack with a zero input delay, and the negated hold slack.
 
-Figures of the views of run slew-repair
+Figures of the views of run trunk-widen
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check passed. The model against the timer, as the largest difference of the model's figure from the timer's:
@@ -78,20 +78,20 @@ Every check passed. The model against the timer, as the largest difference of th
      - Late clock-to-output (ns)
      - Early clock-to-output (ns)
    * - ss_100C_1v60
-     - +0.0304
-     - +0.0318
-     - -0.0579 (1.0%)
-     - -0.0779 (1.5%)
+     - +0.0305
+     - +0.0321
+     - -0.0607 (1.0%)
+     - -0.0762 (1.5%)
    * - tt_025C_1v80
      - +0.0063
      - +0.0066
-     - -0.0454 (1.5%)
-     - -0.0346 (1.3%)
+     - -0.0466 (1.6%)
+     - -0.0358 (1.3%)
    * - ff_n40C_1v95
-     - +0.0038
-     - +0.0035
-     - -0.0310 (1.6%)
-     - -0.0184 (1.0%)
+     - +0.0036
+     - +0.0034
+     - -0.0318 (1.7%)
+     - -0.0178 (1.0%)
 
 Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or ends at a memory. The models' other figures:
 
@@ -103,28 +103,28 @@ Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or end
      - Least early clock-to-output (ns)
      - Total wire capacitance (pF)
    * - ss_100C_1v60
-     - 6.835 (``scan_out[15]``)
-     - 4.197 (``in_ready``)
-     - 1234.2
+     - 6.704 (``out_data[17]``)
+     - 4.159 (``in_ready``)
+     - 1231.6
    * - tt_025C_1v80
-     - 3.321 (``scan_out[15]``)
-     - 2.169 (``in_ready``)
-     - 1097.1
+     - 3.289 (``out_data[17]``)
+     - 2.154 (``in_ready``)
+     - 1094.5
    * - ff_n40C_1v95
-     - 2.177 (``scan_out[1]``)
-     - 1.408 (``in_ready``)
-     - 974.5
+     - 2.152 (``out_data[17]``)
+     - 1.398 (``in_ready``)
+     - 972.4
 
-All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 125,563 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0068 ns of the committed SDCs'. The abstract matched the final DEF in its size (3105.44 x 2218.72 um), its 172 pins and their shapes.
+All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 125,487 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0093 ns of the committed SDCs'. The abstract matched the final DEF in its size (3105.44 x 2218.72 um), its 172 pins and their shapes.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The models already carry the block's grade, so the chip's own derates must not scale them again. Give the ``eru`` cell a late cell derate of 1.02 and an early one of 1.0 at every corner, in place of the chip's derates. The 1.02 covers the late clock-to-output arcs, which leave out the grade's 5% net derate and are up to 1.6% short of the timer (the timer's figure is at most 1.0162 times the model's, at the fast corner, and 1.0130 on release 1.0's views). ``signoff/pending`` lists it. The early clock-to-output arcs are shorter than the timer's, and the setup and hold arcs larger, which errs to the safe side. The models hold no clock uncertainty, so the chip's uncertainty applies to the block's arcs as to any other.
+The models already carry the block's grade, so the chip's own derates must not scale them again. Give the ``eru`` cell a late cell derate of 1.02 and an early one of 1.0 at every corner, in place of the chip's derates. The 1.02 covers the late clock-to-output arcs, which leave out the grade's 5% net derate and are up to 1.7% short of the timer (the timer's figure is at most 1.0166 times the model's, at the fast corner, and 1.0130 on release 1.0's views). ``signoff/pending`` lists it. The early clock-to-output arcs are shorter than the timer's, and the setup and hold arcs larger, which errs to the safe side. The models hold no clock uncertainty, so the chip's uncertainty applies to the block's arcs as to any other.
 
 The crossing bounds of the input FIFO are left out of the models, as the layout tool leaves out every exception with ``-to``. They lie between registers inside the block, and no port arc passes through them, since every port arc matches the timer. You need not apply them, but ``core_clk`` and ``fe_clk`` must stay asynchronous at the chip level, since the model has no arc between them.
 
-The reset pins have a setup arc against their own clock in the model and no hold arc. The block itself bounds each reset's paths to 9.0 ns from the pin without a clock relation, and the longest took 3.400 ns at the slow corner (``core_rst_n``). Where the chip releases a reset from a register on the same clock, the model's arc applies. Otherwise time the reset path as asynchronous, with ``set_false_path -hold`` and a ``set_max_delay -ignore_clock_latency`` bound of the chip's own.
+The reset pins have a setup arc against their own clock in the model and no hold arc. The block itself bounds each reset's paths to 9.0 ns from the pin without a clock relation, and the longest took 3.410 ns at the slow corner (``core_rst_n``). Where the chip releases a reset from a register on the same clock, the model's arc applies. Otherwise time the reset path as asynchronous, with ``set_false_path -hold`` and a ``set_max_delay -ignore_clock_latency`` bound of the chip's own.
 
 Clocks
 ------
@@ -142,22 +142,22 @@ The arrivals below count from the clock edge at the block's port. They include t
      - fe_clk mean, early / late (ns)
      - fe_clk earliest, latest (ns)
    * - ss_100C_1v60
-     - 3.798 / 4.471
-     - 3.452, 4.774
-     - 3.175 / 3.744
-     - 3.112, 3.846
+     - 3.788 / 4.459
+     - 3.403, 4.698
+     - 3.120 / 3.679
+     - 3.059, 3.771
    * - tt_025C_1v80
-     - 2.039 / 2.254
-     - 1.894, 2.391
-     - 1.657 / 1.832
-     - 1.626, 1.878
+     - 2.035 / 2.249
+     - 1.876, 2.357
+     - 1.633 / 1.805
+     - 1.604, 1.843
    * - ff_n40C_1v95
-     - 1.358 / 1.501
-     - 1.258, 1.586
-     - 1.088 / 1.203
-     - 1.066, 1.231
+     - 1.355 / 1.498
+     - 1.260, 1.566
+     - 1.074 / 1.187
+     - 1.053, 1.210
 
-core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run slew-repair the target script puts core_clk's insertion delay at 4.450 ns (mean 4.217 ns over registers and memory clock pins) at the slow corner in the functional mode, 0.32 ns before the table's latest. On release 1.0's layout the whole gap came from the extraction: the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance on the wide trunk wires than the open extractor, and both timers gave the same arrivals on sign-off's SPEF. That comparison was not repeated on runs skew-step or slew-repair. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals. On that extraction, ``make clock-targets`` gives core_clk's insertion delay, the latest arrival at any register or memory clock pin with the port's driver, as 4.450 ns at ss_100C_1v60, 2.283 ns at tt_025C_1v80 and 1.532 ns at ff_n40C_1v95, with a spread over all sinks of 0.566, 0.240 and 0.156 ns.
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run trunk-widen the target script puts core_clk's insertion delay at 4.411 ns (mean 4.210 ns over registers and memory clock pins) at the slow corner in the functional mode, 0.29 ns before the table's latest. On release 1.0's layout the whole gap came from the extraction: the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance on the wide trunk wires than the open extractor, and both timers gave the same arrivals on sign-off's SPEF. That comparison was not repeated on the later layouts. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals. On that extraction, ``make clock-targets`` gives core_clk's insertion delay, the latest arrival at any register or memory clock pin with the port's driver, as 4.411 ns at ss_100C_1v60, 2.286 ns at tt_025C_1v80 and 1.530 ns at ff_n40C_1v95, with a spread over all sinks of 0.558, 0.264 and 0.167 ns.
 
 Resets
 ------
@@ -169,7 +169,7 @@ In test mode the reset synchronisers are bypassed, so the tester drives every re
 Test
 ----
 
-``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run slew-repair, whose placement and chains are those of run trunk-met5:
+``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run trunk-widen, whose placement and chains are those of run trunk-met5:
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +198,8 @@ The abstract's obstructions cover the whole die on every layer from li1 to met5,
 Limits of the views
 -------------------
 
-* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On the views of run slew-repair no port arc starts or ends at a memory.
-* The late clock-to-output arcs leave out the grade's net derate and are up to 1.6% short of the timer. The early ones are up to 1.5% short too, which errs to the safe side for hold.
+* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On the views of run trunk-widen no port arc starts or ends at a memory.
+* The late clock-to-output arcs leave out the grade's net derate and are up to 1.7% short of the timer. The early ones are up to 1.5% short too, which errs to the safe side for hold.
 * The models leave out the exceptions with ``-to`` (the crossing bounds) and give the reset pins a clock-relative setup arc in place of the block's 9.0 ns bound.
 * There is no timing model of the shift mode.
 * ``views/eru.v`` holds the fill and tap cells, which have no timing view and link as black boxes in a timer. It is written from the same database as ``final.v``, but only ``final.v`` is run through the equivalence check.
