@@ -129,3 +129,34 @@ A clean clone of commit ``0619d50``, with an empty build folder and an empty hom
 A CI rehearsal of ``.ci/run`` from another clean clone of commit ``0619d50``, with an empty home folder, passed in 23 minutes 23 seconds. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.188 ns and hold +0.139 ns.
 
 A second rehearsal, from a clean clone of commit ``f58b25d`` (which shares repeated code of the clock slew repair), passed in 26 minutes 39 seconds with the same final DEF.
+
+Run release-1.3: make signoff with the trunk widening
+-----------------------------------------------------
+
+A clean clone of commit ``d037d00``, with an empty build folder and an empty home folder, ran ``make signoff`` at 8 threads in 78 minutes 33 seconds. Its layout flow is that of commit ``144fbdb`` (run trunk-widen), and the final DEF came out identical to run trunk-widen's (sha256 ``8c4b7f38...``). The lock check was not applicable in the clone, which has no copy of the locked limits beside it. The rule failed, as it must while the trunk report misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks; record passes against ``runs/signoff.csv`` (21 of 21 items)
+   * - Setup, hold (worst, both modes, every corner)
+     - +0.180 ns, +0.145 ns
+   * - Power, IR drop, DRC, clock-pin slew at typical
+     - 221.3 mW, 0.51%, 0, 146.5 ps
+   * - Coverage, mutants
+     - 99.57% lines, 98.43% branches, 26 of 30, 19 of 20 control
+   * - Hand-off views and their checks
+     - pass, late clock-to-output arcs at most 1.7% short of the timer
+   * - Latency, scan shift, routed equivalence
+     - 22 cycles, 16 of 16 chains, proved
+   * - Clock targets, slow corner, both modes
+     - pass: slew 0.371 ns, skew 0.558 ns, insertion 4.411 ns
+   * - Clock targets, typical and fast corners, both modes
+     - pass: slew 0.225 and 0.166 ns, skew 0.264 and 0.167 ns, insertion 2.286 and 1.530 ns
+   * - Trunk report
+     - miss: 97.77% outside pin access
+   * - Idle ratio
+     - pass: 10.74%
