@@ -95,7 +95,7 @@ Runs
      - 97.77%
      - the layout of release 1.3
 
-Run lower-rule gives the trunk rule the lower layers' own width and spacing in the route stage, and the tree stage keeps the rule on every layer. Run tree-rule gave the lower layers' own rule in the tree stage instead. That changed the tree stage's repair (36 buffers added against 2,690 added and 1,151 removed), the route drew 3.6 mm of trunk taper, and the slow-corner clock targets missed (worst tree pin slew 0.412 ns, skew 0.609 ns, insertion 4.519 ns), so the change stands in the route stage. Capacity adjustments, routing the trunks first, and more room on met5 (run met5-wide-pitch, whose placement also moved) did not reduce the taper. Routing the narrow nets again at the end moved it to met3.
+Run lower-rule gives the trunk rule the lower layers' own width and spacing in the route stage, and the tree stage keeps the rule on every layer. Run tree-rule gave the lower layers' own rule in the tree stage instead. That changed the tree stage's repair (36 buffers added against 2,690 added and 1,151 removed), the router wrote 3.6 mm of trunk wire as taper, and the slow-corner clock targets missed (worst tree pin slew 0.412 ns, skew 0.609 ns, insertion 4.519 ns), so the change stands in the route stage. Capacity adjustments, routing the trunks first, and more room on met5 (run met5-wide-pitch, whose placement also moved) did not reduce the taper. Routing the narrow nets again at the end moved it to met3.
 
 Trunk widening
 --------------
@@ -114,7 +114,7 @@ The met4/met5 taper outside pin access fell from 2.03 to 1.15 mm. Of the 157 pat
 
 The first version of the step (commit ``f320a74``) checked spacing to other nets only and took back every widened path of a net that a violation touched. On the same database it widened 181 paths, the design rule check found 10 violations, each between a widened met5 wire and a wire of its own net on the next track, and taking back 9 whole nets left 97.55%. A review of that commit also found that a violation left by routing would have been blamed on the widening, that the check's result was read from a marker list that could be missing, that wire records with junctions or extensions would have been written back wrongly (none occur in this design), that nothing checked the wide wire after a later repair round, and that the inversion check left out antenna loads by name alone. Commit ``144fbdb`` mends each of these.
 
-Checks of the step, each in a scratch session on run lower-rule's ECO database:
+Checks of the step, each in a scratch session on run lower-rule's ECO database unless another is named:
 
 - Written again without any change, every wire gave the same trunk report (97.09%) and no violation.
 - With the own spacing check made to pass every path, all 315 paths were widened and the design rule check found 51 violations. With ``TRUNK_WIDEN_ROUNDS`` at 0 the step stopped the stage with exit status 1. With 3 rounds it took back 65 paths on 28 nets and the rule check passed, but the audit then counted 173 boxes against 67 and the step stopped with exit status 1.

@@ -9,13 +9,13 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 Open items:
 
 - Clock trunk wire on met4/met5 at double width and spacing: 97.77% of the wire outside pin access (95.88% of all trunk wire). Of the 2.89 mm drawn narrow, 1.14 mm lies on met3 where trunk nets leave the clock layers for short jogs, 1.15 mm on met4 and met5 beside other trunk nets in full met5 strap gaps or among met4 signal wires, and 0.60 mm on the way down to pins (`runs/trunk-widening.rst`). Release 1.2 read 96.94%, release 1.1 97.57% and release 1.0 97.72%.
-- The hand-off timing models' late clock-to-output arcs are up to 1.6% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([integration notes](doc/integration.rst)).
+- The hand-off timing models' late clock-to-output arcs are up to 1.7% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([integration notes](doc/integration.rst)).
 
 The clock targets are met at every corner and mode. The ECO stage's clock slew repair moves the first delay buffer on long driver nets to the middle of their routed wire and gives taps and drivers with heavy wire a twin that takes part of their loads, and no tree pin is over 0.40 ns (worst 0.371 ns), with the insertion delay at 4.411 ns and the skew at 0.558 ns (`runs/clock-slew-repair.rst`, `runs/trunk-widening.rst`).
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.74% on release 1.3, 10.78% on release 1.2).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `d037d00` (79 minutes on 8 threads). Run release-1.3 did so with an empty home folder, reproduced the final DEF of run trunk-widen (sha256 `8c4b7f38...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). The commits after it change documents and run records only. It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. Release 1.2 (run slew-repair) stays buildable from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `f58b25d` (release 1.2's layout) with an empty home folder passed in 27 minutes. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `d037d00` (79 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.3 did so with an empty home folder, reproduced the final DEF of run trunk-widen (sha256 `8c4b7f38...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). The commits after it change documents and run records only. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. Release 1.2 (run slew-repair) stays buildable from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `787d159` with an empty home folder passed in 21 minutes, with the same final DEF. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
