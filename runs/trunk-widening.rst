@@ -94,8 +94,13 @@ Runs
      - 98.10%
      - 97.77%
      - the layout of release 1.3
+   * - route-widen
+     - trunk-widen with the widening run on the routed design before the ECO stage as well
+     - 98.10% before widening
+     - 97.52%
+     - clock targets met (slow 0.390, 0.542 and 4.405 ns), flow setup -0.064 ns
 
-Run lower-rule gives the trunk rule the lower layers' own width and spacing in the route stage, and the tree stage keeps the rule on every layer. Run tree-rule gave the lower layers' own rule in the tree stage instead. That changed the tree stage's repair (36 buffers added against 2,690 added and 1,151 removed), the router wrote 3.6 mm of trunk wire as taper, and the slow-corner clock targets missed (worst tree pin slew 0.412 ns, skew 0.609 ns, insertion 4.519 ns), so the change stands in the route stage. Capacity adjustments, routing the trunks first, and more room on met5 (run met5-wide-pitch, whose placement also moved) did not reduce the taper. Routing the narrow nets again at the end moved it to met3.
+Run lower-rule gives the trunk rule the lower layers' own width and spacing in the route stage, and the tree stage keeps the rule on every layer. Run tree-rule gave the lower layers' own rule in the tree stage instead. That changed the tree stage's repair (36 buffers added against 2,690 added and 1,151 removed), the router wrote 3.6 mm of trunk wire as taper, and the slow-corner clock targets missed (worst tree pin slew 0.412 ns, skew 0.609 ns, insertion 4.519 ns), so the change stands in the route stage. Capacity adjustments, routing the trunks first, and more room on met5 (run met5-wide-pitch, whose placement also moved) did not reduce the taper. Routing the narrow nets again at the end moved it to met3. Widening the routed design before the ECO stage as well (run route-widen) left the slew repair's new nets less room, and the final figure fell to 97.52%.
 
 Trunk widening
 --------------
