@@ -181,6 +181,25 @@ proc widen_bin_add {layer x0 y0 x1 y1 owner} {
   }
 }
 
+# Count a via with its whole box on both its layers. Routed and supply vias name their non-technology via with
+# other getters (getVia, getBlockVia).
+proc widen_add_shape {layers shape other_via owner} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape $other_via]
+    }
+    set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+  } else {
+    set names [list [[$shape getTechLayer] getName]]
+  }
+  foreach name $names {
+    if {$name in $layers} {
+      widen_bin_add $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
+    }
+  }
+}
+
 proc widen_index {block layers} {
   array unset ::widen_shapes
   set shape [odb::dbShape]
@@ -191,38 +210,12 @@ proc widen_index {block layers} {
       set iterator [odb::dbWireShapeItr]
       $iterator begin $wire
       while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-        } else {
-          set names [list [[$shape getTechLayer] getName]]
-        }
-        foreach name $names {
-          if {$name in $layers} {
-            widen_bin_add $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
-          }
-        }
+        widen_add_shape $layers $shape getVia $owner
       }
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getBlockVia]
-          }
-          set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-        } else {
-          set names [list [[$sbox getTechLayer] getName]]
-        }
-        foreach name $names {
-          if {$name in $layers} {
-            widen_bin_add $name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] "supply $owner"
-          }
-        }
+        widen_add_shape $layers $sbox getBlockVia "supply $owner"
       }
     }
     foreach bterm [$net getBTerms] {
