@@ -117,7 +117,7 @@ The ECO stage now ends with ``flow/trunk_widen.tcl``. It takes each tapered path
 
 The met4/met5 taper outside pin access fell from 2.03 to 1.15 mm. Of the 157 paths refused, the first box that failed was blocked by another trunk net on 65, by a signal wire on 52 (on met4) and by the path's own net on 40 (a scratch copy of the step that named each blocker). The 67 boxes inside their rule's spacing are the router's own wide wire, with vias counted at their whole box, and the router's rule check reports 16 places where metal lies inside a rule's spacing.
 
-The first version of the step (commit ``f320a74``) checked spacing to other nets only and took back every widened path of a net that a violation touched. On the same database it widened 181 paths, the design rule check found 10 violations, each between a widened met5 wire and a wire of its own net on the next track, and taking back 9 whole nets left 97.55%. A review of that commit also found that a violation left by routing would have been blamed on the widening, that the check's result was read from a marker list that could be missing, that wire records with junctions or extensions would have been written back wrongly (none occur in this design), that nothing checked the wide wire after a later repair round, and that the inversion check left out antenna loads by name alone. Commit ``144fbdb`` mends each of these.
+The first version of the step (commit ``f320a74``) checked spacing to other nets only and took back every widened path of a net that a violation touched. On the same database it widened 181 paths, the design rule check found 10 violations, each between a widened met5 wire and a wire of its own net on the next track, and taking back 9 whole nets left 97.55%. A review of that commit also found that a violation left by routing would have been blamed on the widening, that the check's result was read from a marker list that could be missing, that wire records with junctions or extensions would have been written back wrongly (none occur in this design), that nothing checked the wide wire after a later repair round, and that the inversion check left out antenna loads by name alone. Commit ``144fbdb`` mends each of these. Commit ``394aac7`` shares the widening's via lookup between routed and supply shapes, and its ECO stage, run from run trunk-widen's routed design in a scratch worktree, gave the same final DEF.
 
 Checks of the step, each in a scratch session on run lower-rule's ECO database unless another is named:
 

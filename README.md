@@ -15,7 +15,7 @@ The clock targets are met at every corner and mode. The ECO stage's clock slew r
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.74% on release 1.3, 10.78% on release 1.2).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `d037d00` (79 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.3 did so with an empty home folder, reproduced the final DEF of run trunk-widen (sha256 `8c4b7f38...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). The commits after it change documents and run records only. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. Release 1.2 (run slew-repair) stays buildable from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `787d159` with an empty home folder passed in 21 minutes, with the same final DEF. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `d037d00` (79 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.3 did so with an empty home folder, reproduced the final DEF of run trunk-widen (sha256 `8c4b7f38...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). Commit `394aac7` after it shares a repeated piece of the trunk widening's code, and its ECO stage rebuilt the same final DEF at 8 threads in a scratch run; the other commits after it change documents and run records only. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. Release 1.2 (run slew-repair) stays buildable from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `787d159` with an empty home folder passed in 21 minutes, with the same final DEF. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
@@ -52,7 +52,7 @@ Five mutants survive the sign-off's mutant check, four of the draw over all modu
 
 `make gate-check` (`tests/gates/run.sh`) answers them outside the sign-off. It builds the testbench on the RTL with `tests/gates/eru_gate_checks.sv`, which binds the rules of the specification's Clock gating and Staging sections to every unit clock gate and staging macro, and runs every bench test of `design.json`. With the mutated netlist of whole2 in place of the RTL it failed all 11 runs with any one of the five survivors, or with the splitter gate's reset term removed (mutant 94, which the reset test also catches in whole2 and which survived in earlier runs), and passed all 11 with none. The sign-off's own bench, coverage, mutant and netlist runs carry none of these checks, and each of their runs prints that it checked nothing inside the design.
 
-The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from `tb/eru_bench_pkg.sv`, and the layout stages and the floorplan check take their geometry procedures from `flow/geometry.tcl`. A scan of the tree for runs of six or more repeated lines still finds 81 pairs, one of them added with the frozen RTL: the register that holds a unit's clock gate open after reset (`eru_gate_reset`) has the shape of the unit reset register (`eru_reset_stage`) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of them lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL it pairs:
+The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from `tb/eru_bench_pkg.sv`, and the layout stages and the floorplan check take their geometry procedures from `flow/geometry.tcl`. A scan of the tree for runs of six or more repeated lines still finds 80 pairs, one of them added with the frozen RTL: the register that holds a unit's clock gate open after reset (`eru_gate_reset`) has the shape of the unit reset register (`eru_reset_stage`) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of them lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL it pairs:
 
 - the port declarations of the latency and X benches, because every bench declares the ports itself and keeps the design at its top as `dut` with its own start values on the resets and `out_ready`
 - declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
@@ -63,7 +63,6 @@ The testbench, the latency bench and the reset X bench take their packet source,
 - the scan shift bench against itself and against the X bench's opening lines
 - the search for a cell's output pin in the clock cells and the scan stitch, and the argument and report set-up of the abstract and views checks, which are alike in shape only
 - the pin boxes of a net in the trunk widening and in the trunk report, because the report, a check, takes no code from the flow that it judges
-- the layer lookups of routed and supply vias in the trunk widening, which read two kinds of shape
 
 Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (see the [integration notes](doc/integration.rst)). The clock target script counts the delay of the driver that the constraints put in front of the `core_clk` pin (0.16 to 0.23 ns at the slow corner), which the specification until commit `547b86c` said it left out; the specification now counts it (design review row 37). The clock tree stage prices the clock wire at the extracted 0.24 fF/um and predicts the routed latest sink within 3% (4.31 against 4.44 ns on run skew-step), but the route stage's clock skew step judges taps on global-route estimates with the platform's layer values: the tap that it delayed on run skew-step read 4.106 ns there and 4.443 ns routed, so its 4.4 ns aim does not by itself hold the 4.5 ns limit, and it has no check on skew (design review rows 41 and 42). The ECO stage's clock slew repair judges slew with the layout tool's extraction, which reads the designed clock nets 6% higher than the clock target script at the median but as low as 0.85 times on some, and it has no check on insertion delay or skew: with a route that differed only by the wide rule on two delay buffer nets, a relay made its tap the latest at 4.520 ns (run slew-wide-pads, design review rows 48 and 49). The insertion delay of release 1.3 is 0.089 ns and its skew 0.042 ns inside their limits. The clock target script judges each routed result. Until commit `c3683fe` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load. The hand-off SPEF comes from the layout tool's own extraction, which reads 6 to 23% more capacitance on the wide trunk wires than the open extractor that sign-off and the target scripts run, so on release 1.0 the views' core_clk arrivals were 0.46 ns later on average than sign-off's, and on run trunk-widen the views' latest register arrival is 0.29 ns after the clock target script's (see the integration notes). The trunk report reads double spacing from the rule recorded on each wire path, and on run trunk-widen 67 boxes of the router's own wide trunk wire lie inside their rule's spacing to another net. The ECO stage's trunk widening counts them before and after and adds none, and it runs after the timing repair rounds, so its wider wire is timed but repaired only if rounds are left (design review rows 53 and 55). The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22). The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers, and layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
 
