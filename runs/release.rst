@@ -162,3 +162,5 @@ A clean clone of commit ``d037d00``, with an empty build folder and an empty hom
      - pass: 10.74%
 
 A CI rehearsal of ``.ci/run`` from another clean clone, of commit ``787d159`` (documents after ``d037d00``), with an empty home folder, passed in 21 minutes 3 seconds. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.180 ns and hold +0.145 ns.
+
+A second rehearsal, from a clean clone of commit ``3e8ac2d`` (which shares the trunk widening's via lookup), passed in 21 minutes 53 seconds with the same final DEF.

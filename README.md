@@ -15,7 +15,7 @@ The clock targets are met at every corner and mode. The ECO stage's clock slew r
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.74% on release 1.3, 10.78% on release 1.2).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `d037d00` (79 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.3 did so with an empty home folder, reproduced the final DEF of run trunk-widen (sha256 `8c4b7f38...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). Commit `394aac7` after it shares a repeated piece of the trunk widening's code, and its ECO stage rebuilt the same final DEF at 8 threads in a scratch run; the other commits after it change documents and run records only. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. Release 1.2 (run slew-repair) stays buildable from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `787d159` with an empty home folder passed in 21 minutes, with the same final DEF. The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `d037d00` (79 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.3 did so with an empty home folder, reproduced the final DEF of run trunk-widen (sha256 `8c4b7f38...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). Commit `394aac7` after it shares a repeated piece of the trunk widening's code, and its ECO stage rebuilt the same final DEF at 8 threads in a scratch run; the other commits after it change documents and run records only. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. Release 1.2 (run slew-repair) stays buildable from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. A CI rehearsal of `.ci/run` from a clean clone of commit `3e8ac2d` with an empty home folder passed in 22 minutes, with the same final DEF (one of commit `787d159` passed in 21 minutes). The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
