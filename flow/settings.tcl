@@ -187,8 +187,10 @@ setting ECO_SETUP_MARGIN 0.15
 setting ECO_HOLD_MARGIN 0.05
 
 # Trunk widening at the end of the ECO stage (flow/trunk_widen.tcl). A tapered path within TRUNK_WIDEN_REACH um of
-# a pin of its net is left as it is, as the trunk report counts pin access. After each design rule check with
-# violations the step takes back the paths they touch, up to TRUNK_WIDEN_ROUNDS times, and then stops the stage.
+# a pin of its net is left as it is, as the trunk report counts pin access. A straight path that cannot be widened
+# whole is widened on its stretches that keep their spacing, each at least the rule's width long. After each design
+# rule check with violations the step takes back the paths they touch, up to TRUNK_WIDEN_ROUNDS times, and then
+# stops the stage.
 setting TRUNK_WIDEN_REACH 5.0
 setting TRUNK_WIDEN_BIN 20.0
 setting TRUNK_WIDEN_ROUNDS 3

@@ -110,17 +110,86 @@ proc widen_decode {net layers reach} {
   return [list $plain $records $paths]
 }
 
-# Write a plain net's wire again, giving the listed paths the net's rule for their layer
+# The pieces of a straight segment {layer x0 y0 x1 y1} from its start to its end, as {x0 y0 x1 y1 wide}, where
+# the wide parts are the listed sub-segments of it
+proc widen_pieces {segment wide} {
+  lassign $segment layer x0 y0 x1 y1
+  set axis [expr {$y0 == $y1 ? 0 : 1}]
+  if {$axis} {
+    set start $y0
+    set end $y1
+  } else {
+    set start $x0
+    set end $x1
+  }
+  set intervals {}
+  foreach part $wide {
+    lassign $part part_layer p0 q0 p1 q1
+    if {$axis} {
+      set interval [list [expr {min($q0, $q1)}] [expr {max($q0, $q1)}]]
+    } else {
+      set interval [list [expr {min($p0, $p1)}] [expr {max($p0, $p1)}]]
+    }
+    if {$end < $start} {
+      set interval [lreverse $interval]
+    }
+    lappend intervals $interval
+  }
+  if {$end >= $start} {
+    set intervals [lsort -integer -increasing -index 0 $intervals]
+  } else {
+    set intervals [lsort -integer -decreasing -index 0 $intervals]
+  }
+  set pieces {}
+  set at $start
+  foreach interval [concat $intervals [list [list $end $end]]] {
+    lassign $interval from to
+    foreach {a b wide} [list $at $from 0 $from $to 1] {
+      if {$a == $b} {
+        continue
+      }
+      if {$axis} {
+        lappend pieces [list $x0 $a $x0 $b $wide]
+      } else {
+        lappend pieces [list $a $y0 $b $y0 $wide]
+      }
+    }
+    set at $to
+  }
+  return $pieces
+}
+
+# Write a plain net's wire again, giving the listed paths the net's rule for their layer. A path listed as
+# {full} takes the rule whole; one listed as {part SEGMENTS} is written as pieces, of which the listed
+# sub-segments take the rule.
 proc widen_encode {net records paths widened} {
   set ndr [$net getNonDefaultRule]
   set encoder [odb::dbWireEncoder]
   $encoder begin [$net getWire]
   foreach record $records {
     set path [lindex $record 0]
+    set part [expr {[dict exists $widened $path] && [lindex [dict get $widened $path] 0] eq "part"}]
+    if {$part && [lindex $record 1] != 0} {
+      continue
+    }
     switch -- [lindex $record 1] {
       0 {
         lassign $record path opcode layer type
-        if {$path in $widened} {
+        if {$part} {
+          set segment [lindex [dict get $paths $path segments] 0]
+          foreach piece [widen_pieces $segment [lindex [dict get $widened $path] 1]] {
+            lassign $piece x0 y0 x1 y1 wide
+            if {$wide} {
+              $encoder newPath $layer $type [$ndr getLayerRule $layer]
+            } else {
+              $encoder newPath $layer $type
+            }
+            $encoder addPoint $x0 $y0
+            $encoder addPoint $x1 $y1
+          }
+          continue
+        }
+        if {[dict exists $widened $path]} {
           set rule [$ndr getLayerRule $layer]
         } else {
           set rule [dict get $paths $path rule]
@@ -150,6 +219,14 @@ proc widen_encode {net records paths widened} {
     }
   }
   $encoder end
+}
+
+# The wide segments of a widened path: all its segments, or the listed parts
+proc widen_wide_segments {paths path entry} {
+  if {[lindex $entry 0] eq "part"} {
+    return [lindex $entry 1]
+  }
+  return [dict get $paths $path segments]
 }
 
 # Boxes of a path's segments drawn at its rule's width, where that is wider than the layer's own:
@@ -261,33 +338,124 @@ proc widen_index {block layers} {
   }
 }
 
+# The indexed shapes on a layer in the bins that a box {x0 y0 x1 y1} reaches, as {x0 y0 x1 y1 owner}. A shape that
+# spans several bins is listed once for each.
+proc widen_near {name x0 y0 x1 y1} {
+  set bin $::widen_bin
+  set shapes {}
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      if {[info exists ::widen_shapes($name,$i,$j)]} {
+        lappend shapes {*}$::widen_shapes($name,$i,$j)
+      }
+    }
+  }
+  return $shapes
+}
+
+# Whether one shape of the owner covers the whole box {x0 y0 x1 y1} on a layer
+proc widen_covered {name owner x0 y0 x1 y1} {
+  foreach other [widen_near $name $x0 $y0 $x1 $y1] {
+    lassign $other a0 b0 a1 b1 who
+    if {$who eq $owner && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Whether a wide box keeps the rule's spacing to every shape of another owner and, with same set, the layer's own
-# spacing to every shape of its own net that it does not touch
+# spacing to every shape of its own net that it does not touch. A gap to its own net's shape that faces it along
+# a common stretch passes where another shape of the net fills the whole gap, as where the router turned the net
+# from one track to the next.
 proc widen_clear {box owner {same 1}} {
   lassign $box name x0 y0 x1 y1 spacing
   set own $::widen_spacing($name)
-  set bin $::widen_bin
-  for {set i [expr {($x0 - $spacing) / $bin}]} {$i <= ($x1 + $spacing) / $bin} {incr i} {
-    for {set j [expr {($y0 - $spacing) / $bin}]} {$j <= ($y1 + $spacing) / $bin} {incr j} {
-      if {![info exists ::widen_shapes($name,$i,$j)]} {
-        continue
+  foreach other [widen_near $name [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]] {
+    lassign $other a0 b0 a1 b1 who
+    set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
+    set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
+    set distance [expr {$dx * $dx + $dy * $dy}]
+    if {$who ne $owner} {
+      if {$distance < $spacing * $spacing} {
+        return 0
       }
-      foreach other $::widen_shapes($name,$i,$j) {
-        lassign $other a0 b0 a1 b1 who
-        set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
-        set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
-        set distance [expr {$dx * $dx + $dy * $dy}]
-        if {$who ne $owner} {
-          if {$distance < $spacing * $spacing} {
-            return 0
-          }
-        } elseif {$same && $distance > 0 && $distance < $own * $own} {
-          return 0
-        }
+    } elseif {$same && $distance > 0 && $distance < $own * $own} {
+      if {$dx > 0 && $dy == 0 && min($y1, $b1) > max($y0, $b0)} {
+        set gap [list [expr {min($x1, $a1)}] [expr {max($y0, $b0)}] [expr {max($x0, $a0)}] [expr {min($y1, $b1)}]]
+      } elseif {$dy > 0 && $dx == 0 && min($x1, $a1) > max($x0, $a0)} {
+        set gap [list [expr {max($x0, $a0)}] [expr {min($y1, $b1)}] [expr {min($x1, $a1)}] [expr {max($y0, $b0)}]]
+      } else {
+        return 0
+      }
+      if {![widen_covered $name $owner {*}$gap]} {
+        return 0
       }
     }
   }
   return 1
+}
+
+# Sub-segments of a straight segment {layer x0 y0 x1 y1}, each at least the rule's width long, whose box at the
+# rule's width keeps the rule's spacing to every indexed shape of another owner, measured as a rectangle around the
+# box (wider than the round corner that the rule allows). The caller checks each with widen_clear for the own net.
+proc widen_free {net segment} {
+  lassign $segment layer x0 y0 x1 y1
+  set rule [[$net getNonDefaultRule] getLayerRule $layer]
+  set half [expr {[$rule getWidth] / 2}]
+  set spacing [$rule getSpacing]
+  set name [$layer getName]
+  set axis [expr {$y0 == $y1 ? 0 : 1}]
+  if {$axis} {
+    set a [expr {min($y0, $y1)}]
+    set b [expr {max($y0, $y1)}]
+    set across $x0
+  } else {
+    set a [expr {min($x0, $x1)}]
+    set b [expr {max($x0, $x1)}]
+    set across $y0
+  }
+  # Shapes that reach the band of the segment's box, as blocked intervals along it
+  set band_low [expr {$across - $half - $spacing}]
+  set band_high [expr {$across + $half + $spacing}]
+  set low [expr {$a - $half - $spacing}]
+  set high [expr {$b + $half + $spacing}]
+  if {$axis} {
+    lassign [list $band_low $low $band_high $high] box_x0 box_y0 box_x1 box_y1
+  } else {
+    lassign [list $low $band_low $high $band_high] box_x0 box_y0 box_x1 box_y1
+  }
+  set blocked {}
+  foreach other [widen_near $name $box_x0 $box_y0 $box_x1 $box_y1] {
+    lassign $other p0 q0 p1 q1 who
+    if {$who eq [$net getName] || $p1 <= $box_x0 || $p0 >= $box_x1 || $q1 <= $box_y0 || $q0 >= $box_y1} {
+      continue
+    }
+    if {$axis} {
+      lappend blocked [list [expr {$q0 - $spacing - $half}] [expr {$q1 + $spacing + $half}]]
+    } else {
+      lappend blocked [list [expr {$p0 - $spacing - $half}] [expr {$p1 + $spacing + $half}]]
+    }
+  }
+  # The open stretches between them
+  set parts {}
+  set at $a
+  foreach interval [concat [lsort -integer -index 0 $blocked] [list [list $b $b]]] {
+    lassign $interval from to
+    set from [expr {min($from, $b)}]
+    if {$from - $at >= 2 * $half} {
+      if {$axis} {
+        lappend parts [list $layer $x0 $at $x0 $from]
+      } else {
+        lappend parts [list $layer $at $y0 $from $y0]
+      }
+    }
+    set at [expr {max($at, $to)}]
+    if {$at >= $b} {
+      break
+    }
+  }
+  return $parts
 }
 
 # Count the boxes of paths with the rule that do not keep its spacing to other nets. The router's own jogs leave
@@ -414,7 +582,7 @@ proc trunk_widen {} {
   # Widen the longest paths first where they keep their spacing
   widen_index $block $layers
   set widened [dict create]
-  set refused 0
+  set refused {}
   foreach candidate [lsort -integer -decreasing -index 2 $candidates] {
     lassign $candidate name path length
     set net [$block findNet $name]
@@ -428,22 +596,57 @@ proc trunk_widen {} {
       }
     }
     if {!$clear} {
-      incr refused
+      lappend refused $candidate
       continue
     }
     foreach box $boxes {
       lassign $box layer x0 y0 x1 y1
       widen_bin_add $layer $x0 $y0 $x1 $y1 $name
     }
-    dict lappend widened $name $path
+    dict set widened $name $path {full}
+  }
+  set whole [dict size $widened]
+  set count_whole [llength $candidates]
+  incr count_whole -[llength $refused]
+
+  # Of a refused straight path, widen the stretches that keep their spacing, the longest paths first. The rest of
+  # the path stays at the layer's width beside the shapes that refused it.
+  set parted 0
+  foreach candidate $refused {
+    lassign $candidate name path length
+    set net [$block findNet $name]
+    lassign [dict get $decoded $name] records paths
+    set segments [dict get $paths $path segments]
+    set opcodes {}
+    foreach record $records {
+      if {[lindex $record 0] == $path} {
+        lappend opcodes [lindex $record 1]
+      }
+    }
+    if {[llength $segments] != 1 || $opcodes ne {0 4 4}} {
+      continue
+    }
+    set parts {}
+    foreach part [widen_free $net [lindex $segments 0]] {
+      set boxes [widen_path_boxes $net [list $part]]
+      if {[llength $boxes] == 1 && [widen_clear [lindex $boxes 0] $name]} {
+        lappend parts $part
+        lassign [lindex $boxes 0] layer x0 y0 x1 y1
+        widen_bin_add $layer $x0 $y0 $x1 $y1 $name
+      }
+    }
+    if {[llength $parts] > 0} {
+      dict set widened $name $path [list part $parts]
+      incr parted
+    }
   }
   array unset ::widen_shapes
-  dict for {name paths} $widened {
+  dict for {name entries} $widened {
     lassign [dict get $decoded $name] records info
-    widen_encode [$block findNet $name] $records $info $paths
+    widen_encode [$block findNet $name] $records $info $entries
   }
-  puts "trunk widen: [llength [concat {*}[dict values $widened]]] paths widened on [dict size $widened] nets,\
-    $refused refused for want of spacing"
+  puts "trunk widen: $count_whole paths widened whole and $parted in part, on [dict size $widened] nets;\
+    [expr {[llength $refused] - $parted}] refused for want of spacing"
 
   # Take back the widened paths that a violation touches
   for {set round 1} {1} {incr round} {
@@ -458,10 +661,10 @@ proc trunk_widen {} {
     set back [dict create]
     foreach violation $violations {
       lassign $violation marker_layer m0 n0 m1 n1
-      dict for {name paths} $widened {
+      dict for {name entries} $widened {
         set info [lindex [dict get $decoded $name] 1]
-        foreach path $paths {
-          foreach box [widen_path_boxes [$block findNet $name] [dict get $info $path segments]] {
+        dict for {path entry} $entries {
+          foreach box [widen_path_boxes [$block findNet $name] [widen_wide_segments $info $path $entry]] {
             lassign $box layer x0 y0 x1 y1 spacing
             if {($layer eq $marker_layer || $marker_layer ni $layers) && $x0 - $spacing <= $m1 && $x1 + $spacing >= $m0 &&
                 $y0 - $spacing <= $n1 && $y1 + $spacing >= $n0} {
@@ -477,12 +680,7 @@ proc trunk_widen {} {
     }
     set count 0
     dict for {name taken} $back {
-      set kept {}
-      foreach path [dict get $widened $name] {
-        if {![dict exists $taken $path]} {
-          lappend kept $path
-        }
-      }
+      set kept [dict remove [dict get $widened $name] {*}[dict keys $taken]]
       incr count [dict size $taken]
       lassign [dict get $decoded $name] records info
       widen_encode [$block findNet $name] $records $info $kept
@@ -500,15 +698,15 @@ proc trunk_widen {} {
   }
   set count 0
   set length 0
-  dict for {name paths} $widened {
+  dict for {name entries} $widened {
     set info [lindex [dict get $decoded $name] 1]
-    foreach path $paths {
+    dict for {path entry} $entries {
       incr count
-      foreach segment [dict get $info $path segments] {
+      foreach segment [widen_wide_segments $info $path $entry] {
         lassign $segment layer x0 y0 x1 y1
         incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       }
     }
   }
-  puts [format "trunk widen: %d paths of %.1f um keep the wide rule" $count [expr {double($length) / $units}]]
+  puts [format "trunk widen: %d paths keep the wide rule on %.1f um" $count [expr {double($length) / $units}]]
 }
