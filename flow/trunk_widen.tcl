@@ -249,19 +249,21 @@ proc widen_path_boxes {net segments} {
 
 # Index every shape on the trunk layers in bins: wires, vias with their whole box on both layers, supply wires,
 # block pins, and the pins and obstructions of the memories
-proc widen_bin_add {layer x0 y0 x1 y1 owner} {
+proc widen_bin_add {layer x0 y0 x1 y1 owner {kind metal}} {
   set bin $::widen_bin
   for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
     for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-      lappend ::widen_shapes($layer,$i,$j) [list $x0 $y0 $x1 $y1 $owner]
+      lappend ::widen_shapes($layer,$i,$j) [list $x0 $y0 $x1 $y1 $owner $kind]
     }
   }
 }
 
-# Count a via with its whole box on both its layers. Routed and supply vias name their non-technology via with
-# other getters (getVia, getBlockVia).
+# Count a via with its whole box on both its layers, marked as a via, since its metal on a layer can be smaller.
+# Routed and supply vias name their non-technology via with other getters (getVia, getBlockVia).
 proc widen_add_shape {layers shape other_via owner} {
+  set kind metal
   if {[$shape isVia]} {
+    set kind via
     set via [$shape getTechVia]
     if {$via eq "NULL"} {
       set via [$shape $other_via]
@@ -272,7 +274,7 @@ proc widen_add_shape {layers shape other_via owner} {
   }
   foreach name $names {
     if {$name in $layers} {
-      widen_bin_add $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
+      widen_bin_add $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner $kind
     }
   }
 }
@@ -338,8 +340,8 @@ proc widen_index {block layers} {
   }
 }
 
-# The indexed shapes on a layer in the bins that a box {x0 y0 x1 y1} reaches, as {x0 y0 x1 y1 owner}. A shape that
-# spans several bins is listed once for each.
+# The indexed shapes on a layer in the bins that a box {x0 y0 x1 y1} reaches, as {x0 y0 x1 y1 owner kind}. A shape
+# that spans several bins is listed once for each.
 proc widen_near {name x0 y0 x1 y1} {
   set bin $::widen_bin
   set shapes {}
@@ -353,11 +355,11 @@ proc widen_near {name x0 y0 x1 y1} {
   return $shapes
 }
 
-# Whether one shape of the owner covers the whole box {x0 y0 x1 y1} on a layer
+# Whether one wire or pin shape of the owner covers the whole box {x0 y0 x1 y1} on a layer
 proc widen_covered {name owner x0 y0 x1 y1} {
   foreach other [widen_near $name $x0 $y0 $x1 $y1] {
-    lassign $other a0 b0 a1 b1 who
-    if {$who eq $owner && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+    lassign $other a0 b0 a1 b1 who kind
+    if {$who eq $owner && $kind ne "via" && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
       return 1
     }
   }
@@ -365,14 +367,14 @@ proc widen_covered {name owner x0 y0 x1 y1} {
 }
 
 # Whether a wide box keeps the rule's spacing to every shape of another owner and, with same set, the layer's own
-# spacing to every shape of its own net that it does not touch. A gap to its own net's shape that faces it along
-# a common stretch passes where another shape of the net fills the whole gap, as where the router turned the net
-# from one track to the next.
+# spacing to every shape of its own net that it does not touch. A gap to a wire of its own net that faces it along
+# a common stretch passes where another wire of the net fills the whole gap, as where the router turned the net
+# from one track to the next. Vias take no part in this, because their box is larger than their metal.
 proc widen_clear {box owner {same 1}} {
   lassign $box name x0 y0 x1 y1 spacing
   set own $::widen_spacing($name)
   foreach other [widen_near $name [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]] {
-    lassign $other a0 b0 a1 b1 who
+    lassign $other a0 b0 a1 b1 who kind
     set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
     set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
     set distance [expr {$dx * $dx + $dy * $dy}]
@@ -381,7 +383,9 @@ proc widen_clear {box owner {same 1}} {
         return 0
       }
     } elseif {$same && $distance > 0 && $distance < $own * $own} {
-      if {$dx > 0 && $dy == 0 && min($y1, $b1) > max($y0, $b0)} {
+      if {$kind eq "via"} {
+        return 0
+      } elseif {$dx > 0 && $dy == 0 && min($y1, $b1) > max($y0, $b0)} {
         set gap [list [expr {min($x1, $a1)}] [expr {max($y0, $b0)}] [expr {max($x0, $a0)}] [expr {min($y1, $b1)}]]
       } elseif {$dy > 0 && $dx == 0 && min($x1, $a1) > max($x0, $a0)} {
         set gap [list [expr {max($x0, $a0)}] [expr {min($y1, $b1)}] [expr {min($x1, $a1)}] [expr {max($y0, $b0)}]]
@@ -605,7 +609,6 @@ proc trunk_widen {} {
     }
     dict set widened $name $path {full}
   }
-  set whole [dict size $widened]
   set count_whole [llength $candidates]
   incr count_whole -[llength $refused]
 
@@ -635,7 +638,11 @@ proc trunk_widen {} {
         widen_bin_add $layer $x0 $y0 $x1 $y1 $name
       }
     }
-    if {[llength $parts] > 0} {
+    lassign [lindex $parts 0] layer x0 y0 x1 y1
+    if {[llength $parts] == 1 && abs($x1 - $x0) + abs($y1 - $y0) == $length} {
+      dict set widened $name $path {full}
+      incr count_whole
+    } elseif {[llength $parts] > 0} {
       dict set widened $name $path [list part $parts]
       incr parted
     }
