@@ -653,7 +653,7 @@ proc trunk_widen {} {
     widen_encode [$block findNet $name] $records $info $entries
   }
   puts "trunk widen: $count_whole paths widened whole and $parted in part, on [dict size $widened] nets;\
-    [expr {[llength $refused] - $parted}] refused for want of spacing"
+    [expr {[llength $candidates] - $count_whole - $parted}] refused for want of spacing"
 
   # Take back the widened paths that a violation touches
   for {set round 1} {1} {incr round} {
