@@ -310,9 +310,19 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - minor
      - None. The trunks are held to met4 and met5, and the clock target script judges the routed tree.
      - ``make clock-targets``
+   * - 57
+     - The trunk widening of commit ``dbc76a7`` took a via's whole box as metal in its own-net gap test, both as the shape across the gap and as the shape that fills it, although a via's metal on a layer can be smaller (``M4M5_PR``: box 1.42 um, met4 pad 1.18 um). It also counted a refused path that the second pass widened over its whole length as widened in part.
+     - moderate
+     - Commit ``811599c`` keeps vias out of the gap test and counts such paths as whole. On release 1.3's final design the widening then keeps the rule on 324.0 um more in place of 355.1 um, with no rule violation.
+     - ``runs/trunk-widening.rst``
+   * - 58
+     - A stretch that fills an own-net gap can be one that the same step widened, and a violation that takes it back leaves the gap open until the next rule check round, which costs a round and can stop the stage. Narrow pieces as short as 0.05 um on met4 and 0.19 um on met5 lie wholly inside the wide piece beside them and count as narrow in the trunk report. The widening checks its own net at met4's 0.3 um spacing, and the met4 spacing table asks 0.4 um beside metal over 3 um wide.
+     - minor
+     - None in the flow. The router's rule check after the widening judges the drawn metal, and sign-off's DRC the GDS.
+     - Open: ``flow/trunk_widen.tcl`` rule check, sign-off DRC
 
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
 
 The fixes of rows 30 to 36 stand in the clock tree stage of commits ``547b86c`` and ``0d229c6``. That tree was first routed and not kept, because its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (``runs/clock-tree-inverters.rst``). Row 38 found the cause, and the flow builds the inverter trunk from commit ``7dc0374`` on. The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).
 
-Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``, and rows 47 to 50 from those of ``runs/clock-slew-repair.rst``. Rows 53 to 56 come from the runs of ``runs/trunk-widening.rst`` and a review of commit ``f320a74``, which ran the widening on one scratch database and no layout stage or sign-off. Rows 51 and 52 come from a review of commit ``f598558`` against its runs' logs and the clock scripts, which ran no layout, sign-off, equivalence or scan check. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.
+Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``, and rows 47 to 50 from those of ``runs/clock-slew-repair.rst``. Rows 53 to 56 come from the runs of ``runs/trunk-widening.rst`` and a review of commit ``f320a74``, which ran the widening on one scratch database and no layout stage or sign-off. Rows 57 and 58 come from a review of commit ``dbc76a7``, which ran the widening on scratch copies of two final databases and no layout stage or sign-off. Rows 51 and 52 come from a review of commit ``f598558`` against its runs' logs and the clock scripts, which ran no layout, sign-off, equivalence or scan check. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.

@@ -113,7 +113,7 @@ The met5 pitch is set by the clock trunks, which share met5 with the straps. A t
 Clock trunks
 ------------
 
-The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. In the route stage the rule takes each layer's own width and spacing below met4, because double spacing on the way down to the pins among the cell wiring made the router draw more than twice as much met4 and met5 trunk wire narrow. The tree stage keeps the rule on every layer, since its repair was made under it. Where the router still draws a met4 or met5 run narrow, the ECO stage gives the run its rule back if the wide wire keeps the rule's spacing to every other shape and the design rule check stays clean (``flow/trunk_widen.tcl``, ``runs/trunk-widening.rst``). The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net by layer, width and spacing, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
+The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. In the route stage the rule takes each layer's own width and spacing below met4, because double spacing on the way down to the pins among the cell wiring made the router draw more than twice as much met4 and met5 trunk wire narrow. The tree stage keeps the rule on every layer, since its repair was made under it. Where the router still draws a met4 or met5 run narrow, the ECO stage gives the run its rule back if the wide wire keeps the rule's spacing to every other shape and the design rule check stays clean. A straight run that cannot take the rule whole takes it on the stretches that can (``flow/trunk_widen.tcl``, ``runs/trunk-widening.rst``). The router places wide met5 wire on its own positions in each strap gap, two of the three that would fit, and does not follow a track pattern that leaves only those three. The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net by layer, width and spacing, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
 
 Clock tree plan
 ---------------

@@ -3,7 +3,7 @@ ERU integration notes
 
 The ERU is delivered as one hardened block, ``eru``, for the module controller's top level. This page tells you what the block needs from the chip around it and how to use its views. The ports, formats and the order rules are in the interface document, and the function in the specification.
 
-The figures on this page come from the views of run trunk-widen (``make views`` in ``make signoff`` at commit ``144fbdb``), written from its final database in ``build/eru``. Run trunk-widen is the layout flow of commit ``144fbdb``, with 3.2 um met5 straps, the clock trunks on met4 and met5, a core_clk trunk of clock inverters built by design, the ECO stage's clock slew repair and its widening of tapered trunk wire. The views of release 1.0 (run trunk-met5) are recorded in the run record "Hand-off views of run trunk-met5".
+The figures on this page come from the views of run part-widen (``make views`` in ``make signoff`` at commit ``811599c``), written from its final database in ``build/eru``. Run part-widen is the layout flow of commit ``811599c``, with 3.2 um met5 straps, the clock trunks on met4 and met5, a core_clk trunk of clock inverters built by design, the ECO stage's clock slew repair and its widening of tapered trunk wire. The views of release 1.0 (run trunk-met5) are recorded in the run record "Hand-off views of run trunk-met5".
 
 Hand-off views
 --------------
@@ -64,8 +64,8 @@ Checks of the views
 
 The timer figures of the model check are taken with the whole grade, an ideal edge at each clock port, no clock uncertainty and the constraints' 20 fF output load. An input's figure is the period minus the worst setup slack with a zero input delay, and the negated hold slack.
 
-Figures of the views of run trunk-widen
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the views of run part-widen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check passed. The model against the timer, as the largest difference of the model's figure from the timer's:
 
@@ -79,7 +79,7 @@ Every check passed. The model against the timer, as the largest difference of th
      - Early clock-to-output (ns)
    * - ss_100C_1v60
      - +0.0305
-     - +0.0321
+     - +0.0320
      - -0.0607 (1.0%)
      - -0.0762 (1.5%)
    * - tt_025C_1v80
@@ -91,7 +91,7 @@ Every check passed. The model against the timer, as the largest difference of th
      - +0.0036
      - +0.0034
      - -0.0318 (1.7%)
-     - -0.0178 (1.0%)
+     - -0.0177 (1.0%)
 
 Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or ends at a memory. The models' other figures:
 
@@ -104,7 +104,7 @@ Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or end
      - Total wire capacitance (pF)
    * - ss_100C_1v60
      - 6.704 (``out_data[17]``)
-     - 4.159 (``in_ready``)
+     - 4.160 (``in_ready``)
      - 1231.6
    * - tt_025C_1v80
      - 3.289 (``out_data[17]``)
@@ -115,7 +115,7 @@ Each corner compares 328 arcs (82 inputs, 82 outputs). No port arc starts or end
      - 1.398 (``in_ready``)
      - 972.4
 
-All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 125,487 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0093 ns of the committed SDCs'. The abstract matched the final DEF in its size (3105.44 x 2218.72 um), its 172 pins and their shapes.
+All 164 clock-to-output arcs were shorter at each faster corner, and each SPEF holds the 125,487 routed nets. The arcs count from the clock port, so they contain the block's clock insertion delay. The six hand-off SDCs read in ``sta`` with no warning. Their port slacks (330 in the functional mode and 332 in the shift mode, where ``scan_en`` is timed) came within 0.0083 ns of the committed SDCs'. The abstract matched the final DEF in its size (3105.44 x 2218.72 um), its 172 pins and their shapes.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,22 +142,22 @@ The arrivals below count from the clock edge at the block's port. They include t
      - fe_clk mean, early / late (ns)
      - fe_clk earliest, latest (ns)
    * - ss_100C_1v60
-     - 3.788 / 4.459
+     - 3.789 / 4.460
      - 3.403, 4.698
-     - 3.120 / 3.679
+     - 3.121 / 3.680
      - 3.059, 3.771
    * - tt_025C_1v80
      - 2.035 / 2.249
      - 1.876, 2.357
      - 1.633 / 1.805
-     - 1.604, 1.843
+     - 1.604, 1.844
    * - ff_n40C_1v95
      - 1.355 / 1.498
      - 1.260, 1.566
      - 1.074 / 1.187
-     - 1.053, 1.210
+     - 1.053, 1.211
 
-core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run trunk-widen the target script puts core_clk's insertion delay at 4.411 ns (mean 4.210 ns over registers and memory clock pins) at the slow corner in the functional mode, 0.29 ns before the table's latest. On release 1.0's layout the whole gap came from the extraction: the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance on the wide trunk wires than the open extractor, and both timers gave the same arrivals on sign-off's SPEF. That comparison was not repeated on the later layouts. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals. On that extraction, ``make clock-targets`` gives core_clk's insertion delay, the latest arrival at any register or memory clock pin with the port's driver, as 4.411 ns at ss_100C_1v60, 2.286 ns at tt_025C_1v80 and 1.530 ns at ff_n40C_1v95, with a spread over all sinks of 0.558, 0.264 and 0.167 ns.
+core_clk reaches 16,077 registers and fe_clk 1,059. These arrivals are taken on the extracted wires of the views' SPEF, which the layout tool's own extraction writes. The clock target script and sign-off extract the layout with the open extractor instead, from the same rules file, and on run part-widen the target script puts core_clk's insertion delay at 4.411 ns (mean 4.211 ns over registers and memory clock pins) at the slow corner in the functional mode, 0.29 ns before the table's latest. On release 1.0's layout the whole gap came from the extraction: the layout tool's extraction reads 6 to 23% more capacitance and about 38% less resistance on the wide trunk wires than the open extractor, and both timers gave the same arrivals on sign-off's SPEF. That comparison was not repeated on the later layouts. The hand-off SDCs, models and SPEF agree with each other, so balance the chip's tree against this table when you use them. A chip flow that extracts the block with the open extractor sees sign-off's earlier arrivals. On that extraction, ``make clock-targets`` gives core_clk's insertion delay, the latest arrival at any register or memory clock pin with the port's driver, as 4.411 ns at ss_100C_1v60, 2.287 ns at tt_025C_1v80 and 1.531 ns at ff_n40C_1v95, with a spread over all sinks of 0.559, 0.265 and 0.167 ns.
 
 Resets
 ------
@@ -169,7 +169,7 @@ In test mode the reset synchronisers are bypassed, so the tester drives every re
 Test
 ----
 
-``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run trunk-widen, whose placement and chains are those of run trunk-met5:
+``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run part-widen, whose placement and chains are those of run trunk-met5:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The abstract's obstructions cover the whole die on every layer from li1 to met5,
 Limits of the views
 -------------------
 
-* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On the views of run trunk-widen no port arc starts or ends at a memory.
+* The memories have a typical view only, which every corner's model uses with the grade's memory derates. Any figure that a memory times is an estimate at the slow and fast corners. On the views of run part-widen no port arc starts or ends at a memory.
 * The late clock-to-output arcs leave out the grade's net derate and are up to 1.7% short of the timer. The early ones are up to 1.5% short too, which errs to the safe side for hold.
 * The models leave out the exceptions with ``-to`` (the crossing bounds) and give the reset pins a clock-relative setup arc in place of the block's 9.0 ns bound.
 * There is no timing model of the shift mode.

@@ -9,12 +9,12 @@ eru,core_area_um2,6.6694e+06
 eru,die_area_um2,6.8901e+06
 eru,excepted_endpoints,2264
 eru,exceptions,15
-eru,hold_slack_ns,0.144874
+eru,hold_slack_ns,0.144364
 eru,lane_cycles_per_event,48
 eru,max_delays_ns,9
 eru,period_ns,9.62
-eru,power_mw,221.258
-eru,setup_slack_ns,0.180211
+eru,power_mw,221.26
+eru,setup_slack_ns,0.178823
 eru,synth_cells,86408
 eru,timed_endpoints,103943
 eru,wire_length_um,6.0349e+06

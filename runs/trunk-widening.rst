@@ -99,6 +99,26 @@ Runs
      - 98.10% before widening
      - 97.52%
      - clock targets met (slow 0.390, 0.542 and 4.405 ns), flow setup -0.064 ns
+   * - trunk-tracks
+     - trunk-widen with every other met5 track taken out before global routing, leaving the three tracks of each strap gap that fit a wide wire
+     - 97.76%
+     - not run
+     - the router kept its wide wire on the two middle positions, now off the tracks, and wrote 2,517 um of rule wire as taper against 1,763 um; global route WNS -0.161 against -0.073 ns, and the ECO stage was stopped during its first repair round at -0.345 ns
+   * - off-track
+     - trunk-widen with the router allowed to draw wires between tracks
+     - 97.21%
+     - not run
+     - 3,436 um of rule wire written as taper, 1.39 mm of met4 taper outside pin access
+   * - part-widen-first
+     - the flow of commit ``dbc76a7`` (widening of free stretches), from trunk-widen's routed design
+     - 98.10%
+     - 98.05%
+     - clock targets met (slow 0.372, 0.559 and 4.411 ns), flow setup -0.040 ns
+   * - part-widen
+     - the flow of commit ``811599c`` (vias out of the own-net gap test), built by ``make signoff``
+     - 98.10%
+     - 98.02%
+     - the layout of release 1.4, the same final DEF as the widening of release 1.3's final design by the same code
 
 Run lower-rule gives the trunk rule the lower layers' own width and spacing in the route stage, and the tree stage keeps the rule on every layer. Run tree-rule gave the lower layers' own rule in the tree stage instead. That changed the tree stage's repair (36 buffers added against 2,690 added and 1,151 removed), the router wrote 3.6 mm of trunk wire as taper, and the slow-corner clock targets missed (worst tree pin slew 0.412 ns, skew 0.609 ns, insertion 4.519 ns), so the change stands in the route stage. Capacity adjustments, routing the trunks first, and more room on met5 (run met5-wide-pitch, whose placement also moved) did not reduce the taper. Routing the narrow nets again at the end moved it to met3. Widening the routed design before the ECO stage as well (run route-widen) left the slew repair's new nets less room, and the final figure fell to 97.52%.
 
@@ -127,6 +147,35 @@ Checks of the step, each in a scratch session on run lower-rule's ECO database u
 - With a rule check report whose violation box could not be read, the step stopped with exit status 1.
 - The inversion check found no inverted sink on the ECO database of commit ``f320a74`` and 35 once a clock inverter was put ahead of one leaf buffer.
 
+Tracks and stretches
+--------------------
+
+Run trunk-tracks tested the first cause above. The route stage kept only every other met5 track, on the side whose tracks fit a wide wire between the straps (239 such tracks against 160 on the other side), so that both routers would count three wide tracks a gap. The router did not follow the tracks with its wide wire: 1,304 of its met5 runs still lay at 8.94 and 15.74 um inside the gap, which were now between tracks, and it wrote more of the rule's wire as taper. The global router, with half the met5 tracks, moved signal wire as well (met1 -127 mm, met3 +118 mm, met4 +87 mm), and timing was worse from global routing on. Run off-track let the router draw wires between tracks, and the taper grew again. Neither was kept.
+
+The met3 jogs were then measured against a lift to met5 in the ECO stage (a met5 run at the rule between the two met4 ends of the jog, with met4-met5 vias). Of the 158 jogs (1.14 mm), a scratch check found room for 5 (19 um). The met5 run was blocked by other trunk nets' met5 wire on 622 um, by supply straps on 88 um and by the own net on 9 um, and 382 um of jogs touch other met3 wire of their net or do not end on two met3-met4 vias. The lift was not built.
+
+A scratch copy of the widening that named each blocker showed where the refused met4/met5 taper lies on run trunk-widen. Many refused paths were blocked along part of their length only, often by the line end of another trunk net on the same track: leaving the own net aside, 80 of them had stretches free of other nets' shapes (580 of 1,149 um). Others were refused by their own net where the router turned the net from one met5 track to the next, although the turn's own wire filled the gap (``clock_sub_u_corrector_3_clock`` at x = 1,200 um, y = 1,050 um). Commits ``dbc76a7`` and ``811599c`` change the widening in two ways:
+
+- A straight tapered path that cannot be widened whole is widened on each stretch, at least the rule's width long, whose box keeps the rule's spacing to the shapes of other nets (measured as a rectangle around the box) and passes the same own-net check. The path is written again as narrow and wide pieces in line.
+- A gap below the layer's spacing to a wire of its own net passes where the two face each other along a common stretch and one other wire of the net covers the whole gap. Vias take no part in this test, because a via's box is larger than its metal on either layer (``M4M5_PR``: 1.42 um against a met4 pad of 1.18 um). The first version (commit ``dbc76a7``, run part-widen-first) let a via's box count as metal there, and a review of it found the fault (design review rows 57 and 58).
+
+On trunk-widen's routed design the ECO stage of commit ``811599c`` then reads::
+
+    trunk widen: 315 tapered paths on 86 trunk nets reach outside pin access; 0 more span layers and 0 more lie on nets with junctions or extensions, which are left as they are
+    trunk widen: 169 paths widened whole and 43 in part, on 70 nets; 109 refused for want of spacing
+    trunk widen: design rule check 1: 0 violations
+    trunk widen: 67 boxes of wide trunk wire lie inside their rule's spacing to other nets after widening
+    trunk widen: 212 paths keep the wide rule on 1205.8 um
+
+The refused count in that line is 6 too high, since the six paths that the second pass widened over their whole length are counted twice there. The next commit prints 103. Run on release 1.3's final design, the step gave the same final DEF as run part-widen, and so did commit ``dbc76a7`` with run part-widen-first. Checks of the change, in scratch sessions on release 1.3's final design:
+
+- With every own-net gap passed as covered, the rule check found 15 violations with commit ``dbc76a7`` and the step took back 23 paths, and 1 violation with commit ``811599c``, where the step took back 2 paths. Both then passed the rule check.
+- With each refused path's whole segment taken as free and the stretch check passed, the rule check found 51 violations, the step took back 65 paths, and the audit (173 boxes against 67) stopped the stage with exit status 1, with both commits.
+- The pieces of a segment were written out for both directions on both axes and came out in order, without gaps or overlaps.
+- A second run of the step on its own result widened nothing and found no violation (review of commit ``dbc76a7``).
+
+What stays narrow after run part-widen is 664 um of met5 and 156 um of met4 taper. The scratch copy that named the blockers found other trunk nets beside or in line with 59 of the met5 paths that remain (544 um, 19 of them with their own net as well) and the own net, with no other trunk net, beside the other 12 (119 um). On met4 the blockers are supply straps, signal wires and the own net. The widening cannot move another net's wire out of the way.
+
 Result
 ------
 
@@ -136,28 +185,36 @@ Result
    * - Narrow wire outside pin access (mm)
      - slew-repair
      - trunk-widen
+     - part-widen
    * - met4
      - 1.35
      - 0.25
+     - 0.16
    * - met5
      - 1.31
      - 0.90
+     - 0.66
    * - met3
      - 0.77
+     - 1.14
      - 1.14
    * - met1 and met2
      - 0.54
      - 0.60
+     - 0.60
    * - total
      - 3.98
      - 2.89
+     - 2.56
    * - trunk report, outside pin access
      - 96.94%
      - 97.77%
+     - 98.02%
    * - trunk report, all trunk wire
      - 94.77%
      - 95.88%
+     - 96.12%
 
-The clock targets hold at the slow corner (worst tree pin slew 0.371 ns with no pin over 0.40 ns, skew 0.558 ns, insertion 4.411 ns) and at the typical one (0.225, 0.264 and 2.286 ns). The flow's own final setup is -0.038 ns against +0.031 ns on run slew-repair. Sign-off's figures are in the release record.
+On run trunk-widen the clock targets hold at the slow corner (worst tree pin slew 0.371 ns with no pin over 0.40 ns, skew 0.558 ns, insertion 4.411 ns) and at the typical one (0.225, 0.264 and 2.286 ns), and the flow's own final setup is -0.038 ns against +0.031 ns on run slew-repair. On run part-widen they read 0.372, 0.559 and 4.411 ns at the slow corner and 0.225, 0.265 and 2.287 ns at the typical one, with the flow's final setup at -0.040 ns. Its whole sign-off run whole8 gave SIGNOFF PASS with setup +0.179 ns and hold +0.144 ns (``runs/whole-signoff.txt``), and its final netlist is that of run trunk-widen. Sign-off's figures for each release are in the release record.
 
-What is left is the met3 wire where trunk nets leave the clock layers for short jogs (1.14 mm), met5 runs that share a strap gap with other trunk nets, and the way down to pins that runs further than 5 um from the pin on met1 to met3. The first two come from the many designed clock nets that cross the same channels, and neither the router's settings nor more met5 room removed them. Run x1, started by mistake from run met5-wide-pitch's placement, stopped at the ECO's inversion check on an antenna load (``antload181/A``) that antenna repair had put on an inverted trunk net. Such a gate with an open output is no sink, and the check has left antenna loads with an open output out since commit ``afcd48f``.
+What is left is the met3 wire where trunk nets leave the clock layers for short jogs (1.14 mm), met4 and met5 runs that other wire leaves no room to widen (0.82 mm), and the way down to pins that runs further than 5 um from the pin on met1 to met3. The first two come from the many designed clock nets that cross the same channels, and neither the router's settings nor more met5 room removed them. Run x1, started by mistake from run met5-wide-pitch's placement, stopped at the ECO's inversion check on an antenna load (``antload181/A``) that antenna repair had put on an inverted trunk net. Such a gate with an open output is no sink, and the check has left antenna loads with an open output out since commit ``afcd48f``.
