@@ -164,3 +164,36 @@ A clean clone of commit ``d037d00``, with an empty build folder and an empty hom
 A CI rehearsal of ``.ci/run`` from another clean clone, of commit ``787d159`` (documents after ``d037d00``), with an empty home folder, passed in 21 minutes 3 seconds. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.180 ns and hold +0.145 ns.
 
 A second rehearsal, from a clean clone of commit ``3e8ac2d`` (which shares the trunk widening's via lookup), passed in 21 minutes 53 seconds with the same final DEF.
+
+Run release-1.4: make signoff with the widening of free stretches
+-----------------------------------------------------------------
+
+A clean clone of commit ``b3aaeb0``, with an empty build folder and an empty home folder, ran ``make signoff`` at 8 threads in 71 minutes. Its layout flow is that of commit ``811599c`` (run part-widen) with the corrected count of commit ``4c9a1c8``, and the final DEF came out identical to run part-widen's (sha256 ``20a39aaf...``). The ECO stage's log gave the corrected count (169 paths widened whole, 43 in part, 103 refused). The lock check was not applicable in the clone, which has no copy of the locked limits beside it. The make rule failed, as it must while the trunk report misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks; record passes against ``runs/signoff.csv`` (21 of 21 items)
+   * - Setup, hold (worst, both modes, every corner)
+     - +0.179 ns, +0.144 ns
+   * - Power, IR drop, DRC, clock-pin slew at typical
+     - 221.3 mW, 0.51%, 0, 146.5 ps
+   * - Coverage, mutants
+     - 99.57% lines, 98.43% branches, 26 of 30, 19 of 20 control
+   * - Hand-off views and their checks
+     - pass, late clock-to-output arcs at most 1.7% short of the timer
+   * - Latency, scan shift, routed equivalence
+     - 22 cycles, 16 of 16 chains, proved
+   * - Clock targets, slow corner, both modes
+     - pass: slew 0.372 ns, skew 0.559 ns, insertion 4.411 ns
+   * - Clock targets, typical and fast corners, both modes
+     - pass: slew 0.225 and 0.166 ns, skew 0.265 and 0.167 ns, insertion 2.287 and 1.531 ns
+   * - Trunk report
+     - miss: 98.02% outside pin access
+   * - Idle ratio
+     - pass: 10.74%
+
+A CI rehearsal of ``.ci/run`` from another clean clone of commit ``b3aaeb0``, with an empty home folder, passed in 20 minutes. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
