@@ -167,7 +167,7 @@ On trunk-widen's routed design the ECO stage of commit ``811599c`` then reads::
     trunk widen: 67 boxes of wide trunk wire lie inside their rule's spacing to other nets after widening
     trunk widen: 212 paths keep the wide rule on 1205.8 um
 
-The refused count in that line is 6 too high, since the six paths that the second pass widened over their whole length are counted twice there. The next commit prints 103. Run on release 1.3's final design, the step gave the same final DEF as run part-widen, and so did commit ``dbc76a7`` with run part-widen-first. Checks of the change, in scratch sessions on release 1.3's final design:
+The refused count in that line is 6 too high, since the six paths that the second pass widened over their whole length are counted twice there. The next commit prints 103. Run on release 1.3's final design, the step gave the same final DEF as run part-widen, and so did commit ``dbc76a7`` with run part-widen-first. A whole sign-off of commit ``dbc76a7`` in the project build was stopped by hand after its first 18 checks, all of which had passed, once the via fault had been found, so it reached neither DRC nor LVS and left no record. Checks of the change, in scratch sessions on release 1.3's final design:
 
 - With every own-net gap passed as covered, the rule check found 15 violations with commit ``dbc76a7`` and the step took back 23 paths, and 1 violation with commit ``811599c``, where the step took back 2 paths. Both then passed the rule check.
 - With each refused path's whole segment taken as free and the stretch check passed, the rule check found 51 violations, the step took back 65 paths, and the audit (173 boxes against 67) stopped the stage with exit status 1, with both commits.

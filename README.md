@@ -40,7 +40,7 @@ Every figure below is from run part-widen, the layout of the flow of commit `811
 | Die area goal | 6,890,102 um2 | 6,890,101.8 um2 | sign-off goals check on part-widen (whole8) | met |
 | Open-region utilisation | 55% | 55.4% placed | floorplan check on the placement of trunk-met5, which part-widen shares | met |
 | DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on part-widen | met |
-| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on trunk-widen, whose final netlist part-widen repeats exactly | met |
+| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on part-widen in run release-1.4 (the project build found the netlist unchanged from trunk-widen's) | met |
 | Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on part-widen | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on part-widen | met |
 | Unit clock gates closed when idle and open in a core reset, staging port 0 written once per entry | specification, Clock gating and Staging | every run passes, 10 gates and 5 staging macros checked in each | `make gate-check` (commit ff40f76) | met |
