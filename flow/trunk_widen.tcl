@@ -355,11 +355,13 @@ proc widen_near {name x0 y0 x1 y1} {
   return $shapes
 }
 
-# Whether one wire or pin shape of the owner covers the whole box {x0 y0 x1 y1} on a layer
+# Whether one wire or pin shape of the owner, as drawn before the widening, covers the whole box {x0 y0 x1 y1} on
+# a layer. Vias and the boxes that the widening adds take no part, since a via's box is larger than its metal and
+# a widened box can be taken back after a rule check.
 proc widen_covered {name owner x0 y0 x1 y1} {
   foreach other [widen_near $name $x0 $y0 $x1 $y1] {
     lassign $other a0 b0 a1 b1 who kind
-    if {$who eq $owner && $kind ne "via" && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+    if {$who eq $owner && $kind eq "metal" && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
       return 1
     }
   }
@@ -367,13 +369,16 @@ proc widen_covered {name owner x0 y0 x1 y1} {
 }
 
 # Whether a wide box keeps the rule's spacing to every shape of another owner and, with same set, the layer's own
-# spacing to every shape of its own net that it does not touch. A gap to a wire of its own net that faces it along
-# a common stretch passes where another wire of the net fills the whole gap, as where the router turned the net
-# from one track to the next. Vias take no part in this, because their box is larger than their metal.
+# spacing to every shape of its own net that it does not touch, read from the layer's spacing table for the wider
+# of the two shapes and their common run. A gap to a wire of its own net that faces it along a common stretch
+# passes where another wire of the net, as drawn before the widening, fills the whole gap, as where the router
+# turned the net from one track to the next. Vias take no part in this, because their box is larger than their
+# metal.
 proc widen_clear {box owner {same 1}} {
   lassign $box name x0 y0 x1 y1 spacing
-  set own $::widen_spacing($name)
-  foreach other [widen_near $name [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]] {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set reach [expr {max($spacing, $::widen_spacing_most($name))}]
+  foreach other [widen_near $name [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
     lassign $other a0 b0 a1 b1 who kind
     set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
     set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
@@ -382,7 +387,15 @@ proc widen_clear {box owner {same 1}} {
       if {$distance < $spacing * $spacing} {
         return 0
       }
-    } elseif {$same && $distance > 0 && $distance < $own * $own} {
+      continue
+    }
+    if {!$same || $distance == 0} {
+      continue
+    }
+    set width [expr {max(min($x1 - $x0, $y1 - $y0), min($a1 - $a0, $b1 - $b0))}]
+    set run [expr {max(0, $dx > 0 ? min($y1, $b1) - max($y0, $b0) : min($x1, $a1) - max($x0, $a0))}]
+    set own [expr {max($::widen_spacing($name), [$layer getSpacing $width $run])}]
+    if {$distance < $own * $own} {
       if {$kind eq "via"} {
         return 0
       } elseif {$dx > 0 && $dy == 0 && min($y1, $b1) > max($y0, $b0)} {
@@ -531,6 +544,8 @@ proc trunk_widen {} {
     set layer [$tech findRoutingLayer $level]
     lappend layers [$layer getName]
     set ::widen_spacing([$layer getName]) [$layer getSpacing]
+    # The largest spacing in the layer's table, for the widest shapes with the longest common run
+    set ::widen_spacing_most([$layer getName]) [$layer getSpacing [expr {1 << 30}] [expr {1 << 30}]]
   }
 
   # Start from a clean routed design
@@ -605,7 +620,7 @@ proc trunk_widen {} {
     }
     foreach box $boxes {
       lassign $box layer x0 y0 x1 y1
-      widen_bin_add $layer $x0 $y0 $x1 $y1 $name
+      widen_bin_add $layer $x0 $y0 $x1 $y1 $name wide
     }
     dict set widened $name $path {full}
   }
@@ -635,7 +650,7 @@ proc trunk_widen {} {
       if {[llength $boxes] == 1 && [widen_clear [lindex $boxes 0] $name]} {
         lappend parts $part
         lassign [lindex $boxes 0] layer x0 y0 x1 y1
-        widen_bin_add $layer $x0 $y0 $x1 $y1 $name
+        widen_bin_add $layer $x0 $y0 $x1 $y1 $name wide
       }
     }
     lassign [lindex $parts 0] layer x0 y0 x1 y1

@@ -64,13 +64,13 @@ The testbench, the latency bench and the reset X bench take their packet source,
 - the search for a cell's output pin in the clock cells and the scan stitch, and the argument and report set-up of the abstract and views checks, which are alike in shape only
 - the pin boxes of a net in the trunk widening and in the trunk report, because the report, a check, takes no code from the flow that it judges
 
-Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (see the [integration notes](doc/integration.rst)). The clock target script counts the delay of the driver that the constraints put in front of the `core_clk` pin (0.16 to 0.23 ns at the slow corner), which the specification until commit `547b86c` said it left out; the specification now counts it (design review row 37). The clock tree stage prices the clock wire at the extracted 0.24 fF/um and predicts the routed latest sink within 3% (4.31 against 4.44 ns on run skew-step), but the route stage's clock skew step judges taps on global-route estimates with the platform's layer values: the tap that it delayed on run skew-step read 4.106 ns there and 4.443 ns routed, so its 4.4 ns aim does not by itself hold the 4.5 ns limit, and it has no check on skew (design review rows 41 and 42). The ECO stage's clock slew repair judges slew with the layout tool's extraction, which reads the designed clock nets 6% higher than the clock target script at the median but as low as 0.85 times on some, and it has no check on insertion delay or skew: with a route that differed only by the wide rule on two delay buffer nets, a relay made its tap the latest at 4.520 ns (run slew-wide-pads, design review rows 48 and 49). The insertion delay of release 1.3 is 0.089 ns and its skew 0.042 ns inside their limits. The clock target script judges each routed result. Until commit `c3683fe` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load. The hand-off SPEF comes from the layout tool's own extraction, which reads 6 to 23% more capacitance on the wide trunk wires than the open extractor that sign-off and the target scripts run, so on release 1.0 the views' core_clk arrivals were 0.46 ns later on average than sign-off's, and on run part-widen the views' latest register arrival is 0.29 ns after the clock target script's (see the integration notes). The trunk report reads double spacing from the rule recorded on each wire path, and on run part-widen, as on run trunk-widen, 67 boxes of the router's own wide trunk wire lie inside their rule's spacing to another net. The ECO stage's trunk widening counts them before and after and adds none, and it runs after the timing repair rounds, so its wider wire is timed but repaired only if rounds are left (design review rows 53 and 55). A stretch that the widening relies on to fill a gap in its own net can be one it widened itself and later takes back, which costs a check round and can stop the stage, and narrow pieces shorter than the wide piece's overhang beside them count as narrow in the trunk report although they lie inside wide metal (design review row 58). The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22). The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers, and layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
+Known weaknesses: the hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (see the [integration notes](doc/integration.rst)). The clock target script counts the delay of the driver that the constraints put in front of the `core_clk` pin (0.16 to 0.23 ns at the slow corner), which the specification until commit `547b86c` said it left out; the specification now counts it (design review row 37). The clock tree stage prices the clock wire at the extracted 0.24 fF/um and predicts the routed latest sink within 3% (4.31 against 4.44 ns on run skew-step), but the route stage's clock skew step judges taps on global-route estimates with the platform's layer values: the tap that it delayed on run skew-step read 4.106 ns there and 4.443 ns routed, so its 4.4 ns aim does not by itself hold the 4.5 ns limit, and it has no check on skew (design review rows 41 and 42). The ECO stage's clock slew repair judges slew with the layout tool's extraction, which reads the designed clock nets 6% higher than the clock target script at the median but as low as 0.85 times on some, and it has no check on insertion delay or skew: with a route that differed only by the wide rule on two delay buffer nets, a relay made its tap the latest at 4.520 ns (run slew-wide-pads, design review rows 48 and 49). The insertion delay of release 1.3 is 0.089 ns and its skew 0.042 ns inside their limits. The clock target script judges each routed result. Until commit `c3683fe` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load. The hand-off SPEF comes from the layout tool's own extraction, which reads 6 to 23% more capacitance on the wide trunk wires than the open extractor that sign-off and the target scripts run, so on release 1.0 the views' core_clk arrivals were 0.46 ns later on average than sign-off's, and on run part-widen the views' latest register arrival is 0.29 ns after the clock target script's (see the integration notes). The trunk report reads double spacing from the rule recorded on each wire path, and on run part-widen, as on run trunk-widen, 67 boxes of the router's own wide trunk wire lie inside their rule's spacing to another net. The ECO stage's trunk widening counts them before and after and adds none, and it runs after the timing repair rounds, so its wider wire is timed but repaired only if rounds are left (design review rows 53 and 55). Narrow pieces shorter than the wide piece's overhang beside them count as narrow in the trunk report although they lie inside wide metal (design review row 58). The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22). The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers, and layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-test, bench, coverage and mutants, latency bench, clock gate and staging write checks, reset X bench, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
+| `make ci` | The test command: model self-test, bench, coverage and mutants, latency bench, clock gate and staging write checks, spacing cases of the trunk widening, reset X bench, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
 | `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views, the whole sign-off and the project's target scripts |
 | `make synth`, `make place`, `make route` | One stage and the stages before it; a stage reruns only when the content of its inputs changes |
 | `make views` | The abstract, netlist, timing models, parasitics and stand-alone SDCs of the final layout, and their checks against it |
