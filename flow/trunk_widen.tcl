@@ -355,17 +355,47 @@ proc widen_near {name x0 y0 x1 y1} {
   return $shapes
 }
 
-# Whether one wire or pin shape of the owner, as drawn before the widening, covers the whole box {x0 y0 x1 y1} on
-# a layer. Vias and the boxes that the widening adds take no part, since a via's box is larger than its metal and
-# a widened box can be taken back after a rule check.
+# Whether one wire or pin shape of the owner covers the whole box {x0 y0 x1 y1} on a layer. Vias take no part,
+# since a via's box is larger than its metal. A box that the widening added, of kind {wide PATH}, covers too, and its
+# path is listed in ::widen_cover_paths, so that the caller can take the path that relies on it back with it.
 proc widen_covered {name owner x0 y0 x1 y1} {
   foreach other [widen_near $name $x0 $y0 $x1 $y1] {
     lassign $other a0 b0 a1 b1 who kind
-    if {$who eq $owner && $kind eq "metal" && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+    if {$who eq $owner && $kind ne "via" && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+      if {[lindex $kind 0] eq "wide"} {
+        lappend ::widen_cover_paths [lindex $kind 1]
+      }
       return 1
     }
   }
   return 0
+}
+
+# Note that a widened path relies on the widened paths of its net listed in ::widen_cover_paths
+proc widen_rely {name path} {
+  foreach covering [lsort -unique $::widen_cover_paths] {
+    if {$covering != $path} {
+      dict lappend ::widen_needed_by $name,$covering $path
+    }
+  }
+}
+
+# The paths of a net to take back with the given ones: those that rely on them, and so on
+proc widen_with_reliant {name paths} {
+  set all {}
+  set queue $paths
+  while {[llength $queue] > 0} {
+    set path [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$path in $all} {
+      continue
+    }
+    lappend all $path
+    if {[dict exists $::widen_needed_by $name,$path]} {
+      lappend queue {*}[dict get $::widen_needed_by $name,$path]
+    }
+  }
+  return $all
 }
 
 # Whether a wide box keeps the rule's spacing to every shape of another owner and, with same set, the layer's own
@@ -548,6 +578,9 @@ proc trunk_widen {} {
     set ::widen_spacing_most([$layer getName]) [$layer getSpacing [expr {1 << 30}] [expr {1 << 30}]]
   }
 
+  set ::widen_needed_by [dict create]
+  set ::widen_cover_paths {}
+
   # Start from a clean routed design
   if {[llength [widen_drc before]] > 0} {
     puts "ERROR: trunk widen: the routed design has design rule violations before widening"
@@ -608,6 +641,7 @@ proc trunk_widen {} {
     set paths [lindex [dict get $decoded $name] 1]
     set boxes [widen_path_boxes $net [dict get $paths $path segments]]
     set clear 1
+    set ::widen_cover_paths {}
     foreach box $boxes {
       if {![widen_clear $box $name]} {
         set clear 0
@@ -620,8 +654,9 @@ proc trunk_widen {} {
     }
     foreach box $boxes {
       lassign $box layer x0 y0 x1 y1
-      widen_bin_add $layer $x0 $y0 $x1 $y1 $name wide
+      widen_bin_add $layer $x0 $y0 $x1 $y1 $name [list wide $path]
     }
+    widen_rely $name $path
     dict set widened $name $path {full}
   }
   set count_whole [llength $candidates]
@@ -645,14 +680,19 @@ proc trunk_widen {} {
       continue
     }
     set parts {}
+    set ::widen_cover_paths {}
     foreach part [widen_free $net [lindex $segments 0]] {
       set boxes [widen_path_boxes $net [list $part]]
+      set covering $::widen_cover_paths
       if {[llength $boxes] == 1 && [widen_clear [lindex $boxes 0] $name]} {
         lappend parts $part
         lassign [lindex $boxes 0] layer x0 y0 x1 y1
-        widen_bin_add $layer $x0 $y0 $x1 $y1 $name wide
+        widen_bin_add $layer $x0 $y0 $x1 $y1 $name [list wide $path]
+      } else {
+        set ::widen_cover_paths $covering
       }
     }
+    widen_rely $name $path
     lassign [lindex $parts 0] layer x0 y0 x1 y1
     if {[llength $parts] == 1 && abs($x1 - $x0) + abs($y1 - $y0) == $length} {
       dict set widened $name $path {full}
@@ -702,7 +742,8 @@ proc trunk_widen {} {
     }
     set count 0
     dict for {name taken} $back {
-      set kept [dict remove [dict get $widened $name] {*}[dict keys $taken]]
+      set kept [dict remove [dict get $widened $name] {*}[widen_with_reliant $name [dict keys $taken]]]
+      set taken [dict remove [dict get $widened $name] {*}[dict keys $kept]]
       incr count [dict size $taken]
       lassign [dict get $decoded $name] records info
       widen_encode [$block findNet $name] $records $info $kept

@@ -23,7 +23,8 @@ set ::widen_spacing_most(met4) [$layer getSpacing [expr {1 << 30}] [expr {1 << 3
 array unset ::widen_shapes
 
 # Each case: the shapes of one net (x0 y0 x1 y1 kind), a wide box of that net at the rule's 0.6 um width and
-# spacing, and whether it keeps the rules. Cases lie 20 um apart, in bins of their own.
+# spacing, whether it keeps the rules, and the widened paths whose boxes it relies on. Cases lie 20 um apart, in bins
+# of their own.
 set cases {
   {"other net at the rule's 0.6 um" other {{0 0 300 10000 metal}} {900 0 1500 10000 600} 1}
   {"other net at 0.5 um, inside the rule's 0.6 um" other {{0 0 300 10000 metal}} {800 0 1400 10000 600} 0}
@@ -34,16 +35,17 @@ set cases {
   {"own 4 um wire at 0.45 um" own {{0 0 4000 10000 metal}} {4450 0 5050 10000 600} 1}
   {"own 0.2 um gap filled by the net's drawn wire" own {{0 0 300 10000 metal} {300 0 500 10000 metal}}
     {500 0 1100 10000 600} 1}
-  {"own 0.2 um gap filled only by a box that the widening added" own
-    {{0 0 300 10000 metal} {300 0 500 10000 wide}} {500 0 1100 10000 600} 0}
+  {"own 0.2 um gap filled only by a box that path 7 of the widening added, which the box then relies on" own
+    {{0 0 300 10000 metal} {300 0 500 10000 {wide 7}}} {500 0 1100 10000 600} 1 7}
   {"own 0.2 um gap filled only by a via's box" own {{0 0 300 10000 metal} {300 0 500 10000 via}}
     {500 0 1100 10000 600} 0}
 }
 set failures 0
 set origin 0
 foreach case $cases {
-  lassign $case label owner shapes box expected
+  lassign $case label owner shapes box expected relied
   set name "case_$origin"
+  set ::widen_cover_paths {}
   foreach shape $shapes {
     lassign $shape x0 y0 x1 y1 kind
     widen_bin_add met4 [expr {$x0 + $origin}] $y0 [expr {$x1 + $origin}] $y1 $name $kind
@@ -58,11 +60,29 @@ foreach case $cases {
   if {$result != $expected} {
     incr failures
   }
+  if {[lsort -unique $::widen_cover_paths] ne $relied} {
+    puts "widen test: MISS $label: relies on paths {$::widen_cover_paths}, not {$relied}"
+    incr failures
+  }
   incr origin 20000
+}
+
+# Taking a path back takes back the paths that rely on it, and those that rely on them
+set ::widen_needed_by [dict create]
+set ::widen_cover_paths {3}
+widen_rely n 5
+set ::widen_cover_paths {5 5}
+widen_rely n 8
+set ::widen_cover_paths {9}
+widen_rely n 4
+set reliant [lsort -integer [widen_with_reliant n {3}]]
+puts [format "widen test: %-4s taking back path 3 takes back {%s}" [expr {$reliant eq {3 5 8} ? "ok" : "MISS"}] $reliant]
+if {$reliant ne {3 5 8}} {
+  incr failures
 }
 if {$failures > 0 || $origin == 0} {
   puts "widen test: FAILED ($failures of [llength $cases])"
   exit 1
 }
-puts "widen test: passed ([llength $cases] cases)"
+puts "widen test: passed ([llength $cases] cases and the take-back of reliant paths)"
 exit 0
