@@ -176,6 +176,39 @@ The refused count in that line is 6 too high, since the six paths that the secon
 
 What stays narrow after run part-widen is 664 um of met5 and 156 um of met4 taper. The scratch copy that named the blockers found other trunk nets beside or in line with 59 of the met5 paths that remain (544 um, 19 of them with their own net as well) and the own net, with no other trunk net, beside the other 12 (119 um). On met4 the blockers are supply straps, signal wires and the own net. The widening cannot move another net's wire out of the way.
 
+A review of commit ``dbc76a7`` (design review row 58) found that a stretch which fills a gap in its own net can be one that the same step widened and later takes back, and that the own-net check used met4's 0.3 um where the spacing table asks 0.4 um beside metal over 3 um wide. The first fix (commit ``dbd4631``) let only metal drawn before the widening fill a gap, and the ECO stage from run part-widen's routed design then kept the rule on 1,157.2 um of 205 paths (run widen-drawn) in place of 1,205.8 um of 212. The fix kept lets a widened box fill a gap, notes the path that relies on it, and takes both back together after a violation; the same ECO stage then gave run part-widen's final DEF again (run widen-rely, sha256 ``20a39aaf...``). ``make widen-check`` draws these cases by hand.
+
+The slew repair's new nets
+--------------------------
+
+A class count of run part-widen's narrow wire, stage by stage in a scratch copy of its ECO stage (run eco-stages, the same final DEF), found where it comes from. The routed design before the ECO stage holds 2.37 mm of narrow trunk wire. After the clock slew repair's two rounds, which add 8 twins and move 6 relays and route the changed nets again, it holds 4.66 mm. The nets whose narrow wire grew added 1.73 mm of met4/met5 taper, 0.76 mm of met3 and 0.36 mm of met1. The repair's new and moved nets carry 0.67 mm of the final narrow wire (0.14 mm on the relay net of free tap 1 alone), and the router moved 170 other trunk nets to make way for them, many of which came back tapered. The timing repair rounds bring it to 3.77 mm and the widening to 2.56 mm. Four changes to that order were tried, each from run part-widen's tree stage or routed design in a scratch worktree, with the clock target script and the trunk report on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Trunk report
+     - Clock targets, slow corner
+   * - eco-held
+     - ECO stage: every trunk net that the slew repair does not change is held while its changed nets are routed (7 threads)
+     - 97.80%: met4/met5 taper 0.36 mm, but the new nets went down to met1 and met2 (1.41 mm), 0.70 mm on the splitter's relay net alone
+     - met (0.363, 0.554, 4.416 ns)
+   * - eco-held-again
+     - as eco-held, then the changed nets with over 20 um below met4 routed again with nothing held
+     - 97.23%
+     - met (0.362, 0.544, 4.434 ns)
+   * - eco-reroute-all
+     - ECO stage: after each slew repair round every wire taken off and the design routed globally and in detail anew (7 threads)
+     - 97.73%
+     - missed (0.458, 0.710, 4.624 ns), the worst slew at a load that antenna repair put on a clock net
+   * - first-route-repair
+     - route stage: the slew repair made on a first detailed route, then every wire taken off and the design routed again with the changed nets (incremental global route of those nets, antenna repair, detailed route)
+     - 97.39%; the ECO stage still added four twins
+     - met (0.374, 0.531, 4.420 ns)
+
+The last run showed why a second route does not pay here. Without any repair in between, a second detailed route of the same design wrote 3,123 um of trunk wire as taper after the incremental global route (run route-again; 3,176 um with antenna repair run again before it), and 2,184 um without that global route (run route-again-direct), against 1,763 um on the first route: the router's result depends on what its first run and the global router's incremental session left behind, by more than the repair's new nets gain. None of these changes was kept. A met4 jog in place of each met3 jog (a wide met4 run across the jog, with room checked as the widening checks it) found room for 45 of the 1,138 um, and a met5 run above the jog, on its own track or on one up to 27 um away with met4 to reach it, for 77 um, both in scratch estimates on run part-widen's final design.
+
 Result
 ------
 
