@@ -181,7 +181,7 @@ A review of commit ``dbc76a7`` (design review row 58) found that a stretch which
 The slew repair's new nets
 --------------------------
 
-A class count of run part-widen's narrow wire, stage by stage in a scratch copy of its ECO stage (run eco-stages, the same final DEF), found where it comes from. The routed design before the ECO stage holds 2.37 mm of narrow trunk wire. After the clock slew repair's two rounds, which add 8 twins and move 6 relays and route the changed nets again, it holds 4.66 mm. The nets whose narrow wire grew added 1.73 mm of met4/met5 taper, 0.76 mm of met3 and 0.36 mm of met1. The repair's new and moved nets carry 0.67 mm of the final narrow wire (0.14 mm on the relay net of free tap 1 alone), and the router moved 170 other trunk nets to make way for them, many of which came back tapered. The timing repair rounds bring it to 3.77 mm and the widening to 2.56 mm. Four changes to that order were tried, each from run part-widen's tree stage or routed design in a scratch worktree, with the clock target script and the trunk report on the result:
+A class count of run part-widen's narrow wire, stage by stage in a scratch copy of its ECO stage (run eco-stages, the same final DEF), found where it comes from. The routed design before the ECO stage holds 2.37 mm of narrow trunk wire. After the clock slew repair's two rounds, which add 8 twins and move 6 relays and route the changed nets again, it holds 4.66 mm. The nets whose narrow wire grew added 1.73 mm of met4/met5 taper, 0.76 mm of met3 and 0.36 mm of met1. The repair's new and moved nets carry 0.67 mm of the final narrow wire (0.14 mm on the relay net of free tap 1 alone), and the router moved 170 other trunk nets to make way for them, many of which came back tapered. The timing repair rounds bring it to 3.77 mm and the widening to 2.56 mm. Five changes to that order were tried, each from run part-widen's tree stage or routed design in a scratch worktree, with the clock target script and the trunk report on the result:
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,12 @@ A class count of run part-widen's narrow wire, stage by stage in a scratch copy 
      - 97.39%; the ECO stage still added four twins
      - met (0.374, 0.531, 4.420 ns)
 
-The last run showed why a second route does not pay here. Without any repair in between, a second detailed route of the same design wrote 3,123 um of trunk wire as taper after the incremental global route (run route-again; 3,176 um with antenna repair run again before it), and 2,184 um without that global route (run route-again-direct), against 1,763 um on the first route: the router's result depends on what its first run and the global router's incremental session left behind, by more than the repair's new nets gain. None of these changes was kept. A met4 jog in place of each met3 jog (a wide met4 run across the jog, with room checked as the widening checks it) found room for 45 of the 1,138 um, and a met5 run above the jog, on its own track or on one up to 27 um away with met4 to reach it, for 77 um, both in scratch estimates on run part-widen's final design.
+   * - route-fresh
+     - as first-route-repair, but the wires taken off and the design saved, and routed again in a session of its own
+     - 97.38%: the route stage held 3.51 mm of narrow trunk wire (1.82 mm of met3, against 0.93 mm on part-widen's routed design), and the ECO stage still repaired six nets
+     - met (0.372, 0.564, 4.448 ns)
+
+Run first-route-repair showed why a second route in the same session does not pay. Without any repair in between, a second detailed route of the same design wrote 3,123 um of trunk wire as taper after the incremental global route (run route-again; 3,176 um with antenna repair run again before it), and 2,184 um without that global route (run route-again-direct), against 1,763 um on the first route: the router's result depends on what its first run and the global router's incremental session left behind, by more than the repair's new nets gain. In a session of its own, the same second route drew 1,762 um as taper (run route-fresh-plain), as the first did, but with the repair's new nets among the rest the route stage of run route-fresh drew more met3, and the ECO stage's repair found six other nets over the aim on that route. None of these changes was kept: the release's order, with the repair after the final route and the widening after it, gave the best figure. A met4 jog in place of each met3 jog (a wide met4 run across the jog, with room checked as the widening checks it) found room for 45 of the 1,138 um, and a met5 run above the jog, on its own track or on one up to 27 um away with met4 to reach it, for 77 um, both in scratch estimates on run part-widen's final design.
 
 Result
 ------
