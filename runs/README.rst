@@ -676,6 +676,16 @@ Each run below is named by the working state it used. Runs up to route-final use
      - 0 (router)
      - 6.890
      - not read
+   * - widen-early
+     - 2026-12-25
+     - ECO
+     - -0.050
+     - -0.131
+     - +0.100
+     - not read
+     - 0 (router)
+     - 6.890
+     - not read
    * - route-fresh-plain
      - 2026-12-25
      - route (global route)

@@ -181,7 +181,7 @@ A review of commit ``dbc76a7`` (design review row 58) found that a stretch which
 The slew repair's new nets
 --------------------------
 
-A class count of run part-widen's narrow wire, stage by stage in a scratch copy of its ECO stage (run eco-stages, the same final DEF), found where it comes from. The routed design before the ECO stage holds 2.37 mm of narrow trunk wire. After the clock slew repair's two rounds, which add 8 twins and move 6 relays and route the changed nets again, it holds 4.66 mm. The nets whose narrow wire grew added 1.73 mm of met4/met5 taper, 0.76 mm of met3 and 0.36 mm of met1. The repair's new and moved nets carry 0.67 mm of the final narrow wire (0.14 mm on the relay net of free tap 1 alone), and the router moved 170 other trunk nets to make way for them, many of which came back tapered. The timing repair rounds bring it to 3.77 mm and the widening to 2.56 mm. Five changes to that order were tried, each from run part-widen's tree stage or routed design in a scratch worktree, with the clock target script and the trunk report on the result:
+A class count of run part-widen's narrow wire, stage by stage in a scratch copy of its ECO stage (run eco-stages, the same final DEF), found where it comes from. The routed design before the ECO stage holds 2.37 mm of narrow trunk wire. After the clock slew repair's two rounds, which add 8 twins and move 6 relays and route the changed nets again, it holds 4.66 mm. The nets whose narrow wire grew added 1.73 mm of met4/met5 taper, 0.76 mm of met3 and 0.36 mm of met1. The repair's new and moved nets carry 0.67 mm of the final narrow wire (0.14 mm on the relay net of free tap 1 alone), and the router moved 170 other trunk nets to make way for them, many of which came back tapered. The timing repair rounds bring it to 3.77 mm and the widening to 2.56 mm. Six changes to that order were tried, each from run part-widen's tree stage or routed design in a scratch worktree, with the clock target script and the trunk report on the result:
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +207,10 @@ A class count of run part-widen's narrow wire, stage by stage in a scratch copy 
      - 97.39%; the ECO stage still added four twins
      - met (0.374, 0.531, 4.420 ns)
 
+   * - widen-early
+     - ECO stage: the widening run once more right after the slew repair, before the timing repair rounds
+     - 97.62%: the first widening kept the rule on 1,388.9 um, but the repair rounds routed much of it again, and the last widening found 239.2 um to take back
+     - met (0.366, 0.557, 4.409 ns)
    * - route-fresh
      - as first-route-repair, but the wires taken off and the design saved, and routed again in a session of its own
      - 97.38%: the route stage held 3.51 mm of narrow trunk wire (1.82 mm of met3, against 0.93 mm on part-widen's routed design), and the ECO stage still repaired six nets
