@@ -209,7 +209,7 @@ A class count of run part-widen's narrow wire, stage by stage in a scratch copy 
 
    * - widen-early
      - ECO stage: the widening run once more right after the slew repair, before the timing repair rounds
-     - 97.62%: the first widening kept the rule on 1,388.9 um, but the repair rounds routed much of it again, and the last widening found 239.2 um to take back
+     - 97.62%: the first widening kept the rule on 1,388.9 um, but the repair rounds routed much of it again, and the last widening gave the rule back on 239.2 um more
      - met (0.366, 0.557, 4.409 ns)
    * - route-fresh
      - as first-route-repair, but the wires taken off and the design saved, and routed again in a session of its own
