@@ -401,9 +401,9 @@ proc widen_with_reliant {name paths} {
 # Whether a wide box keeps the rule's spacing to every shape of another owner and, with same set, the layer's own
 # spacing to every shape of its own net that it does not touch, read from the layer's spacing table for the wider
 # of the two shapes and their common run. A gap to a wire of its own net that faces it along a common stretch
-# passes where another wire of the net, as drawn before the widening, fills the whole gap, as where the router
-# turned the net from one track to the next. Vias take no part in this, because their box is larger than their
-# metal.
+# passes where another wire of the net fills the whole gap, as where the router turned the net from one track to
+# the next; where that wire is a box that the widening added, widen_covered notes its path. Vias take no part in
+# this, because their box is larger than their metal.
 proc widen_clear {box owner {same 1}} {
   lassign $box name x0 y0 x1 y1 spacing
   set layer [[ord::get_db_tech] findLayer $name]
