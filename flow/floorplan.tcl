@@ -154,9 +154,25 @@ proc place_sram {inst x y orient} {
   puts "placed [$inst getName] at $x $y $orient"
 }
 
-# Place the gain banks in two blocks of four, west, either side of the ingress band
+# Place the gain banks in two blocks of four, west, either side of the ingress band.
+# In the split arrangement the corrector strip and a channel on each side stand between the two columns.
 set west_column [on_site [expr {$core_left + $control}]]
-set east_column [on_site [expr {$west_column + $gain_width + $control}]]
+switch -- $MEMORY_ARRANGEMENT {
+  banks {
+    set east_column [on_site [expr {$west_column + $gain_width + $control}]]
+    set array_left [expr {$core_left + $gain_block_width + $corrector_width}]
+  }
+  split {
+    set east_column [on_site [expr {$west_column + $gain_width + 2 * $control + $corrector_width}]]
+    set array_left [expr {$east_column + $gain_width}]
+  }
+  default {
+    puts "ERROR: unknown MEMORY_ARRANGEMENT '$MEMORY_ARRANGEMENT' (banks or split)"
+    exit 1
+  }
+}
+puts "memory arrangement $MEMORY_ARRANGEMENT"
+
 set north_upper_top [top_below [expr {$core_top - $data}]]
 set north_lower_top [top_below [expr {$north_upper_top - $gain_height - $data}]]
 set south_lower_top [top_above [expr {$core_bottom + $data + $gain_height}]]
@@ -173,8 +189,8 @@ foreach inst $gain_macros slot $gain_slots {
   place_sram $inst $x [expr {$top - $gain_height}] $orient
 }
 
-# Place the depth table and staging as a two by three array east of the corrector strip
-set array_left [expr {$core_left + $gain_block_width + $corrector_width}]
+# Place the depth table and staging as a two by three array east of the corrector strip, or in the split
+# arrangement east of the east column
 set array_west [on_site [expr {$array_left + $control}]]
 set array_east [on_site [expr {$array_west + $small_width + $control}]]
 set array_top [top_below [expr {$core_top - $data}]]

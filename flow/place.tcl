@@ -7,17 +7,31 @@ read_constraints
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 
-# Fence the corrector between the gain banks and the table array.
+# Fence the corrector between the gain banks and the table array, or in the split arrangement between the two
+# columns of gain banks.
 # The bank muxes otherwise settle at the middle of the banks and pull all read data through the control channels.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set west_edge [$core xMax]
+foreach inst [$block getInsts] {
+  if {[is_macro $inst] && [[$inst getMaster] getName] eq $GAIN_MASTER} {
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+  }
+}
 set strip_left 0
 set strip_right [$core xMax]
 foreach inst [$block getInsts] {
   if {![is_macro $inst]} {
     continue
   }
-  if {[[$inst getMaster] getName] eq $GAIN_MASTER} {
+  set gain [expr {[[$inst getMaster] getName] eq $GAIN_MASTER}]
+  if {$MEMORY_ARRANGEMENT eq "split"} {
+    if {$gain && [[$inst getBBox] xMin] == $west_edge} {
+      set strip_left [expr {max($strip_left, [[$inst getBBox] xMax])}]
+    } elseif {$gain} {
+      set strip_right [expr {min($strip_right, [[$inst getBBox] xMin])}]
+    }
+  } elseif {$gain} {
     set strip_left [expr {max($strip_left, [[$inst getBBox] xMax])}]
   } else {
     set strip_right [expr {min($strip_right, [[$inst getBBox] xMin])}]
