@@ -71,36 +71,6 @@ puts "[llength $trunk_names] trunk nets held to $CLOCK_LAYERS and routed globall
 foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# In the split arrangement, give the band between the east column's middle rows, with its channels, the adjustments
-# of BAND_ADJUSTMENTS: the strip's wires to the table array pass there, and with the layers' own adjustments the
-# second global route failed on 1,049 nets against 938 tracks (run mem-split).
-if {[llength $BAND_ADJUSTMENTS] > 0} {
-  if {$MEMORY_ARRANGEMENT ne "split"} {
-    puts "ERROR: BAND_ADJUSTMENTS serve the split arrangement only"
-    exit 1
-  }
-  set banks {}
-  foreach inst [$block getInsts] {
-    if {[is_macro $inst] && [[$inst getMaster] getName] eq $GAIN_MASTER} {
-      set box [$inst getBBox]
-      lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set west_edge [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]]
-  set east_banks [lsort -integer -index 1 [lmap box $banks {expr {[lindex $box 0] == $west_edge ? [continue] : $box}}]]
-  if {[llength $east_banks] != 4} {
-    puts "ERROR: the split arrangement needs four banks in the east column, found [llength $east_banks]"
-    exit 1
-  }
-  lassign [lindex $east_banks 1] x1 - x2 y1
-  set y2 [lindex $east_banks 2 1]
-  set band [list [expr {[microns $x1] - $CONTROL_CHANNEL}] [microns $y1] [expr {[microns $x2] + $CONTROL_CHANNEL}] [microns $y2]]
-  foreach {layer adjustment} $BAND_ADJUSTMENTS {
-    set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
-  }
-  puts [format "band %.2f %.2f %.2f %.2f: adjustments %s" {*}$band $BAND_ADJUSTMENTS]
-}
 global_route -allow_congestion -congestion_report_file $RESULTS_DIR/reports/route_congestion.rpt
 
 # Repair on global-route parasitics at both corners, with the constraints read again on them for the port budgets.

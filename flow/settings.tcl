@@ -70,9 +70,6 @@ setting GAIN_PATTERN *u_gain_*
 # the table array. "split": the strip between the two columns, so that every bank faces it, tried in the runs of
 # runs/memory-arrangement.rst and not kept.
 setting MEMORY_ARRANGEMENT banks
-# Global routing adjustments, as layer and value pairs, over the band between the east column's middle rows and its
-# two channels, which carries the strip's wires to the table array in the split arrangement. None by default.
-setting BAND_ADJUSTMENTS {}
 
 # Cell groups for region sizing, by instance name prefix
 setting WEST_UNITS {u_ingress* u_splitter* u_regs*}
