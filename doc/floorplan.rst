@@ -347,7 +347,9 @@ Run skew-step, the layout of release 1.1, keeps the registers in the channels an
 Memory arrangement
 ~~~~~~~~~~~~~~~~~~
 
-The runs of the inverter trunk had pointed to the memories' places: each unit's memories beside the registers that read them, so that a unit's groups lie within one driver's reach of its gate. It was not built, for two reasons found on the way. The far groups' long leaf nets came from registers moved out of the channels, not from the memories' places, and with those registers held the insertion delay and skew targets are met on the present arrangement. And no arrangement can bring a memory within one group, because its two clock pins lie on opposite corners: ``clk0`` on the south face at x = 29 um and ``clk1`` on the north face at x = 450 um for the 32x256 memory, 818 um apart, and 1,028 um apart for the 32x512 one, against a group span of 600 um. Their ports are read and written from opposite sides as well: the staging memories' port 0 from the corrector strip (register centroids at x = 1,644 to 1,700 um) and their port 1 from the array's channels and the east strip (x = 2,198 to 2,760 um).
+The runs of the inverter trunk had pointed to the memories' places: each unit's memories beside the registers that read them, so that a unit's groups lie within one driver's reach of its gate. It was first left unbuilt, for two reasons found on the way. The far groups' long leaf nets came from registers moved out of the channels, not from the memories' places, and with those registers held the insertion delay and skew targets are met on the present arrangement. And no arrangement can bring a memory within one group, because its two clock pins lie on opposite corners: ``clk0`` on the south face at x = 29 um and ``clk1`` on the north face at x = 450 um for the 32x256 memory, 818 um apart, and 1,028 um apart for the 32x512 one, against a group span of 600 um. Their ports are read and written from opposite sides as well: the staging memories' port 0 from the corrector strip (register centroids at x = 1,644 to 1,700 um) and their port 1 from the array's channels and the east strip (x = 2,198 to 2,760 um).
+
+One such arrangement was then built and routed (``runs/memory-arrangement.rst``). In the split arrangement (``MEMORY_ARRANGEMENT=split``) the corrector strip stands between the two columns of gain banks, so that every bank's port 0 face lies on it, inside the same outline, with the table array and the south-east region unchanged. Placement gained timing (+0.488 against +0.296 ns), but the strip then reaches the depth table and staging through the band between the east column's middle rows, about 1,050 nets across some 940 tracks, where the second global route failed on two of the runs. The best routed run, mem-split-band, raised the trunk report from 98.02% to 98.60%, since the trunk nets' met3 jogs fell from 1,138 to 249 um, but missed the clock targets at the slow corner (clock slew 0.704 ns, skew 0.676 ns, insertion delay 4.801 ns) and ended the ECO stage at -0.104 ns of setup. The designed tree follows the geometry, and the clock pin, the lanes' placement and the splitter's spread all moved on the new arrangement. The release keeps the bank arrangement.
 
 Scan
 ----

@@ -706,8 +706,58 @@ Each run below is named by the working state it used. Runs up to route-final use
      - 0 (router)
      - 6.890
      - not read
+   * - mem-split
+     - 2026-12-25
+     - route (second global route failed)
+     - +0.206 (tree stage)
+     - 0.0 (tree stage)
+     - +0.100 (tree stage)
+     - global route failed: 1,049 nets for 938 tracks
+     - not routed
+     - 6.890
+     - not read
+   * - mem-split-band
+     - 2026-12-25
+     - ECO
+     - -0.104
+     - -1.735
+     - +0.052
+     - not read
+     - 0 (router)
+     - 6.890
+     - not read
+   * - mem-split-channel
+     - 2026-12-25
+     - ECO
+     - -0.505
+     - -14.943
+     - +0.049
+     - not read
+     - 0 (router)
+     - 6.890
+     - not read
+   * - mem-split-pin
+     - 2026-12-25
+     - ECO (stopped before the trunk widening)
+     - -1.797
+     - not read
+     - +0.054
+     - not read
+     - 2 (rule check before the widening)
+     - 6.890
+     - not read
+   * - mem-split-repro
+     - 2026-12-25
+     - route (second global route failed)
+     - +0.206 (tree stage)
+     - 0.0 (tree stage)
+     - +0.100 (tree stage)
+     - global route failed: 1,045 nets for 749 tracks
+     - not routed
+     - 6.890
+     - not read
 
-The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout of release 1.0. Runs designed-trunk, root-east, own-leaves and gates-centred tried other clock trees on trunk-met5's placement flow and stopped at the tree stage, gate-copies went on to the ECO, and trunk-first routed trunk-met5's tree with the trunk nets first. None was kept. Runs inverter-trunk to wires built an inverter trunk on trunk-met5's placement (commits ``547b86c`` and ``0d229c6``). None was kept, because sign-off's clock check failed on the slew at the typical corner. Runs settled-channels to short-reach found the cause and built the inverter trunk again on the same placement, and run skew-step (commit ``7dc0374``) is the layout of release 1.1. Runs slew-relays-all to slew-wide-pads repaired the clock slew of skew-step's routed design in the ECO stage, and run slew-repair (commit ``f598558``, whose repair commit ``aeb1eed`` hardened with the same final DEF) is the layout of release 1.2. Runs lower-rule to route-widen drew more of the trunk at double width from run slew-repair's tree stage, and run trunk-widen (commit ``144fbdb``) is the layout of release 1.3. Runs trunk-tracks and off-track changed the met5 tracks and the router's use of them from run trunk-widen's tree stage, and runs part-widen-first and part-widen widened the free stretches of refused trunk paths in the ECO stage, from run trunk-widen's routed design. Run part-widen (commit ``811599c``) is the layout of release 1.4. Runs widen-drawn and widen-rely ran the ECO stage from part-widen's routed design with the two fixes of design review row 58, and the second gave part-widen's final DEF. Runs eco-stages to route-fresh counted where part-widen's narrow trunk wire arises and tried to route the clock slew repair's new nets with the rest, from part-widen's tree stage or routed design. None was kept. For runs that stopped at the route stage the slacks are those of its global route. Their overflow was not read, and the router left no violation in any of them except run met5-wide-pitch.
+The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout of release 1.0. Runs designed-trunk, root-east, own-leaves and gates-centred tried other clock trees on trunk-met5's placement flow and stopped at the tree stage, gate-copies went on to the ECO, and trunk-first routed trunk-met5's tree with the trunk nets first. None was kept. Runs inverter-trunk to wires built an inverter trunk on trunk-met5's placement (commits ``547b86c`` and ``0d229c6``). None was kept, because sign-off's clock check failed on the slew at the typical corner. Runs settled-channels to short-reach found the cause and built the inverter trunk again on the same placement, and run skew-step (commit ``7dc0374``) is the layout of release 1.1. Runs slew-relays-all to slew-wide-pads repaired the clock slew of skew-step's routed design in the ECO stage, and run slew-repair (commit ``f598558``, whose repair commit ``aeb1eed`` hardened with the same final DEF) is the layout of release 1.2. Runs lower-rule to route-widen drew more of the trunk at double width from run slew-repair's tree stage, and run trunk-widen (commit ``144fbdb``) is the layout of release 1.3. Runs trunk-tracks and off-track changed the met5 tracks and the router's use of them from run trunk-widen's tree stage, and runs part-widen-first and part-widen widened the free stretches of refused trunk paths in the ECO stage, from run trunk-widen's routed design. Run part-widen (commit ``811599c``) is the layout of release 1.4. Runs widen-drawn and widen-rely ran the ECO stage from part-widen's routed design with the two fixes of design review row 58, and the second gave part-widen's final DEF. Runs eco-stages to route-fresh counted where part-widen's narrow trunk wire arises and tried to route the clock slew repair's new nets with the rest, from part-widen's tree stage or routed design. None was kept. Runs mem-split to mem-split-repro built a new memory arrangement, with the corrector strip between the two columns of gain banks, from the floorplan on. None was kept. For runs that stopped at the route stage the slacks are those of its global route. Their overflow was not read, and the router left no violation in any of them except run met5-wide-pitch, and the ECO stage's routing 2 in run mem-split-pin.
 
 The records:
 
@@ -727,6 +777,7 @@ The records:
 - ``clock-tree-channels.rst``: runs settled-channels, halo-keepout, tree-margin, skew-step and short-reach, the inverter trunk with the channel registers held and the clock skew step, with the partial sign-off of runs halo-keepout and skew-step.
 - ``clock-slew-repair.rst``: runs slew-relays-all, slew-aim, slew-repair and slew-wide-pads, the clock slew repair of the routed design, with the measurements of the clock slew estimates and the partial sign-off of run slew-repair.
 - ``trunk-widening.rst``: runs lower-rule to part-widen and eco-stages to route-fresh, the trunk rule below the clock layers, the met5 tracks, the widening of tapered trunk wire in the ECO stage, whole and in stretches, with the classes of narrow trunk wire before and after, and the clock slew repair's new nets.
+- ``memory-arrangement.rst``: runs mem-split to mem-split-repro, the split memory arrangement, with the stages of the latest clock sink against part-widen.
 - ``route-signoff.rst``: runs both-modes to eco-margin, which closed the routed design for sign-off, and the whole sign-off runs on runs final and eco-margin.
 
 Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, run whole8 on run part-widen, and is written by ``make signoff SIGNOFF_FLAGS=--record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``scripts/unit_picture.py`` from the final DEF (``make readme-picture``), with the cells coloured by unit and the clock trunk over them.

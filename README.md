@@ -8,7 +8,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 Open items:
 
-- Clock trunk wire on met4/met5 at double width and spacing: 98.02% of the wire outside pin access (96.12% of all trunk wire). Of the 2.56 mm drawn narrow, 1.14 mm lies on met3 where trunk nets leave the clock layers for short jogs, 0.82 mm on met4 and met5 beside or in line with other trunk nets' wire, supply straps, signal wires or the net's own wire, and 0.60 mm on the way down to pins (`runs/trunk-widening.rst`). Release 1.3 read 97.77%, release 1.2 96.94%, release 1.1 97.57% and release 1.0 97.72%.
+- Clock trunk wire on met4/met5 at double width and spacing: 98.02% of the wire outside pin access (96.12% of all trunk wire). Of the 2.56 mm drawn narrow, 1.14 mm lies on met3 where trunk nets leave the clock layers for short jogs, 0.82 mm on met4 and met5 beside or in line with other trunk nets' wire, supply straps, signal wires or the net's own wire, and 0.60 mm on the way down to pins (`runs/trunk-widening.rst`). Release 1.3 read 97.77%, release 1.2 96.94%, release 1.1 97.57% and release 1.0 97.72%. After the inverter tree, a new memory arrangement was built and routed, with the corrector strip between the two columns of gain banks: its best run, mem-split-band, read 98.60% but missed the clock targets at the slow corner (clock slew 0.704 ns, skew 0.676 ns, insertion delay 4.801 ns) and setup in the flow, so the release keeps its arrangement and the trunk report stays open with its cause in `signoff/pending` (`runs/memory-arrangement.rst`).
 - The hand-off timing models' late clock-to-output arcs are up to 1.7% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([integration notes](doc/integration.rst)).
 
 The clock targets are met at every corner and mode. The ECO stage's clock slew repair moves the first delay buffer on long driver nets to the middle of their routed wire and gives taps and drivers with heavy wire a twin that takes part of their loads, and no tree pin is over 0.40 ns (worst 0.372 ns), with the insertion delay at 4.411 ns and the skew at 0.559 ns (`runs/clock-slew-repair.rst`, `runs/trunk-widening.rst`).
