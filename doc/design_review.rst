@@ -319,7 +319,7 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - A stretch that fills an own-net gap can be one that the same step widened, and a violation that takes it back leaves the gap open until the next rule check round, which costs a round and can stop the stage. Narrow pieces as short as 0.05 um on met4 and 0.19 um on met5 lie wholly inside the wide piece beside them and count as narrow in the trunk report. The widening checks its own net at met4's 0.3 um spacing, and the met4 spacing table asks 0.4 um beside metal over 3 um wide.
      - minor
      - A box that the widening added may still fill an own-net gap, but the path that relies on it is noted, and a violation that takes the box's path back takes back every path that relies on it, in the same round. The own-net spacing is read from the layer's spacing table for the wider of the two shapes and their common run. ``make widen-check`` draws both cases by hand, and the widening of commit ``4c9a1c8`` failed it on both (a 0.35 um gap to a 4 um wide wire of the net passed, and no reliance was noted). Filling gaps with drawn metal alone, the first form of the change (commit ``dbd4631``), kept the rule on 1,157.2 um in place of 1,205.8 um in the ECO stage from run part-widen's routed design; with the reliance noted, the ECO stage gave the same final DEF as run part-widen (sha256 ``20a39aaf...``). The narrow pieces inside wide metal stay: none in the flow.
-     - ``make widen-check``; open for the narrow pieces: ``make trunk-report``
+     - ``make widen-check``; open for the narrow pieces: ``make trunk-report``. A scratch count on part-widen's final DEF found 33 such pieces on met4 and met5 outside pin access, 9.8 um in all (the longest 0.8 um), each wholly inside a wide piece of its net on its layer: 0.01 points of the report's 98.02%.
 
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
 
