@@ -199,3 +199,5 @@ A clean clone of commit ``b3aaeb0``, with an empty build folder and an empty hom
 A CI rehearsal of ``.ci/run`` from another clean clone of commit ``b3aaeb0``, with an empty home folder, passed in 20 minutes. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
 
 A further rehearsal, from a clean clone of commit ``25c397a`` (the trunk widening's own-net check of design review row 58 and its test ``make widen-check``, and run records), with an empty home folder, passed in 19 minutes. It rebuilt the same final DEF (sha256 ``20a39aaf...``), ran ``make widen-check`` (9 cases and the take-back of reliant paths), proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
+
+A rehearsal from a clean clone of commit ``f51f59f``, which adds the split memory arrangement as a layout setting (``runs/memory-arrangement.rst``) with the bank arrangement as its default, passed ``.ci/run`` with an empty home folder in 20 minutes 34 seconds. It rebuilt the same final DEF (sha256 ``20a39aaf...``), ran ``make widen-check``, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
