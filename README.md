@@ -15,7 +15,7 @@ The clock targets are met at every corner and mode. The ECO stage's clock slew r
 
 The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the [design review](doc/design_review.rst)), and the idle ratio holds with the ungated trunk at double width (10.74% on releases 1.4 and 1.3, 10.78% on release 1.2).
 
-To rebuild the release, run `make signoff` in a clean checkout of commit `b3aaeb0` (71 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.4 did so with an empty home folder, reproduced the final DEF of run part-widen (sha256 `20a39aaf...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). The commits after it change documents and run records, the trunk widening's own-net check (design review row 58) with its test `make widen-check`, and add the split memory arrangement as a layout setting (`MEMORY_ARRANGEMENT`) whose default keeps the release's arrangement; the ECO stage of the changed widening, run from run part-widen's routed design in a scratch worktree, gave the same final DEF (run widen-rely), and so did a CI rehearsal of `.ci/run` from a clean clone of commit `25c397a` with an empty home folder (19 minutes, `runs/release.rst`) the project's build of the layout at commit `c4fe71f` and a CI rehearsal from a clean clone of commit `f51f59f` (21 minutes). A CI rehearsal of `.ci/run` from a clean clone of commit `b3aaeb0` with an empty home folder passed in 20 minutes, with the same final DEF. Release 1.3 (run trunk-widen, trunk report 97.77%) stays buildable from commit `d037d00`, release 1.2 (run slew-repair) from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. The widening of commit `811599c`, run on release 1.3's final design in a scratch session, gave the same final DEF as run part-widen (sha256 `20a39aaf...`). The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
+To rebuild the release, run `make signoff` in a clean checkout of commit `b3aaeb0` (71 minutes on 8 threads). It rebuilds synthesis, the layout, the GDS and the hand-off views into `build/eru`, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.4 did so with an empty home folder, reproduced the final DEF of run part-widen (sha256 `20a39aaf...`) and every figure below, and gave SIGNOFF PASS, the record check included, before the trunk report missed as listed (`runs/release.rst`). The commits after it change documents and run records and the trunk widening's own-net check (design review row 58) with its test `make widen-check`, and add the split memory arrangement as a layout setting (`MEMORY_ARRANGEMENT`) whose default keeps the release's arrangement; the ECO stage of the changed widening, run from run part-widen's routed design in a scratch worktree, gave the same final DEF (run widen-rely), and so did a CI rehearsal of `.ci/run` from a clean clone of commit `25c397a` with an empty home folder (19 minutes, `runs/release.rst`), the project's build of the layout at commit `c4fe71f`, and a CI rehearsal from a clean clone of commit `f51f59f` (21 minutes). A CI rehearsal of `.ci/run` from a clean clone of commit `b3aaeb0` with an empty home folder passed in 20 minutes, with the same final DEF. Release 1.3 (run trunk-widen, trunk report 97.77%) stays buildable from commit `d037d00`, release 1.2 (run slew-repair) from commit `0619d50`, release 1.1 (run skew-step) from commit `41a9755` and release 1.0 (run trunk-met5, the builder's own clock tree) from commit `076fa91`. The layout stages repeat exactly at a fixed thread count: the route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit `f320a74` the same final DEF at 4 and 8. The widening of commit `811599c`, run on release 1.3's final design in a scratch session, gave the same final DEF as run part-widen (sha256 `20a39aaf...`). The runs are recorded in [runs/](runs/README.rst), the last ones in `runs/trunk-widening.rst`, `runs/clock-slew-repair.rst` and `runs/release.rst`, and `runs/whole-signoff.txt` is the excerpt of the whole sign-off run.
 
 ## Targets
 
