@@ -36,7 +36,7 @@ export TYPICAL_LIBS := $(TYPICAL_CELL_LIB) $(MACRO_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIB) $(MACRO_LIBS)
 export GRADE_ROLE := slow
 
-.PHONY: clock-budget clock-wire all ci widen-check grade memory-models synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
+.PHONY: clock-budget clock-wire all ci widen-check trunk-check grade memory-models synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
 	check_floorplan picture picture-place picture-final \
 	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency gate-check xcheck scan-check targets function \
 	early-place layout-checks readme-picture sram_lef
@@ -345,6 +345,10 @@ targets: latency xcheck scan-check equiv-final
 widen-check:
 	$(OPENROAD_RUN) tests/widen/widen_clear_test.tcl
 
+# Spacing cases of the trunk report, drawn by hand, which the report reads with the graded typical library
+trunk-check: grade
+	bash tests/trunk/run.sh
+
 # Checks of every landing
 # Function first, then the full-size flow through detailed routing. The layout checks of the sign-off command
 # fail on a miss that signoff/pending doesn't list.
@@ -358,7 +362,7 @@ early-place: place
 layout-checks: eco sram_lef
 	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout -j $(THREADS)
 
-ci: function latency gate-check widen-check xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks
+ci: function latency gate-check widen-check trunk-check xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks
 
 clean:
 	rm -rf $(RESULTS) $(GRADE_DIR) $(LANES_DIR)
