@@ -293,8 +293,8 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
    * - 53
      - The trunk report reads double spacing from the rule recorded on each wire path, not from the drawn shapes. On run trunk-widen's ECO database 67 boxes of the router's own wide trunk wire lie inside their rule's spacing to another net (vias counted at their whole box), and the router's rule check reports 16 such places.
      - minor
-     - The trunk widening's audit counts these boxes before and after it and stops the stage if the count grows, so the widening adds none. The router's own places stay.
-     - Open: ``flow/trunk_widen.tcl`` audit, ``make trunk-report``
+     - The trunk widening's audit counts these boxes before and after it and stops the stage if the count grows, so the widening adds none. The router's own places stay. The trunk report now measures the spacing on the drawn boxes and fails a box inside it. On run part-widen's final DEF it finds 29 wire boxes outside pin access (98.00% against 98.02% by the recorded rule) and 66 via pads, which it counts and does not judge.
+     - ``make trunk-check``; open for the router's places: ``flow/trunk_widen.tcl`` audit, ``make trunk-report``
    * - 54
      - The trunk widening of commit ``f320a74`` left out its own net's shapes from the spacing check and took back whole nets (10 violations, 9 nets and 59 widened paths lost), would have blamed a routing violation on the widening, read the rule check from a marker list that could be missing, would have written wire records with junctions or extensions back wrongly, checked nothing after a later repair round, and the inversion check left out antenna loads by name alone.
      - moderate

@@ -113,7 +113,11 @@ The met5 pitch is set by the clock trunks, which share met5 with the straps. A t
 Clock trunks
 ------------
 
-The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. In the route stage the rule takes each layer's own width and spacing below met4, because double spacing on the way down to the pins among the cell wiring made the router draw more than twice as much met4 and met5 trunk wire narrow. The tree stage keeps the rule on every layer, since its repair was made under it. Where the router still draws a met4 or met5 run narrow, the ECO stage gives the run its rule back if the wide wire keeps the rule's spacing to every other shape and the design rule check stays clean. A straight run that cannot take the rule whole takes it on the stretches that can (``flow/trunk_widen.tcl``, ``runs/trunk-widening.rst``). The router places wide met5 wire on its own positions in each strap gap, two of the three that would fit, and does not follow a track pattern that leaves only those three. The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net by layer, width and spacing, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
+The trunk nets, from the root to the last buffer level above the registers, carry a rule of double width and spacing. They are held to met4 and met5 in routing, vertical runs on met4 and horizontal runs on met5. The global router keeps a net with a non-default rule off met5, so the trunks are routed globally without their rule and the detailed router draws them with it. Near a cell pin, which lies on li1, the router drops through met1 to met3 and may draw the last micrometres at the layer's own width. In the route stage the rule takes each layer's own width and spacing below met4, because double spacing on the way down to the pins among the cell wiring made the router draw more than twice as much met4 and met5 trunk wire narrow. The tree stage keeps the rule on every layer, since its repair was made under it. Where the router still draws a met4 or met5 run narrow, the ECO stage gives the run its rule back if the wide wire keeps the rule's spacing to every other shape and the design rule check stays clean. A straight run that cannot take the rule whole takes it on the stretches that can (``flow/trunk_widen.tcl``, ``runs/trunk-widening.rst``). The router places wide met5 wire on its own positions in each strap gap, two of the three that would fit, and does not follow a track pattern that leaves only those three. The trunk report (``scripts/trunk_report.tcl``) counts every segment of every trunk net, from its regular and its special wiring alike, and judges every segment that does not lie wholly within 5 um of a pin of its net, where the router is not reaching a pin.
+
+A judged segment meets the target where it lies on met4 or met5, is at least twice the layer's minimum width, and no shape of another net on its layer lies closer than twice the layer's LEF spacing (0.6 um on met4, 3.2 um on met5). The report measures this spacing on the drawn boxes, end extensions included, against the routed and special wiring of every other net, the supply straps, the pins and obstructions of the memories and cells, the block pins, routing obstructions and fills. It no longer reads the spacing from the rule recorded on the wire path, because the router holds a net with a non-default rule only to the LEF's own spacing. Where the two readings differ, the report prints both. A failing box is classed by its layer and by the kind of the nearest shape inside the spacing. A via pad has no wire length and is not judged, but the report counts the pads inside the spacing. The report stops with an error where it cannot judge, for example on a missing layer, a shape it cannot read or an empty trunk.
+
+On run part-widen's final DEF the report reads 98.00% of the trunk wire outside pin access at double width and measured double spacing, against 98.02% by the recorded rule (96.10% and 96.12% of all trunk wire). The 29 failing boxes all lie beside other trunk nets' wire, 28 of them on met5, where wide wires of two nets end in line less than 3.2 um apart, and one on met4 beside another trunk net's via. Together they hold 25.1 um of wire inside the spacing, and 66 of the 3,572 trunk via pads outside pin access lie inside it too. ``make trunk-check`` runs the report on small layouts drawn by hand in ``tests/cases/trunk`` and passes only if it fails the three with another net's wire, a supply strap or a patch at single spacing beside the trunk, and passes the one with double spacing.
 
 Clock tree plan
 ---------------
