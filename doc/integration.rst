@@ -204,3 +204,39 @@ Limits of the views
 * There is no timing model of the shift mode.
 * ``views/eru.v`` holds the fill and tap cells, which have no timing view and link as black boxes in a timer. It is written from the same database as ``final.v``, but only ``final.v`` is run through the equivalence check.
 * The hand-off SDCs' arrivals are those of the layout they were written from. A new layout needs ``make views`` again.
+
+Verification notes
+------------------
+
+Five mutants survive the sign-off's mutant check, four of the draw over all modules and one of the control draw. The same five survived in run mut-gates, in the whole sign-offs on eco-margin and trunk-met5, in run whole5 on skew-step, in run whole6 on slew-repair, in run whole7 on trunk-widen and in run whole8 on part-widen. They are the clock-gate enable of the formatter stuck at 1, that of staging stuck at 1 (once in each draw), the scorer gate's reset register without its reset, and a staging port-0 select stuck on, which only writes the next free row. None of them changes a port in any cycle of any bench run (traced run by run on the mutated netlist of whole2), so no test at the ports can catch them. A test that looks inside can, but the sign-off bench may not reach inside the design, because its design check fails on a bind into the clock gate cell (run x-bind). They stay survivors of the sign-off check for that reason.
+
+``make gate-check`` (``tests/gates/run.sh``) answers them outside the sign-off. It builds the testbench on the RTL with ``tests/gates/eru_gate_checks.sv``, which binds the rules of the specification's Clock gating and Staging sections to every unit clock gate and staging macro, and runs every bench test of ``design.json``. With the mutated netlist of whole2 in place of the RTL it failed all 11 runs with any one of the five survivors, or with the splitter gate's reset term removed (mutant 94, which the reset test also catches in whole2 and which survived in earlier runs), and passed all 11 with none. The sign-off's own bench, coverage, mutant and netlist runs carry none of these checks, and each of their runs prints that it checked nothing inside the design.
+
+Repeated code
+-------------
+
+The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from ``tb/eru_bench_pkg.sv``, and the layout stages and the floorplan check take their geometry procedures from ``flow/geometry.tcl``. A scan of the tree for runs of six or more repeated lines still finds 80 pairs, one of them added with the frozen RTL. The register that holds a unit's clock gate open after reset (``eru_gate_reset``) has the shape of the unit reset register (``eru_reset_stage``) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of the pairs lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL the scan pairs:
+
+* the port declarations of the latency and X benches, because every bench declares the ports itself and keeps the design at its top as ``dut`` with its own start values on the resets and ``out_ready``
+* declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
+* the depth and gain branches of the reference model's cut-write bookkeeping, which fill two separate tables
+* the opening lines of the layout stage scripts and two Makefile rules
+* two walks over a cell's nets in ``flow/load.tcl``, which set the placement regions and the channel moves
+* the pass and fail procedures of the floorplan check against those of the target scripts, which end with other exit codes
+* the scan shift bench against itself and against the X bench's opening lines
+* the search for a cell's output pin in the clock cells and the scan stitch, and the argument and report set-up of the abstract and views checks, which are alike in shape only
+* the pin boxes of a net in the trunk widening and in the trunk report, because the report, a check, takes no code from the flow that it judges
+
+Known weaknesses
+----------------
+
+* The hand-off timing models take the grade's cell derates from derated library copies, because the layout tool leaves derates out of their clock-to-output arcs, and they still leave out the net derate and the crossing bounds (see Hand-off views and Limits of the views).
+* The clock target script counts the delay of the driver that the constraints put in front of the ``core_clk`` pin (0.16 to 0.23 ns at the slow corner), which the specification until commit ``547b86c`` said it left out. The specification now counts it (design review row 37).
+* The clock tree stage prices the clock wire at the extracted 0.24 fF/um and predicts the routed latest sink within 3% (4.31 against 4.44 ns on run skew-step). The route stage's clock skew step, however, judges taps on global-route estimates with the platform's layer values. The tap that it delayed on run skew-step read 4.106 ns there and 4.443 ns routed, so its 4.4 ns aim does not by itself hold the 4.5 ns limit, and it has no check on skew (design review rows 41 and 42).
+* The ECO stage's clock slew repair judges slew with the layout tool's extraction, which reads the designed clock nets 6% higher than the clock target script at the median but as low as 0.85 times on some, and it has no check on insertion delay or skew. With a route that differed only by the wide rule on two delay buffer nets, a relay made its tap the latest at 4.520 ns (run slew-wide-pads, design review rows 48 and 49). The insertion delay of release 1.3 is 0.089 ns and its skew 0.042 ns inside their limits. The clock target script judges each routed result.
+* Until commit ``c3683fe`` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load.
+* The hand-off SPEF comes from the layout tool's own extraction, which reads 6 to 23% more capacitance on the wide trunk wires than the open extractor that sign-off and the target scripts run. On release 1.0 the views' core_clk arrivals were therefore 0.46 ns later on average than sign-off's, and on run part-widen the views' latest register arrival is 0.29 ns after the clock target script's (see Clocks).
+* The trunk report reads double spacing from the rule recorded on each wire path, and on run part-widen, as on run trunk-widen, 67 boxes of the router's own wide trunk wire lie inside their rule's spacing to another net. The ECO stage's trunk widening counts them before and after and adds none. It runs after the timing repair rounds, so its wider wire is timed but repaired only if rounds are left (design review rows 53 and 55).
+* Narrow pieces shorter than the wide piece's overhang beside them count as narrow in the trunk report although they lie inside wide metal (design review row 58).
+* The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22).
+* The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers. Layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.

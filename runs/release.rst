@@ -1,5 +1,56 @@
+ERU releases
+============
+
+Each release of the ERU is a layout run that ``make signoff`` rebuilds from a clean checkout of its build commit. The release runs below did so, and CI rehearsals ran ``.ci/run`` from other clean clones beside them.
+
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout run
+     - Build commit
+     - Trunk report
+   * - 1.4
+     - part-widen, the flow of commit ``811599c``
+     - ``b3aaeb0``
+     - 98.02%
+   * - 1.3
+     - trunk-widen
+     - ``d037d00``
+     - 97.77%
+   * - 1.2
+     - slew-repair
+     - ``0619d50``
+     - 96.94%
+   * - 1.1
+     - skew-step
+     - ``41a9755``
+     - 97.57%
+   * - 1.0
+     - trunk-met5, the builder's own clock tree
+     - ``076fa91``
+     - 97.72%
+
+Every earlier release stays buildable from its build commit.
+
+Release 1.4 is the layout of run part-widen, the flow of commit ``811599c``. Commit ``4c9a1c8`` after it corrects one count in the widening's log and gives the same final DEF. Its clock tree stage builds the ``core_clk`` trunk of clock inverters by design. Its route stage moves taps by a delay buffer where setup paths between them miss, and draws the trunks with their double-width rule on met4 and met5 only. Its ECO stage repairs the clock slew of the routed trunk and gives tapered trunk wire its wide rule back, whole or on the stretches where the rules allow. The specification's die-area goal of 6,890,102 um2 holds the outline fixed at RTL freeze (3105.44 x 2218.72 um). With that goal, the whole sign-off run on part-widen gives SIGNOFF PASS, and 29 checks pass in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included (``whole-signoff.txt``, run whole8 with ``--record`` at commit ``811599c``). Every target script passes except the trunk report, so the design is not signed off, and ``signoff/pending`` gives each open item with its figure and cause.
+
+The clock targets are met at every corner and mode. The ECO stage's clock slew repair moves the first delay buffer on long driver nets to the middle of their routed wire, and gives taps and drivers with heavy wire a twin that takes part of their loads. No tree pin is over 0.40 ns (worst 0.372 ns), with the insertion delay at 4.411 ns and the skew at 0.559 ns (``clock-slew-repair.rst``, ``trunk-widening.rst``).
+
+The unit clock gates stand beside their units and not at the clock root, which the plan had asked for. The change was reviewed (rows 20 to 22 of the design review), and the idle ratio holds with the ungated trunk at double width (10.74% on releases 1.4 and 1.3, 10.78% on release 1.2).
+
+Rebuild rehearsals
+------------------
+
+To rebuild a release, run ``make signoff`` in a clean checkout of its build commit (71 minutes on 8 threads for release 1.4 at commit ``b3aaeb0``). It rebuilds synthesis, the layout, the GDS and the hand-off views into ``build/eru``, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.4 did so with an empty home folder. It reproduced the final DEF of run part-widen (sha256 ``20a39aaf...``) and every figure of the README's targets, and gave SIGNOFF PASS, the record check included, before the trunk report missed.
+
+The layout stages repeat exactly at a fixed thread count. The route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit ``f320a74`` the same final DEF at 4 and 8. The widening of commit ``811599c``, run on release 1.3's final design in a scratch session, gave the same final DEF as run part-widen (sha256 ``20a39aaf...``).
+
 Run release-1.0: make signoff from a clean checkout
-===================================================
+---------------------------------------------------
 
 A clean clone of commit ``8c1811e`` with an empty build folder ran ``make signoff`` at 8 threads. It rebuilt the grade, synthesis, the layout, the GDS and the hand-off views, ran the sign-off command and then every target script. The final DEF came out identical to that of run trunk-met5 (sha256 ``159af2e1...``), so every figure of the README was reproduced. The rule failed, as it must while items stay open.
 
@@ -198,6 +249,13 @@ A clean clone of commit ``b3aaeb0``, with an empty build folder and an empty hom
 
 A CI rehearsal of ``.ci/run`` from another clean clone of commit ``b3aaeb0``, with an empty home folder, passed in 20 minutes. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
 
-A further rehearsal, from a clean clone of commit ``25c397a`` (the trunk widening's own-net check of design review row 58 and its test ``make widen-check``, and run records), with an empty home folder, passed in 19 minutes. It rebuilt the same final DEF (sha256 ``20a39aaf...``), ran ``make widen-check`` (9 cases and the take-back of reliant paths), proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
+Commits after release 1.4
+-------------------------
 
-A rehearsal from a clean clone of commit ``f51f59f``, which adds the split memory arrangement as a layout setting (``runs/memory-arrangement.rst``) with the bank arrangement as its default, passed ``.ci/run`` with an empty home folder in 20 minutes 34 seconds. It rebuilt the same final DEF (sha256 ``20a39aaf...``), ran ``make widen-check``, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
+The commits after release 1.4 change documents and run records, and the trunk widening's own-net check (design review row 58) with its test ``make widen-check``. They also add the split memory arrangement as a layout setting (``MEMORY_ARRANGEMENT``), whose default keeps the release's bank arrangement. That arrangement puts the corrector strip between the two columns of gain banks. Its best run, mem-split-band, read 98.60% on the trunk report but missed the clock targets at the slow corner (clock slew 0.704 ns, skew 0.676 ns, insertion delay 4.801 ns) and setup in the flow, so the release keeps its arrangement (``memory-arrangement.rst``).
+
+The ECO stage of the changed widening, run from run part-widen's routed design in a scratch worktree, gave the same final DEF (run widen-rely). So did the project's build of the layout at commit ``c4fe71f`` and the two CI rehearsals below.
+
+A rehearsal from a clean clone of commit ``25c397a`` (the trunk widening's own-net check of design review row 58 and its test ``make widen-check``, and run records), with an empty home folder, passed in 19 minutes. It rebuilt the same final DEF (sha256 ``20a39aaf...``), ran ``make widen-check`` (9 cases and the take-back of reliant paths), proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
+
+A rehearsal from a clean clone of commit ``f51f59f``, which adds the split memory arrangement as a layout setting with the bank arrangement as its default, passed ``.ci/run`` with an empty home folder in 20 minutes 34 seconds. It rebuilt the same final DEF (sha256 ``20a39aaf...``), ran ``make widen-check``, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns. The layout checks of that partial sign-off are in ``ci-layout-signoff.txt``.
