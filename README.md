@@ -10,7 +10,7 @@ Release 1.4 is built from commit `b3aaeb0`, and its layout is run part-widen, th
 
 ## Open items
 
-- Clock trunk wire on met4/met5 at double width and spacing reads 98.02% outside pin access (96.12% of all trunk wire) against 100%. Of the 2.56 mm drawn narrow, 1.14 mm lies on met3 jogs, 0.82 mm beside other wire on met4 and met5 and 0.60 mm on the way down to pins ([signoff/pending](signoff/pending), `trunk_report`).
+- Clock trunk wire on met4/met5 at double width and spacing reads 98.02% outside pin access (96.12% of all trunk wire) against 100%. Of the 2.56 mm drawn narrow, 1.14 mm lies on met3 jogs, 0.82 mm on met4 and met5 beside or in line with other wire, and 0.60 mm on the way down to pins ([signoff/pending](signoff/pending), `trunk_report`).
 - The hand-off timing models' late clock-to-output arcs are up to 1.7% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([signoff/pending](signoff/pending), `timing_models`).
 
 ## Targets
