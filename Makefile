@@ -111,10 +111,13 @@ LAYOUT_INPUTS := $(filter-out flow/views.tcl,$(wildcard flow/*)) $(PNR_HOOKS) $(
 FINAL_DEF := $(RESULTS)/final.def
 FINAL_GDS := $(RESULTS)/final.gds
 
+# Layout settings that may come from the command line or the environment (flow/settings.tcl) count as inputs
+LAYOUT_SETTINGS := MEMORY_ARRANGEMENT=$(MEMORY_ARRANGEMENT) TRUNK_DRAWN=$(TRUNK_DRAWN)
+
 # $(call layout_stage,NAME,INPUT)
 define layout_stage
 $(STAGE) -name $(1) -stamp $(RESULTS)/$(1).sha256 -outputs "$(RESULTS)/$(1).odb" \
-  -inputs "flow/$(1).tcl $(LAYOUT_INPUTS) $(2)" -settings "$(PNR_VERSION)" -- $(PNR_RUN) flow/$(1).tcl
+  -inputs "flow/$(1).tcl $(LAYOUT_INPUTS) $(2)" -settings "$(PNR_VERSION) $(LAYOUT_SETTINGS)" -- $(PNR_RUN) flow/$(1).tcl
 endef
 
 floorplan: synth

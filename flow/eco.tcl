@@ -13,16 +13,28 @@ file mkdir $RESULTS_DIR/reports
 # Read the constraints again once the wires are loaded, because the port budgets count from the registers'
 # mean clock arrival, which the constraints find when they are read.
 proc extract {} {
-  extract_parasitics -ext_model_file $::RC_RULES
-  write_spef $::RESULTS_DIR/eco.spef
-  read_spef $::RESULTS_DIR/eco.spef
+  if {[info exists ::trunk_held] && $::trunk_held} {
+    extract_parasitics -ext_model_file $::RC_RULES -for_timing
+  } else {
+    extract_parasitics -ext_model_file $::RC_RULES
+    write_spef $::RESULTS_DIR/eco.spef
+    read_spef $::RESULTS_DIR/eco.spef
+  }
   read_constraints
 }
 extract
 
+# Hold the drawn trunk as fixed wire through the repair rounds. Extraction passes over held nets, and timing keeps
+# the parasitics that the first extraction gave them, which are exact since the held wire does not change.
+if {$TRUNK_DRAWN} {
+  source [file join [file dirname [info script]] trunk_draw.tcl]
+  draw_hold $RESULTS_DIR/reports/trunk_drawn.txt
+  set trunk_held 1
+}
+
 # Repair clock slew in rounds
 source [file join [file dirname [info script]] clock_slew.tcl]
-for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS} {incr round} {
+for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS && !$TRUNK_DRAWN} {incr round} {
   if {![clock_slew_repair]} {
     break
   }
@@ -67,14 +79,25 @@ if {$round == 0} {
   puts "no timing repair: the routed design met its margins"
 }
 
-# Widen tapered trunk wire
+# Give the drawn trunk back to its nets as routed wiring
+if {$TRUNK_DRAWN} {
+  draw_drop_diodes
+  draw_to_wire $RESULTS_DIR/reports/trunk_drawn.txt
+  set trunk_held 0
+  extract
+}
+
+# Widen tapered trunk wire, which in the drawn form lies only on the nets that the router drew
 source [file join [file dirname [info script]] trunk_widen.tcl]
 trunk_widen
 extract
 
-# Repair what the wider wires miss, if rounds are left, and widen again behind the rerouting
+# Repair what the wider wires miss, if rounds are left, and widen again behind the rerouting. In the drawn form
+# no round follows, since its routing would move the drawn trunk.
 set widened_round $round
-repair_rounds "after trunk widening,"
+if {!$TRUNK_DRAWN} {
+  repair_rounds "after trunk widening,"
+}
 if {$round > $widened_round} {
   trunk_widen
   extract
@@ -101,3 +124,11 @@ save_stage eco
 write_db $RESULTS_DIR/final.odb
 write_def $RESULTS_DIR/final.def
 puts "wrote $RESULTS_DIR/final.odb and final.def"
+
+# Check that the repair rounds left the drawn trunk as it was drawn
+if {$TRUNK_DRAWN} {
+  if {[draw_check $RESULTS_DIR/reports/trunk_drawn.txt "after the ECO stage"] > 0} {
+    puts "ERROR: the ECO stage changed the drawn trunk"
+    exit 1
+  }
+}

@@ -46,12 +46,19 @@ foreach layer_rule [$trunk_rule getLayerRules] {
   }
 }
 
+# Draw the trunk before any signal routing, and hold the cells that its stacks stand on
+if {$TRUNK_DRAWN} {
+  source [file join [file dirname [info script]] trunk_draw.tcl]
+  set left [draw_trunk_grid $RESULTS_DIR/reports]
+  draw_lock
+}
+
 # Hold the trunks to met4 and met5 and take their wide rule off for global routing, because the global router
 # keeps a net with a non-default rule off met5 and outside the clock layers. The detailed router draws them wide.
 set trunk_rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
+  if {$rule ne "NULL" && ![$net isSpecial]} {
     lappend trunk_rules $net $rule
     $net setNonDefaultRule NULL
   }
@@ -83,8 +90,10 @@ repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_pin_swap {*}$tool_r
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
 
 # Move taps by a delay buffer where setup paths between them miss
-source [file join [file dirname [info script]] clock_skew.tcl]
-clock_skew_step
+if {!$TRUNK_DRAWN} {
+  source [file join [file dirname [info script]] clock_skew.tcl]
+  clock_skew_step
+}
 global_connect
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
 detailed_placement
@@ -95,6 +104,11 @@ puts "global route WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3
 
 # Repair antennas with margin, because later rerouting lengthens some wires
 repair_antennas $DIODE_CELL -iterations 5 -ratio_margin $ANTENNA_MARGIN
+
+# Take the diodes off the drawn nets again, since the router cannot reach them from fixed wire
+if {$TRUNK_DRAWN} {
+  draw_drop_diodes
+}
 check_antennas -report_file $RESULTS_DIR/reports/route_antenna_global.rpt
 
 # Route in detail, with the trunks on met4 and met5 and their wide rule back on
@@ -108,6 +122,16 @@ foreach name $trunk_names {net rule} $trunk_rules {
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
   -output_drc $RESULTS_DIR/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $RESULTS_DIR/reports/route_antenna.rpt
+
+# Give the drawn trunk back to its nets as routed wiring, without the diodes that the router's antenna repair put on it
+if {$TRUNK_DRAWN} {
+  draw_drop_diodes
+  if {[draw_check $RESULTS_DIR/reports/trunk_drawn.txt "after routing"] > 0} {
+    puts "ERROR: routing changed the drawn trunk"
+    exit 1
+  }
+  draw_to_wire $RESULTS_DIR/reports/trunk_drawn.txt
+}
 
 # Fill the rows
 filler_placement $FILL_CELLS

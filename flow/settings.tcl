@@ -159,6 +159,13 @@ setting CTS_SETUP_MARGIN 0.0
 setting HOLD_MARGIN 0.1
 
 # Routing
+# Drawn trunk. With 1, the route stage draws every trunk net whose pins lie more than TRUNK_DRAW_SHORT um apart
+# (width plus height) as fixed wire on wide met5 positions and met4 columns before signal routing
+# (flow/trunk_draw.tcl), and the route stage's clock skew step and the ECO stage's clock slew repair and trunk
+# widening, which change or route trunk nets after that, are left out.
+setting TRUNK_DRAWN 0
+setting TRUNK_DRAW_SHORT 12.0
+setting TRUNK_DRAW_PASSES 4
 setting SRAM_GATE_AREA 0.06
 setting ROUTE_SETUP_MARGIN 0.2
 # Clock skew step between taps at global route: rounds, missing paths read each round, and the latest sink that a
