@@ -167,12 +167,20 @@ proc clock_slew_plan {} {
     if {$slew <= $::CLOCK_SLEW_AIM} {
       continue
     }
+
+    # Leave the drawn trunk, held as special wiring, and the cells that stand on it
     set driver [driver_of $net]
     set loads [tree_loads $net]
+    set input [input_iterm $driver]
+    set input [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    if {[$net isSpecial] || ($input ne "NULL" && [$input isSpecial])} {
+      puts [format "clock slew: %s %.3f ns, on the drawn trunk: left" [$net getName] $slew]
+      continue
+    }
     set buffer [regexp {__clkbuf_} [[$driver getMaster] getName]]
     set load_inst [[lindex $loads 0] getInst]
     if {[llength $loads] == 1 && [string match clock_pad_* [$load_inst getName]] &&
-        [[$load_inst getMaster] getName] ne $::CLOCK_RELAY_CELL} {
+        [[$load_inst getMaster] getName] ne $::CLOCK_RELAY_CELL && [$load_inst getPlacementStatus] ne "LOCKED"} {
       set path [wire_path $net [pin_point [output_iterm $driver]] [pin_point [lindex $loads 0]]]
       set point [free_middle $path]
       if {$point eq {}} {

@@ -34,7 +34,7 @@ if {$TRUNK_DRAWN} {
 
 # Repair clock slew in rounds
 source [file join [file dirname [info script]] clock_slew.tcl]
-for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS && !$TRUNK_DRAWN} {incr round} {
+for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS} {incr round} {
   if {![clock_slew_repair]} {
     break
   }
@@ -120,15 +120,15 @@ puts "final WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta:
   hold WNS [format %.3f [sta::worst_slack -min]] ns"
 report_design_area
 
-save_stage eco
-write_db $RESULTS_DIR/final.odb
-write_def $RESULTS_DIR/final.def
-puts "wrote $RESULTS_DIR/final.odb and final.def"
-
-# Check that the repair rounds left the drawn trunk as it was drawn
+# Check that the repair rounds left the drawn trunk as it was drawn, before any result is written
 if {$TRUNK_DRAWN} {
   if {[draw_check $RESULTS_DIR/reports/trunk_drawn.txt "after the ECO stage"] > 0} {
     puts "ERROR: the ECO stage changed the drawn trunk"
     exit 1
   }
 }
+
+save_stage eco
+write_db $RESULTS_DIR/final.odb
+write_def $RESULTS_DIR/final.def
+puts "wrote $RESULTS_DIR/final.odb and final.def"

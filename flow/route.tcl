@@ -46,19 +46,12 @@ foreach layer_rule [$trunk_rule getLayerRules] {
   }
 }
 
-# Draw the trunk before any signal routing, and hold the cells that its stacks stand on
-if {$TRUNK_DRAWN} {
-  source [file join [file dirname [info script]] trunk_draw.tcl]
-  set left [draw_trunk_grid $RESULTS_DIR/reports]
-  draw_lock
-}
-
 # Hold the trunks to met4 and met5 and take their wide rule off for global routing, because the global router
 # keeps a net with a non-default rule off met5 and outside the clock layers. The detailed router draws them wide.
 set trunk_rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![$net isSpecial]} {
+  if {$rule ne "NULL"} {
     lappend trunk_rules $net $rule
     $net setNonDefaultRule NULL
   }
@@ -90,13 +83,19 @@ repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_pin_swap {*}$tool_r
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
 
 # Move taps by a delay buffer where setup paths between them miss
-if {!$TRUNK_DRAWN} {
-  source [file join [file dirname [info script]] clock_skew.tcl]
-  clock_skew_step
-}
+source [file join [file dirname [info script]] clock_skew.tcl]
+clock_skew_step
 global_connect
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$tool_repair_in_place
 detailed_placement
+
+# Draw the trunk after the clock skew step and before the signals' second global route, and hold the cells that
+# its stacks stand on. The first global route and the repair on it priced the trunk by its routes there.
+if {$TRUNK_DRAWN} {
+  source [file join [file dirname [info script]] trunk_draw.tcl]
+  draw_trunk_grid $RESULTS_DIR/reports
+  draw_lock
+}
 global_route -congestion_report_file $RESULTS_DIR/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 puts "global route WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns,\
@@ -115,7 +114,7 @@ check_antennas -report_file $RESULTS_DIR/reports/route_antenna_global.rpt
 # A trunk net that the clock skew step took away with its delay buffer is passed over
 foreach name $trunk_names {net rule} $trunk_rules {
   set net [$block findNet $name]
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
     $net setNonDefaultRule $rule
   }
 }

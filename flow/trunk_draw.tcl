@@ -407,13 +407,17 @@ proc draw_halo {name x0 y0 x1 y1 own} {
   set layer $::draw_layer($name)
   set near [$layer getSpacing]
   set far $::draw_spacing($name)
+  set pad [expr {$name eq "met4" ? 300 : 0}]
   set boxes [list [list [expr {$x0 - $far}] $y0 [expr {$x0 - $near}] $y1] \
     [list [expr {$x1 + $near}] $y0 [expr {$x1 + $far}] $y1] \
-    [list [expr {$x0 - $far}] [expr {$y0 - $far - 300}] [expr {$x1 + $far}] [expr {$y0 - $near - 300}]] \
-    [list [expr {$x0 - $far}] [expr {$y1 + $near + 300}] [expr {$x1 + $far}] [expr {$y1 + $far + 300}]]]
+    [list [expr {$x0 - $far}] [expr {$y0 - $far - $pad}] [expr {$x1 + $far}] [expr {$y0 - $near - $pad}]] \
+    [list [expr {$x0 - $far}] [expr {$y1 + $near + $pad}] [expr {$x1 + $far}] [expr {$y1 + $far + $pad}]]]
 
   # Keep the blockages the LEF spacing off the net's own metal, which the router would read as a short or a
-  # spacing fault
+  # spacing fault, and on met5 off every drawn run and supply strap too, between which no wire fits
+  if {$name eq "met5"} {
+    lappend own {*}[draw_keep_near $x0 $y0 $x1 $y1 $far]
+  }
   foreach cut $own {
     lassign $cut c0 d0 c1 d1
     set cut [list [expr {$c0 - $near}] [expr {$d0 - $near}] [expr {$c1 + $near}] [expr {$d1 + $near}]]
@@ -563,6 +567,7 @@ proc draw_trunk_grid {directory} {
   set ::draw_halos {}
   set drawn [open $directory/trunk_drawn.txt w]
   set failed {}
+  set collected {}
   set net NULL
   set shapes {}
   set channel [open $result_path]
@@ -576,7 +581,7 @@ proc draw_trunk_grid {directory} {
     }
     set kind [lindex $words 0]
     if {$kind in {NET FAIL END} && $net ne "NULL"} {
-      draw_create $net $shapes
+      lappend collected $net $shapes
       foreach shape $shapes {
         puts $drawn [concat [list [$net getName]] $shape]
       }
@@ -625,6 +630,10 @@ proc draw_trunk_grid {directory} {
     }
   }
   close $drawn
+  draw_keep_index $collected
+  foreach {net shapes} $collected {
+    draw_create $net $shapes
+  }
   puts "trunk draw: [expr {[llength $long] - [llength $failed]}] of [llength $long] trunk nets drawn,\
     [llength $::draw_halos] halo blockages, [llength $short] short nets left to the router"
   return $failed
@@ -959,14 +968,20 @@ proc draw_drop_diodes {} {
 # Make the drawn nets' routed wiring special again, with its halo blockages, so that routing leaves it as it is
 proc draw_hold {path} {
   trunk_draw_setup
+  draw_index_fixed
   set ::draw_halos {}
-  set count 0
+  set collected {}
   dict for {name shapes} [draw_read $path] {
     set net [$::draw_block findNet $name]
     if {$net eq "NULL"} {
       puts "ERROR: drawn net $name is missing"
       exit 1
     }
+    lappend collected $net $shapes
+  }
+  draw_keep_index $collected
+  set count 0
+  foreach {net shapes} $collected {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -975,4 +990,43 @@ proc draw_hold {path} {
     incr count
   }
   puts "trunk draw: $count drawn nets held as fixed wire, [llength $::draw_halos] halo blockages"
+}
+
+# Index the met5 of every drawn net and the met5 supply straps, which met5 blockages keep clear of
+proc draw_keep_index {drawn} {
+  array unset ::draw_keep
+  lassign $::draw_core c0 d0 c1 d1
+  foreach strap $::draw_straps5 {
+    draw_keep_add [list $c0 [lindex $strap 0] $c1 [lindex $strap 1]]
+  }
+  foreach {net shapes} $drawn {
+    foreach box [draw_shape_boxes $shapes] {
+      if {[lindex $box 0] eq "met5"} {
+        draw_keep_add [lrange $box 1 end]
+      }
+    }
+  }
+}
+
+proc draw_keep_add {box} {
+  lassign $box x0 y0 x1 y1
+  set size $::draw_bin
+  for {set i [expr {$x0 / $size}]} {$i <= $x1 / $size} {incr i} {
+    for {set j [expr {$y0 / $size}]} {$j <= $y1 / $size} {incr j} {
+      lappend ::draw_keep($i,$j) $box
+    }
+  }
+}
+
+proc draw_keep_near {x0 y0 x1 y1 reach} {
+  set size $::draw_bin
+  set near {}
+  for {set i [expr {($x0 - $reach) / $size}]} {$i <= ($x1 + $reach) / $size} {incr i} {
+    for {set j [expr {($y0 - $reach) / $size}]} {$j <= ($y1 + $reach) / $size} {incr j} {
+      if {[info exists ::draw_keep($i,$j)]} {
+        lappend near {*}$::draw_keep($i,$j)
+      }
+    }
+  }
+  return [lsort -unique $near]
 }
