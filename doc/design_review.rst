@@ -320,9 +320,69 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
      - minor
      - A box that the widening added may still fill an own-net gap, but the path that relies on it is noted, and a violation that takes the box's path back takes back every path that relies on it, in the same round. The own-net spacing is read from the layer's spacing table for the wider of the two shapes and their common run. ``make widen-check`` draws both cases by hand, and the widening of commit ``4c9a1c8`` failed it on both (a 0.35 um gap to a 4 um wide wire of the net passed, and no reliance was noted). Filling gaps with drawn metal alone, the first form of the change (commit ``dbd4631``), kept the rule on 1,157.2 um in place of 1,205.8 um in the ECO stage from run part-widen's routed design; with the reliance noted, the ECO stage gave the same final DEF as run part-widen (sha256 ``20a39aaf...``). The narrow pieces inside wide metal stay: none in the flow.
      - ``make widen-check``; open for the narrow pieces: ``make trunk-report``. A scratch count on part-widen's final DEF found 33 such pieces on met4 and met5 outside pin access, 9.8 um in all (the longest 0.8 um), each wholly inside a wide piece of its net on its layer: 0.01 points of the report's 98.02%.
+   * - 59
+     - The route stage wrote the drawn trunk back without its met3 patches, because each patch was hung on the centre of a patch that also covers the jog, which is no point of the wire. On run drawn-halo all 1,176 met3 patches were missing, 286 stacks with a jog under 0.42 um were under met3's minimum area of 0.24 um2, and the ECO stage's check found every drawn net changed.
+     - serious
+     - Each patch hangs on a point of its layer that it covers, and the encoding stops where a patch covers none. From run drawn-noeco on, the check after routing and after the ECO stage finds every drawn net as drawn.
+     - ``runs/trunk-drawn.rst``; the route and ECO stages' own check
+   * - 60
+     - The ECO stage wrote its final DEF before checking the drawn trunk, so a failed check left a final DEF behind, on which the clock targets of run drawn-halo were measured.
+     - serious
+     - The check runs before any result is written.
+     - ECO stage
+   * - 61
+     - With the drawn trunk written back as routed wiring, the ECO stage's repair rounds routed 240 to 273 of the 305 drawn nets again, some of them on met1 and met2, and put five antenna cells on them (runs drawn-route and a copy of drawn-halo with three rounds). A later metal-only ECO would do the same.
+     - serious
+     - The ECO stage holds the drawn trunk as special wiring with its blockages through the repair rounds, whose extraction keeps the held nets' first parasitics (checked on a copy of drawn-noeco: worst slack and a drawn net's wire capacitance equal before and after holding), and writes it back after them. A later ECO must hold it the same way, which the integration notes say.
+     - ECO stage check; runs drawn-notch and drawn-skew
+   * - 62
+     - Without the repair rounds the drawn form ended at -0.730 ns of setup at the slow corner and -0.013 ns of hold at the fast one (run drawn-halo), and the log said that the design met its margins.
+     - serious
+     - The rounds run with the trunk held (row 61). The message is printed only when no round was needed. Setup still misses in the drawn form (row 64).
+     - ``runs/trunk-drawn.rst``
+   * - 63
+     - With the ECO stage's clock slew repair left out, the drawn form misses the clock slew limit at the slow corner: 8 tree pins over 0.40 ns, worst 0.404 ns, on run drawn-noeco, and 11 pins, worst 0.436 ns, on run drawn-notch. Skew and insertion delay missed by 7 and 3 ps on run drawn-noeco. No drawn run was measured at the fast corner or in shift mode.
+     - serious
+     - None yet. The slew relays and twins must move into the tree stage on the drawn wire, or the nets that they change be drawn again after them.
+     - Open. The clock target script on each drawn run
+   * - 64
+     - Setup misses in the drawn form after the repair rounds: -0.412 ns in the flow on run drawn-notch, against -0.040 ns on run part-widen. The worst path runs from staging to the scorer's kinematic test, whose capture clock came 0.65 ns before the launch clock on run drawn-noeco, where the clock skew step had been left out.
+     - serious
+     - The trunk is now drawn after the clock skew step (run drawn-skew). Setup still misses, see ``runs/trunk-drawn.rst``.
+     - Open. ECO stage slack; no sign-off run on a drawn layout
+   * - 65
+     - The drawn met4 below a gate can be long before met5 joins it to the driver: 17 to 21 drawn nets break met4's side-area antenna ratio of 400, the worst 1,170 on a 722 um run to a ``buf_12`` input, and the stage takes off the diodes that antenna repair hangs on drawn nets.
+     - serious
+     - None yet. The grid search must bound each gate's met4 before met5, for example by reaching every pin along met5, or give such a pin a drawn diode. A first try that reached every pin along met5 made the search run for over half an hour and was stopped.
+     - Open. The router's antenna check in the route stage; sign-off antenna check
+   * - 66
+     - Two junctions of one net 0.92 um apart on one met5 position shared a via, whose 1.18 um met4 pad then ended 0.03 um from the net's run in the next column but one: 14 and 15 met4 spacing faults on runs drawn-halo and drawn-widen, and the widening refused the routed design.
+     - moderate
+     - A met4 patch fills each such gap. The router left no met4 fault on run drawn-notch.
+     - Router rule check in the route stage; the widening's rule check
+   * - 67
+     - The drawn met5 had no blockage, and the router's antenna jumpers on met5 came 1.60 um from drawn runs: 58 boxes within the spacing, 97.17% measured on run drawn-noeco. The blockages then added touched the runs on the next position and read as shorts.
+     - serious
+     - Met5 runs get the band of blockages too, ending 10 nm short of the next position. Run drawn-notch reads 0 boxes within the spacing.
+     - ``make trunk-report``
+   * - 68
+     - The grid leaves 130 of about 437 long trunk nets to the router, the root, heads and branches among them, mostly where several trunk cells stand side by side at a unit gate, so the trunk report cannot reach 100% with this grid.
+     - moderate
+     - The trunk widening still runs on the nets that the router drew. The cells' places, a shared spine per channel, or rip-up of the nets drawn first are not tried.
+     - Open. ``make trunk-report``
+   * - 69
+     - The drawn form raises the second global route's over-capacity tracks by 36% (2,954 against 2,176 on part-widen) around the corrector strip and in the lanes, and adds about 11,000 blockages.
+     - moderate
+     - None. The router left no violation after routing in the drawn runs, and the form is not the release's.
+     - ``runs/trunk-drawn.rst``
+   * - 70
+     - Antenna repair hangs open-output gates on clock nets that the router drew as well, and one was the worst clock pin of run drawn-halo at 0.404 ns.
+     - minor
+     - None. The routed form has the same repair.
+     - Clock target script
 
 Rows 23 to 28 come from a review of the clock tree plan and its first three runs, and row 29 from run gate-copies. The same review worked the gate enables, the crossings, the idle ratio, the met4 tracks under the trunk and scan shift through the designed trees and found them sound: the enables' setup skew stays inside what the released tree carries, every crossing is bounded without clock latency, the designed trunk adds about 2.2 pF of ungated clock load (about 1 mW), and the shift paths' hold delay is repairable at the 50 ns shift period.
 
 The fixes of rows 30 to 36 stand in the clock tree stage of commits ``547b86c`` and ``0d229c6``. That tree was first routed and not kept, because its leaf nets below the staging unit's far taps broke sign-off's clock-pin slew at the typical corner (``runs/clock-tree-inverters.rst``). Row 38 found the cause, and the flow builds the inverter trunk from commit ``7dc0374`` on. The rows 30 to 36 come from a review of the inverter trunk plan against the requirements, the specification and the constraints, worked on the graded Liberty without a layout, and row 37 from reading the clock target script against the specification. The same review found sound: the duty cycle through the inverters (high and low phases of 4.63 to 4.99 ns at ss, against minimum pulse widths under 1 ns), the memories' half-cycle read (it gains 0.10 to 0.13 ns at ss), the gate enables (5.15 ns or more left for the enable's logic at ss, 0.8 ns of hold margin at ff), the gate load (0.344 ns at 0.07 pF), the delay buffer step (0.238 to 0.252 ns aged), hold at ff between units whose clocks part at the root, the port budgets (they follow the registers' mean arrival), the crossings (bounded without clock latency), scan shift hold (repairable at 50 ns), equivalence (the gates match the RTL's ten gate wrappers one to one), the met4 tracks under the trunk (1.4% of the east region's) and the idle ratio (the ungated trunk adds about 1.9 mW, 12.1% against 15% if all of it came on top of release 1.0's figure).
 
-Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``, and rows 47 to 50 from those of ``runs/clock-slew-repair.rst``. Rows 53 to 56 come from the runs of ``runs/trunk-widening.rst`` and a review of commit ``f320a74``, which ran the widening on one scratch database and no layout stage or sign-off. Rows 57 and 58 come from a review of commit ``dbc76a7``, which ran the widening on scratch copies of two final databases and no layout stage or sign-off. Rows 51 and 52 come from a review of commit ``f598558`` against its runs' logs and the clock scripts, which ran no layout, sign-off, equivalence or scan check. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.
+Rows 59 to 70 come from a review of the drawn trunk against the requirements, the specification and the plan, on the logs, reports and databases of runs drawn-route to drawn-widen, with scratch checks of its own. It ran no layout stage or sign-off, and did not check the idle ratio, the fast corner, shift mode, sign-off DRC or LVS on a drawn layout. Rows 61, 63, 64, 66 and 67 were then worked on in runs drawn-notch and drawn-skew. Rows 38, 40 and 46 come from the runs of ``runs/clock-tree-channels.rst``, and rows 47 to 50 from those of ``runs/clock-slew-repair.rst``. Rows 53 to 56 come from the runs of ``runs/trunk-widening.rst`` and a review of commit ``f320a74``, which ran the widening on one scratch database and no layout stage or sign-off. Rows 57 and 58 come from a review of commit ``dbc76a7``, which ran the widening on scratch copies of two final databases and no layout stage or sign-off. Rows 51 and 52 come from a review of commit ``f598558`` against its runs' logs and the clock scripts, which ran no layout, sign-off, equivalence or scan check. Rows 39 and 41 to 45 come from a review of commit ``7dc0374`` against the plan, the constraints and run skew-step's logs, which found no fault in the modes and corners that the skew step judges (its hold check takes in the fast corner and scan shift) or in the inversion counts. That review ran no layout stage, equivalence, DRC, LVS or scan check. Those were run afterwards in the whole sign-off and ``make targets`` on run skew-step.

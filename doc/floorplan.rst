@@ -355,6 +355,25 @@ The runs of the inverter trunk had pointed to the memories' places: each unit's 
 
 One such arrangement was then built and routed (``runs/memory-arrangement.rst``). In the split arrangement (``MEMORY_ARRANGEMENT=split``) the corrector strip stands between the two columns of gain banks, so that every bank's port 0 face lies on it, inside the same outline, with the table array and the south-east region unchanged. Placement gained timing (+0.488 against +0.296 ns), but the strip then reaches the depth table and staging through the band between the east column's middle rows, about 1,050 nets across some 940 tracks, where the second global route failed on two of the runs. The best routed run, mem-split-band, raised the trunk report from 98.02% to 98.60%, since the trunk nets' met3 jogs fell from 1,138 to 249 um, but missed the clock targets at the slow corner (clock slew 0.704 ns, skew 0.676 ns, insertion delay 4.801 ns) and ended the ECO stage at -0.104 ns of setup. The designed tree follows the geometry, and the clock pin, the lanes' placement and the splitter's spread all moved on the new arrangement. The release keeps the bank arrangement.
 
+Drawn trunk
+~~~~~~~~~~~
+
+Every form above leaves the trunk's geometry to the router, and what stays narrow is where the router chose. In the drawn form (layout setting ``TRUNK_DRAWN=1``) the route stage draws the trunk itself, on planned tracks, before the signals are routed (``flow/trunk_draw.tcl`` and ``flow/trunk_grid.py``). The clock tree stage is the same as in the routed form. The form was built and routed, and it is not the release's, because it missed the clock targets at the slow corner and met4's antenna rule, and left 137 of 440 long trunk nets to the router (``runs/trunk-drawn.rst``).
+
+Every trunk net whose pins lie more than 12 um apart (width plus height of their box) is drawn on a fixed grid:
+
+- Horizontal runs lie on met5, on the wide positions between the supply straps. A 27.2 um gap between a VDD and a VSS strap holds three runs of 3.2 um at 3.2 um spacing, so the core has 241 positions, each 3,065 um long. Two nets' runs on one position keep 3.2 um between their ends.
+- Vertical runs lie on met4, on columns 0.46 um apart. A run is 0.6 um wide and keeps 0.6 um from every other net's met4, and a further 0.3 um round the 1.18 um via pads.
+- Every pin gets a via stack from li1, or from its met1 shape, up to met4 at a point of the pin, with met1 and met3 patches for the layers' minimum area. Where the point's column is taken, a met3 jog of up to 3.2 um leads to a free column, so the jog stays within the trunk report's 5 um of pin access. The first stack point of every pin is reserved before any net is drawn, so that a net drawn early does not pass over a later net's pins.
+- A net's tree is found by a cheapest-path search on the grid, pin by pin, nearest pin first, with a cost for each change between met4 and met5. Where a met4 run meets a met5 run of its net, a via joins them. Vias of one net closer than the cut spacing share one, and a patch fills the gap between a via pad and the net's run in the next column but one.
+- Nets are drawn longest first. The search is run again with the nets that failed placed first, four times, and the pass that draws the most nets is kept.
+
+Nets whose pins lie within 12 um, such as the chains of delay buffers, whose pins stand about 1.7 um apart, are left to the router. Their wire lies within the report's pin access. A long net that finds no tree on the grid is left to the router as well, with its wide rule.
+
+The trunk is drawn after the clock skew step and before the signals' second global route, so the first global route and the repair on it price the trunk by its global routes. The drawn shapes are the net's special wiring through global and detailed routing, so that the router reads them as fixed metal and routes no wire of the net, and every cell on a drawn net is locked. Along every drawn run, routing blockages fill the band between the LEF spacing and the double spacing, because the router holds other metal only to the LEF spacing. Signals do not use met5, but the router's antenna repair hops onto it, so met5 runs get the band too. After detailed routing the stage checks that every drawn net still has exactly its drawn wires and patches, writes the shapes back as each net's own routed wiring with the trunk rule, and removes the blockages. Extraction, the trunk report and sign-off then read the drawn trunk as ordinary routed nets. The ECO stage extracts the design once, holds the drawn trunk as special wiring again through its repair rounds, whose extraction keeps the held nets' first parasitics, and writes it back after them. It checks the drawn shapes before it writes any result and fails where they changed.
+
+The ECO stage's clock slew repair and the trunk widening work only on the trunk nets that the router drew, since a relay or twin on a drawn net would need the net drawn again. Antenna repair may hang diodes and open-output gates on a drawn net, which the router cannot reach from fixed wire, so the stage takes them off again. The drawn form does not yet meet the antenna rule on long met4 runs below a gate, nor does it repair clock slew on the drawn wire. Both are open in the design review (rows 59 to 69).
+
 Scan
 ----
 

@@ -236,7 +236,8 @@ Known weaknesses
 * The ECO stage's clock slew repair judges slew with the layout tool's extraction, which reads the designed clock nets 6% higher than the clock target script at the median but as low as 0.85 times on some, and it has no check on insertion delay or skew. With a route that differed only by the wide rule on two delay buffer nets, a relay made its tap the latest at 4.520 ns (run slew-wide-pads, design review rows 48 and 49). The insertion delay of release 1.3 is 0.089 ns and its skew 0.042 ns inside their limits. The clock target script judges each routed result.
 * Until commit ``c3683fe`` the clock target and idle power scripts extracted the layout without bringing the extraction to the timer, so their figures before that commit, the 3.27 ns insertion delay of run eco-margin among them, were taken without wire load.
 * The hand-off SPEF comes from the layout tool's own extraction, which reads 6 to 23% more capacitance on the wide trunk wires than the open extractor that sign-off and the target scripts run. On release 1.0 the views' core_clk arrivals were therefore 0.46 ns later on average than sign-off's, and on run part-widen the views' latest register arrival is 0.29 ns after the clock target script's (see Clocks).
-* The trunk report reads double spacing from the rule recorded on each wire path, and on run part-widen, as on run trunk-widen, 67 boxes of the router's own wide trunk wire lie inside their rule's spacing to another net. The ECO stage's trunk widening counts them before and after and adds none. It runs after the timing repair rounds, so its wider wire is timed but repaired only if rounds are left (design review rows 53 and 55).
+* The trunk report measures double spacing from the layout's shapes since release 1.5, and on run part-widen 29 boxes of the router's wide trunk wire lie within the spacing of another trunk net's wire. The ECO stage's trunk widening counts 67 boxes inside their rule's spacing before and after, by its own measure, and adds none. It runs after the timing repair rounds, so its wider wire is timed but repaired only if rounds are left (design review rows 53 and 55).
+* In the drawn form of the trunk (``TRUNK_DRAWN=1``, not the release's), the final DEF holds the drawn trunk as ordinary routed wire. A later metal-only ECO on such a layout must hold those nets as special wiring while it routes, as the ECO stage does, or the router routes them again (design review row 61).
 * Narrow pieces shorter than the wide piece's overhang beside them count as narrow in the trunk report although they lie inside wide metal (design review row 58).
 * The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22).
 * The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers. Layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.

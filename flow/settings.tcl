@@ -160,9 +160,9 @@ setting HOLD_MARGIN 0.1
 
 # Routing
 # Drawn trunk. With 1, the route stage draws every trunk net whose pins lie more than TRUNK_DRAW_SHORT um apart
-# (width plus height) as fixed wire on wide met5 positions and met4 columns before signal routing
-# (flow/trunk_draw.tcl), and the route stage's clock skew step and the ECO stage's clock slew repair and trunk
-# widening, which change or route trunk nets after that, are left out.
+# (width plus height) as fixed wire on wide met5 positions and met4 columns after the clock skew step and before the
+# signals' second global route (flow/trunk_draw.tcl), searching TRUNK_DRAW_PASSES times. The ECO stage's clock slew
+# repair and trunk widening then work only on the trunk nets that the router drew.
 setting TRUNK_DRAWN 0
 setting TRUNK_DRAW_SHORT 12.0
 setting TRUNK_DRAW_PASSES 4

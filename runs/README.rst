@@ -756,8 +756,128 @@ Each run below is named by the working state it used. Runs up to route-final use
      - not routed
      - 6.890
      - not read
+   * - drawn-comb
+     - 2026-12-26
+     - tree stage (trunk drawn only)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 6.890
+     - not read
+   * - drawn-grid
+     - 2026-12-26
+     - tree stage (trunk drawn only)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 6.890
+     - not read
+   * - drawn-route
+     - 2026-12-26
+     - ECO (repair rounds routed the drawn trunk again)
+     - -0.051
+     - -0.159
+     - +0.101
+     - not read
+     - 114 (router)
+     - 6.890
+     - not read
+   * - drawn-halo
+     - 2026-12-26
+     - ECO (no repair rounds, drawn shape check failed)
+     - -0.730
+     - -52.174
+     - -0.013
+     - 2,954 (second global route, over capacity, all with free tracks)
+     - 14 (router)
+     - 6.890
+     - not read
+   * - drawn-noeco
+     - 2026-12-26
+     - ECO (no repair rounds)
+     - -0.735
+     - -52.705
+     - -0.014
+     - 2,954 (as drawn-halo)
+     - 14 (router)
+     - 6.890
+     - not read
+   * - drawn-held
+     - 2026-12-26
+     - ECO (stopped by hand after round 2)
+     - -0.154
+     - not read
+     - +0.140
+     - 2,954 (as drawn-halo)
+     - 14 (router)
+     - 6.890
+     - not read
+   * - drawn-widen
+     - 2026-12-26
+     - ECO (stopped: widening refused 15 router faults)
+     - -0.349
+     - not read
+     - +0.104
+     - 2,597
+     - 15 (router)
+     - 6.890
+     - not read
+   * - drawn-notch
+     - 2026-12-26
+     - ECO
+     - -0.412
+     - -24.995
+     - +0.140
+     - 2,774
+     - 0 after the blockages (423 blockage faults in the router)
+     - 6.890
+     - not read
+   * - drawn-skew
+     - 2026-12-26
+     - ECO
+     - -0.112
+     - -0.292
+     - +0.138
+     - 2,545
+     - 0 after the blockages (444 blockage faults in the router)
+     - 6.890
+     - not read
+   * - drawn-skew-2
+     - 2026-12-26
+     - ECO
+     - -0.028
+     - -0.029
+     - +0.131
+     - 2,515
+     - 0 after the blockages (447 blockage faults in the router)
+     - 6.890
+     - not read
+   * - drawn-slew
+     - 2026-12-26
+     - ECO
+     - -0.044
+     - -0.066
+     - +0.128
+     - 2,545 (as drawn-skew)
+     - 0 after the blockages
+     - 6.890
+     - not read
+   * - drawn-final
+     - 2026-12-26
+     - ECO
+     - +0.008
+     - 0.000
+     - +0.131
+     - 2,545
+     - 0 after the blockages (4 blockage faults in the router)
+     - 6.890
+     - not read
 
-The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout of release 1.0. Runs designed-trunk, root-east, own-leaves and gates-centred tried other clock trees on trunk-met5's placement flow and stopped at the tree stage, gate-copies went on to the ECO, and trunk-first routed trunk-met5's tree with the trunk nets first. None was kept. Runs inverter-trunk to wires built an inverter trunk on trunk-met5's placement (commits ``547b86c`` and ``0d229c6``). None was kept, because sign-off's clock check failed on the slew at the typical corner. Runs settled-channels to short-reach found the cause and built the inverter trunk again on the same placement, and run skew-step (commit ``7dc0374``) is the layout of release 1.1. Runs slew-relays-all to slew-wide-pads repaired the clock slew of skew-step's routed design in the ECO stage, and run slew-repair (commit ``f598558``, whose repair commit ``aeb1eed`` hardened with the same final DEF) is the layout of release 1.2. Runs lower-rule to route-widen drew more of the trunk at double width from run slew-repair's tree stage, and run trunk-widen (commit ``144fbdb``) is the layout of release 1.3. Runs trunk-tracks and off-track changed the met5 tracks and the router's use of them from run trunk-widen's tree stage, and runs part-widen-first and part-widen widened the free stretches of refused trunk paths in the ECO stage, from run trunk-widen's routed design. Run part-widen (commit ``811599c``) is the layout of release 1.4. Runs widen-drawn and widen-rely ran the ECO stage from part-widen's routed design with the two fixes of design review row 58, and the second gave part-widen's final DEF. Runs eco-stages to route-fresh counted where part-widen's narrow trunk wire arises and tried to route the clock slew repair's new nets with the rest, from part-widen's tree stage or routed design. None was kept. Runs mem-split to mem-split-repro built a new memory arrangement, with the corrector strip between the two columns of gain banks, from the floorplan on. None was kept. For runs that stopped at the route stage the slacks are those of its global route. Their overflow was not read, and the router left no violation in any of them except run met5-wide-pitch, and the ECO stage's routing 2 in run mem-split-pin.
+The runs after scan-tail, from both-modes to eco-margin, are recorded in their own table, and the table above gives the last of the later runs, trunk-met5, whose overflow is that of the route stage's global route. Run both-modes used the RTL of commit ``3b511e5`` (86,810 cells) and the earlier outline (6.760 mm2). The runs from unit-resets on use the RTL frozen at commit ``14ff2c9`` (86,422 cells) and the outline for the placed cells (3105.4 x 2218.7 um, 6.890 mm2). Their figures, and sign-off's for each, are in ``route-signoff.rst``. The runs after eco-margin, which moved the clock trunks to met4 and met5, are recorded in ``trunk-clock.rst``, and run trunk-met5 is the layout of release 1.0. Runs designed-trunk, root-east, own-leaves and gates-centred tried other clock trees on trunk-met5's placement flow and stopped at the tree stage, gate-copies went on to the ECO, and trunk-first routed trunk-met5's tree with the trunk nets first. None was kept. Runs inverter-trunk to wires built an inverter trunk on trunk-met5's placement (commits ``547b86c`` and ``0d229c6``). None was kept, because sign-off's clock check failed on the slew at the typical corner. Runs settled-channels to short-reach found the cause and built the inverter trunk again on the same placement, and run skew-step (commit ``7dc0374``) is the layout of release 1.1. Runs slew-relays-all to slew-wide-pads repaired the clock slew of skew-step's routed design in the ECO stage, and run slew-repair (commit ``f598558``, whose repair commit ``aeb1eed`` hardened with the same final DEF) is the layout of release 1.2. Runs lower-rule to route-widen drew more of the trunk at double width from run slew-repair's tree stage, and run trunk-widen (commit ``144fbdb``) is the layout of release 1.3. Runs trunk-tracks and off-track changed the met5 tracks and the router's use of them from run trunk-widen's tree stage, and runs part-widen-first and part-widen widened the free stretches of refused trunk paths in the ECO stage, from run trunk-widen's routed design. Run part-widen (commit ``811599c``) is the layout of release 1.4. Runs widen-drawn and widen-rely ran the ECO stage from part-widen's routed design with the two fixes of design review row 58, and the second gave part-widen's final DEF. Runs eco-stages to route-fresh counted where part-widen's narrow trunk wire arises and tried to route the clock slew repair's new nets with the rest, from part-widen's tree stage or routed design. None was kept. Runs mem-split to mem-split-repro built a new memory arrangement, with the corrector strip between the two columns of gain banks, from the floorplan on. None was kept. Runs drawn-comb to drawn-final drew the trunk on planned met5 positions and met4 columns before the signal route, from part-widen's tree stage (``TRUNK_DRAWN=1``). None was kept, and their overflow is the second global route's tracks over capacity, where the release read 2,176. For runs that stopped at the route stage the slacks are those of its global route. Their overflow was not read, and the router left no violation in any of them except run met5-wide-pitch, and the ECO stage's routing 2 in run mem-split-pin.
 
 The records:
 
@@ -769,7 +889,7 @@ The records:
 - ``views-first.rst``: the hand-off views of every corner and their check, with the check's failures on bad inputs.
 - ``views-graded.rst``: run views-graded, the hand-off views of run eco-margin with the grade in the timing models, the stand-alone SDCs and the abstract check, with each check's failure on a bad input.
 - ``trunk-clock.rst``: runs trunk-probes to trunk-met5, which moved the clock trunks to met4 and met5, the attempts on the clock tree, the whole sign-off runs on trunk-met5, the classes of narrow trunk wire and run trunk-first.
-- ``release.rst``: runs release-1.0 and release-1.0b, ``make signoff`` from a clean checkout, which reproduced run trunk-met5, run release-1.1, which reproduced run skew-step, run release-1.2, which reproduced run slew-repair, run release-1.3, which reproduced run trunk-widen, and run release-1.4, which reproduced run part-widen.
+- ``release.rst``: the release history, the rebuild rehearsals and the commits after each release, and runs release-1.0 and release-1.0b, ``make signoff`` from a clean checkout, which reproduced run trunk-met5, run release-1.1, which reproduced run skew-step, run release-1.2, which reproduced run slew-repair, run release-1.3, which reproduced run trunk-widen, and run release-1.4, which reproduced run part-widen.
 - ``views-final.rst``: the hand-off views of run trunk-met5, the final layout, with each check's result and main figures beside those of run views-graded.
 - ``clock-tree-plan.rst``: runs designed-trunk, root-east, own-leaves, gates-centred and gate-copies, the designed clock trees against the plan, with ``clock-tree-stages.txt``.
 - ``clock-wire.rst``: the clock wire of the tree stage measured against sign-off's extraction of trunk-met5.
@@ -778,6 +898,7 @@ The records:
 - ``clock-slew-repair.rst``: runs slew-relays-all, slew-aim, slew-repair and slew-wide-pads, the clock slew repair of the routed design, with the measurements of the clock slew estimates and the partial sign-off of run slew-repair.
 - ``trunk-widening.rst``: runs lower-rule to part-widen and eco-stages to route-fresh, the trunk rule below the clock layers, the met5 tracks, the widening of tapered trunk wire in the ECO stage, whole and in stretches, with the classes of narrow trunk wire before and after, and the clock slew repair's new nets.
 - ``memory-arrangement.rst``: runs mem-split to mem-split-repro, the split memory arrangement, with the stages of the latest clock sink against part-widen.
+- ``trunk-drawn.rst``: runs drawn-comb to drawn-final, the trunk drawn on planned tracks before the signal route, with the figures against part-widen.
 - ``route-signoff.rst``: runs both-modes to eco-margin, which closed the routed design for sign-off, and the whole sign-off runs on runs final and eco-margin.
 
 Report excerpts are kept beside them as text files. ``signoff.csv`` holds the figures of the last whole sign-off run, run whole8 on run part-widen, and is written by ``make signoff SIGNOFF_FLAGS=--record``; the sign-off command's record check compares later runs with it. ``eru-layout.png`` is drawn by ``scripts/unit_picture.py`` from the final DEF (``make readme-picture``), with the cells coloured by unit and the clock trunk over them.

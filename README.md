@@ -4,18 +4,18 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Routed layout, cells coloured by unit, memories in grey and the clock trunk in white](runs/eru-layout.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is built from commit `b3aaeb0`, and its layout is run part-widen, the flow of commit `811599c`. The whole sign-off run on it (run whole8, [runs/whole-signoff.txt](runs/whole-signoff.txt)) gives SIGNOFF PASS with 29 checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included. The release is not signed off, because the project's trunk report misses while every other target script passes. To rebuild the release, run `make signoff` in a clean checkout of commit `b3aaeb0`. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test.
+Release 1.5 is built from the commit that first carries this section, which run release-1.5 rebuilds from a clean checkout (`runs/release.rst`). Its layout is still run part-widen, the flow of commit `811599c`, whose whole sign-off run (run whole8, [runs/whole-signoff.txt](runs/whole-signoff.txt)) gives SIGNOFF PASS with 29 checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included. Since release 1.4 the trunk report measures double spacing from the layout's shapes, and the flow can draw the clock trunk itself on planned tracks (`TRUNK_DRAWN=1`, not the default, [runs/trunk-drawn.rst](runs/trunk-drawn.rst)). The release is not signed off, because the trunk report misses while every other target script passes. To rebuild it, run `make signoff` in a clean checkout of that commit. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
 
 ## Open items
 
-- Clock trunk wire on met4/met5 at double width and spacing reads 98.02% outside pin access (96.12% of all trunk wire) against 100%. Of the 2.56 mm drawn narrow, 1.14 mm lies on met3 jogs, 0.82 mm on met4 and met5 beside or in line with other wire, and 0.60 mm on the way down to pins ([signoff/pending](signoff/pending), `trunk_report`).
+- Clock trunk wire on met4/met5 at double width and double spacing reads 98.00% outside pin access (96.10% of all trunk wire) against 100%, with the spacing measured. Three kinds of attempt missed it: the router's trunk with its rules, settings and widening (98.02% by the recorded rule), a new memory arrangement, and a trunk drawn on planned tracks, whose best routed run read 98.68% but whose runs missed the clock targets or setup, and the antenna rule ([signoff/pending](signoff/pending), `trunk_report`).
 - The hand-off timing models' late clock-to-output arcs are up to 1.7% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([signoff/pending](signoff/pending), `timing_models`).
 
 ## Targets
 
-Every figure below is from run part-widen, the layout of the flow of commit `811599c`. The sign-off figures come from its whole sign-off run whole8 and the others from `make targets` and `make views` on it in the same `make signoff`, and run release-1.4 reproduced all of them from a clean checkout of commit `b3aaeb0`. Rows marked open are listed in `signoff/pending`.
+Every figure below is from run part-widen, the layout of the flow of commit `811599c`. The sign-off figures come from its whole sign-off run whole8 and the others from `make targets` and `make views` on it, and run release-1.4 reproduced all of them from a clean checkout of commit `b3aaeb0`. Rows marked open are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -29,7 +29,7 @@ Every figure below is from run part-widen, the layout of the flow of commit `811
 | Clock slew, every tree pin, every corner and mode | 0.40 ns | 0.372 ns at the slow corner, 0.225 ns at the typical one, 0.166 ns at the fast one | `make clock-targets` on part-widen | met |
 | core_clk skew over every sink | 0.6 ns | 0.559 ns at the slow corner, 0.265 ns at the typical one, 0.167 ns at the fast one | `make clock-targets` on part-widen | met |
 | core_clk insertion delay | 4.5 ns | 4.411 ns at the slow corner (mean 4.211), 2.287 ns at the typical one, 1.531 ns at the fast one | `make clock-targets` on part-widen | met |
-| Trunk wire on met4/met5 at double width and spacing | 100% | 98.02% outside pin access, 96.12% of all trunk wire | `make trunk-report` on part-widen | open |
+| Trunk wire on met4/met5 at double width and spacing | 100% | 98.00% outside pin access, 96.10% of all trunk wire, spacing measured (98.02% by the recorded rule) | `make trunk-report` on part-widen | open |
 | Idle power ratio | 15% | 10.74% | `make idle-ratio` on part-widen (final netlist, extracted wires) | met |
 | Static IR drop | 3% | 0.51% (9.2 mV) | whole sign-off on part-widen | met |
 | Outline | 7 mm2, 1.4:1 | 6.890 mm2, 3105.44 x 2218.72 um, 1.400 | floorplan check on part-widen | met |
