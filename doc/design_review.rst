@@ -353,7 +353,7 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
    * - 65
      - The drawn met4 below a gate can be long before met5 joins it to the driver: 17 to 21 drawn nets break met4's side-area antenna ratio of 400, the worst 1,170 on a 722 um run to a ``buf_12`` input, and the stage takes off the diodes that antenna repair hangs on drawn nets.
      - serious
-     - None yet. The grid search must bound each gate's met4 before met5, for example by reaching every pin along met5, or give such a pin a drawn diode. A first try that reached every pin along met5 made the search run for over half an hour and was stopped.
+     - None yet. The grid search must bound each gate's met4 before met5, for example by reaching every pin along met5, or give such a pin a drawn diode. A search that reached every pin along met5 did not end within 35 minutes, and with each search cut off after 300,000 steps it drew 163 to 174 of 440 long nets, against 303.
      - Open. The router's antenna check in the route stage; sign-off antenna check
    * - 66
      - Two junctions of one net 0.92 um apart on one met5 position shared a via, whose 1.18 um met4 pad then ended 0.03 um from the net's run in the next column but one: 14 and 15 met4 spacing faults on runs drawn-halo and drawn-widen, and the widening refused the routed design.

@@ -54,6 +54,12 @@ What was tried
 Figures
 -------
 
+.. image:: trunk-drawn.png
+   :width: 100%
+
+The picture shows run drawn-final's final layout, with the cells coloured by unit and the trunk in white, drawn by ``scripts/unit_picture.py`` from its final DEF. The long straight met5 runs and met4 columns are the drawn nets, and the trunk nets that the router drew lie among them.
+
+
 .. list-table::
    :header-rows: 1
 
@@ -93,7 +99,7 @@ Figures
 Cause
 -----
 
-The drawn nets themselves are wide and spaced everywhere outside pin access, and the report's narrow wire lies on the nets left to the router: about 137 long nets that find no tree on the grid, among them the root, the heads, some branches and most unit drivers. They fail where several trunk cells stand side by side at a unit gate, so that the stacks of their pins take every free column there, and where a net's pins lie on both sides of memories. Without the ECO stage's clock slew repair, the free tap's unit drivers, which the router drew over 850 to 1,120 um, miss the slew limit. With it, their relays make the tap later and the skew and insertion delay miss, and the repair's nets are routed narrow after the rest. The drawn met4 under a gate also breaks met4's side-area antenna ratio on 17 to 24 nets, since a long column can join a gate before met5 joins the driver. A search that reached every pin along met5, which bounds that met4 to the pin's own drop, ran for 35 minutes without ending and was stopped.
+The drawn nets themselves are wide and spaced everywhere outside pin access, and the report's narrow wire lies on the nets left to the router: about 137 long nets that find no tree on the grid, among them the root, the heads, some branches and most unit drivers. They fail where several trunk cells stand side by side at a unit gate, so that the stacks of their pins take every free column there, and where a net's pins lie on both sides of memories. Without the ECO stage's clock slew repair, the free tap's unit drivers, which the router drew over 850 to 1,120 um, miss the slew limit. With it, their relays make the tap later and the skew and insertion delay miss, and the repair's nets are routed narrow after the rest. The drawn met4 under a gate also breaks met4's side-area antenna ratio on 17 to 24 nets, since a long column can join a gate before met5 joins the driver. A search that reaches every pin along met5 bounds that met4 to the pin's own drop. Its first try ran for 35 minutes without ending and was stopped, and a second, with every search cut off after 300,000 steps, drew only 163 to 174 of the 440 long nets in passes of about 8 minutes on drawn-final's plan (search alone, not routed), so it was not kept.
 
 So the drawn form gave the best routed trunk figure so far, 98.68% with double spacing measured (run drawn-skew), but none of its runs met the clock targets, setup and the antenna rule together, and none is the release's. What it would take is in the design review (rows 59 to 70): the trunk cells placed with room for their stacks, or a shared spine per channel, so that every long net is drawn; the slew relays and twins and the skew step's delay buffers made at the tree stage on the drawn wire; and a bound on each gate's met4 before met5.
 
