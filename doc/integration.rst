@@ -226,6 +226,8 @@ The testbench, the latency bench and the reset X bench take their packet source,
 * the scan shift bench against itself and against the X bench's opening lines
 * the search for a cell's output pin in the clock cells and the scan stitch, and the argument and report set-up of the abstract and views checks, which are alike in shape only
 * the pin boxes of a net in the trunk widening and in the trunk report, because the report, a check, takes no code from the flow that it judges
+* the choice of trunk nets in the drawn trunk stage and in the trunk report, for the same reason
+* the lookup of a via's definition for special and for routed wiring in the trunk report, which reads the two kinds of wiring in separate procedures
 
 Known weaknesses
 ----------------
