@@ -215,7 +215,7 @@ Five mutants survive the sign-off's mutant check, four of the draw over all modu
 Repeated code
 -------------
 
-The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from ``tb/eru_bench_pkg.sv``, and the layout stages and the floorplan check take their geometry procedures from ``flow/geometry.tcl``. A scan of the tree for runs of six or more repeated lines still finds 80 pairs, one of them added with the frozen RTL. The register that holds a unit's clock gate open after reset (``eru_gate_reset``) has the shape of the unit reset register (``eru_reset_stage``) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of the pairs lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL the scan pairs:
+The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from ``tb/eru_bench_pkg.sv``, and the layout stages and the floorplan check take their geometry procedures from ``flow/geometry.tcl``. A scan of the tree for runs of six or more repeated lines finds 82 pairs (at commit 4093372), one of them added with the frozen RTL. The register that holds a unit's clock gate open after reset (``eru_gate_reset``) has the shape of the unit reset register (``eru_reset_stage``) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of the pairs lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL the scan pairs:
 
 * the port declarations of the latency and X benches, because every bench declares the ports itself and keeps the design at its top as ``dut`` with its own start values on the resets and ``out_ready``
 * declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
