@@ -48,7 +48,7 @@ Every figure below is from run part-widen, the layout of the flow of commit `811
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-test, bench, coverage and mutants, latency bench, clock gate and staging write checks, spacing cases of the trunk widening, reset X bench, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
+| `make ci` | The test command: model self-test, bench, coverage and mutants, latency bench, clock gate and staging write checks, spacing cases of the trunk widening and of the trunk report, reset X bench, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
 | `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views, the whole sign-off and the project's target scripts |
 | `make synth`, `make place`, `make route` | One stage and the stages before it; a stage reruns only when the content of its inputs changes |
 | `make views` | The abstract, netlist, timing models, parasitics and stand-alone SDCs of the final layout, and their checks against it |
