@@ -889,7 +889,7 @@ The records:
 - ``views-first.rst``: the hand-off views of every corner and their check, with the check's failures on bad inputs.
 - ``views-graded.rst``: run views-graded, the hand-off views of run eco-margin with the grade in the timing models, the stand-alone SDCs and the abstract check, with each check's failure on a bad input.
 - ``trunk-clock.rst``: runs trunk-probes to trunk-met5, which moved the clock trunks to met4 and met5, the attempts on the clock tree, the whole sign-off runs on trunk-met5, the classes of narrow trunk wire and run trunk-first.
-- ``release.rst``: the release history, the rebuild rehearsals and the commits after each release, and runs release-1.0 and release-1.0b, ``make signoff`` from a clean checkout, which reproduced run trunk-met5, run release-1.1, which reproduced run skew-step, run release-1.2, which reproduced run slew-repair, run release-1.3, which reproduced run trunk-widen, and run release-1.4, which reproduced run part-widen.
+- ``release.rst``: the release history, the rebuild rehearsals and the commits after each release, and runs release-1.0 and release-1.0b, ``make signoff`` from a clean checkout, which reproduced run trunk-met5, run release-1.1, which reproduced run skew-step, run release-1.2, which reproduced run slew-repair, run release-1.3, which reproduced run trunk-widen, run release-1.4, which reproduced run part-widen, and run release-1.5, which reproduced it again with the measured trunk report.
 - ``views-final.rst``: the hand-off views of run trunk-met5, the final layout, with each check's result and main figures beside those of run views-graded.
 - ``clock-tree-plan.rst``: runs designed-trunk, root-east, own-leaves, gates-centred and gate-copies, the designed clock trees against the plan, with ``clock-tree-stages.txt``.
 - ``clock-wire.rst``: the clock wire of the tree stage measured against sign-off's extraction of trunk-met5.

@@ -13,6 +13,10 @@ Release history
      - Layout run
      - Build commit
      - Trunk report
+   * - 1.5
+     - part-widen, the flow of commit ``811599c``; the trunk report measures double spacing
+     - ``46e78fa``
+     - 98.00% with spacing measured (98.02% by the recorded rule)
    * - 1.4
      - part-widen, the flow of commit ``811599c``
      - ``b3aaeb0``
@@ -36,6 +40,8 @@ Release history
 
 Every earlier release stays buildable from its build commit.
 
+Release 1.5 keeps release 1.4's layout, run part-widen. Its trunk report measures double spacing from the layout's shapes in place of reading the rule recorded on each wire path, and shows the measure failing on hand-drawn cases (``make trunk-check``). Its flow can draw the clock trunk on planned met5 positions and met4 columns before the signal route (``TRUNK_DRAWN=1``, not the default), which was built, routed and judged in runs drawn-comb to drawn-final (``trunk-drawn.rst``) and not kept. README became the short page, and the release history, the rebuild rehearsals and the commits after each release moved here.
+
 Release 1.4 is the layout of run part-widen, the flow of commit ``811599c``. Commit ``4c9a1c8`` after it corrects one count in the widening's log and gives the same final DEF. Its clock tree stage builds the ``core_clk`` trunk of clock inverters by design. Its route stage moves taps by a delay buffer where setup paths between them miss, and draws the trunks with their double-width rule on met4 and met5 only. Its ECO stage repairs the clock slew of the routed trunk and gives tapered trunk wire its wide rule back, whole or on the stretches where the rules allow. The specification's die-area goal of 6,890,102 um2 holds the outline fixed at RTL freeze (3105.44 x 2218.72 um). With that goal, the whole sign-off run on part-widen gives SIGNOFF PASS, and 29 checks pass in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included (``whole-signoff.txt``, run whole8 with ``--record`` at commit ``811599c``). Every target script passes except the trunk report, so the design is not signed off, and ``signoff/pending`` gives each open item with its figure and cause.
 
 The clock targets are met at every corner and mode. The ECO stage's clock slew repair moves the first delay buffer on long driver nets to the middle of their routed wire, and gives taps and drivers with heavy wire a twin that takes part of their loads. No tree pin is over 0.40 ns (worst 0.372 ns), with the insertion delay at 4.411 ns and the skew at 0.559 ns (``clock-slew-repair.rst``, ``trunk-widening.rst``).
@@ -45,7 +51,7 @@ The unit clock gates stand beside their units and not at the clock root, which t
 Rebuild rehearsals
 ------------------
 
-To rebuild a release, run ``make signoff`` in a clean checkout of its build commit (71 minutes on 8 threads for release 1.4 at commit ``b3aaeb0``). It rebuilds synthesis, the layout, the GDS and the hand-off views into ``build/eru``, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.4 did so with an empty home folder. It reproduced the final DEF of run part-widen (sha256 ``20a39aaf...``) and every figure of the README's targets, and gave SIGNOFF PASS, the record check included, before the trunk report missed.
+To rebuild a release, run ``make signoff`` in a clean checkout of its build commit (68 minutes on 8 threads for release 1.5 at commit ``46e78fa``, 71 for release 1.4 at commit ``b3aaeb0``). It rebuilds synthesis, the layout, the GDS and the hand-off views into ``build/eru``, runs the sign-off command and then the target scripts, and fails where either misses. Run release-1.4 did so with an empty home folder. It reproduced the final DEF of run part-widen (sha256 ``20a39aaf...``) and every figure of the README's targets, and gave SIGNOFF PASS, the record check included, before the trunk report missed.
 
 The layout stages repeat exactly at a fixed thread count. The route stage gave the same routed design at 3 and 8 threads, and the ECO stage of commit ``f320a74`` the same final DEF at 4 and 8. The widening of commit ``811599c``, run on release 1.3's final design in a scratch session, gave the same final DEF as run part-widen (sha256 ``20a39aaf...``).
 
@@ -216,6 +222,33 @@ A CI rehearsal of ``.ci/run`` from another clean clone, of commit ``787d159`` (d
 
 A second rehearsal, from a clean clone of commit ``3e8ac2d`` (which shares the trunk widening's via lookup), passed in 21 minutes 53 seconds with the same final DEF.
 
+Run release-1.5: make signoff with the measured trunk report
+-------------------------------------------------------------
+
+A clean clone of commit ``46e78fa``, with an empty build folder and an empty home folder, ran ``make signoff`` at 8 threads in 68 minutes. It rebuilt the grade, synthesis, the layout with the drawn trunk off, the GDS and the hand-off views. The final DEF is run part-widen's (sha256 ``20a39aaf...``), so the drawn trunk's code leaves the default layout as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks; record passes against ``runs/signoff.csv`` (21 of 21 items), so its figures are run whole8's: setup +0.179 ns, hold +0.144 ns, IR drop 0.51%, DRC 0, LVS clean
+   * - Hand-off views and their checks
+     - pass
+   * - Latency, scan shift, routed equivalence
+     - 22 cycles, 16 of 16 chains with 96 of 96 bits, proved equivalent
+   * - Clock targets, slow corner, both modes
+     - pass: slew 0.372 ns, skew 0.559 ns, insertion 4.411 ns
+   * - Clock targets, typical and fast corners, both modes
+     - pass: slew 0.225 and 0.166 ns, skew 0.265 and 0.167 ns, insertion 2.287 and 1.531 ns
+   * - Trunk report
+     - miss: 98.00% outside pin access at double width and measured double spacing (29 boxes within the spacing, 25.1 um), 98.02% at double width, 96.10% of all trunk wire
+   * - Idle ratio
+     - pass: 10.74%
+
+``make signoff`` then stopped on the trunk report, as ``signoff/pending`` lists it.
+
 Run release-1.4: make signoff with the widening of free stretches
 -----------------------------------------------------------------
 
@@ -248,6 +281,11 @@ A clean clone of commit ``b3aaeb0``, with an empty build folder and an empty hom
      - pass: 10.74%
 
 A CI rehearsal of ``.ci/run`` from another clean clone of commit ``b3aaeb0``, with an empty home folder, passed in 20 minutes. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns.
+
+Commits after release 1.5
+-------------------------
+
+The commits after release 1.5 change documents only: the picture and the antenna-bounded search of the drawn trunk's record, the repeated-code list and its count, the tools page and README's description of ``make ci``.
 
 Commits after release 1.4
 -------------------------

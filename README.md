@@ -6,7 +6,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ## Release 1.5
 
-Release 1.5 is built from the commit that first carries this section, which run release-1.5 rebuilds from a clean checkout (`runs/release.rst`). Its layout is still run part-widen, the flow of commit `811599c`, whose whole sign-off run (run whole8, [runs/whole-signoff.txt](runs/whole-signoff.txt)) gives SIGNOFF PASS with 29 checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included. Since release 1.4 the trunk report measures double spacing from the layout's shapes, and the flow can draw the clock trunk itself on planned tracks (`TRUNK_DRAWN=1`, not the default, [runs/trunk-drawn.rst](runs/trunk-drawn.rst)). The release is not signed off, because the trunk report misses while every other target script passes. To rebuild it, run `make signoff` in a clean checkout of that commit. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
+Release 1.5 is built from commit `46e78fa`, which run release-1.5 rebuilt from a clean checkout in 68 minutes (`runs/release.rst`). Its layout is still run part-widen, the flow of commit `811599c`, whose whole sign-off run (run whole8, [runs/whole-signoff.txt](runs/whole-signoff.txt)) gives SIGNOFF PASS with 29 checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included. Since release 1.4 the trunk report measures double spacing from the layout's shapes, and the flow can draw the clock trunk itself on planned tracks (`TRUNK_DRAWN=1`, not the default, [runs/trunk-drawn.rst](runs/trunk-drawn.rst)). The release is not signed off, because the trunk report misses while every other target script passes. To rebuild it, run `make signoff` in a clean checkout of commit `46e78fa`. The commits after it change documents only. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
 
 ## Open items
 
@@ -15,7 +15,7 @@ Release 1.5 is built from the commit that first carries this section, which run 
 
 ## Targets
 
-Every figure below is from run part-widen, the layout of the flow of commit `811599c`. The sign-off figures come from its whole sign-off run whole8 and the others from `make targets` and `make views` on it, and run release-1.4 reproduced all of them from a clean checkout of commit `b3aaeb0`. Rows marked open are listed in `signoff/pending`.
+Every figure below is from run part-widen, the layout of the flow of commit `811599c`. The sign-off figures come from its whole sign-off run whole8 and the others from `make targets` and `make views` on it, and run release-1.5 reproduced all of them from a clean checkout of commit `46e78fa`, with the trunk report's measured spacing. Rows marked open are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -36,7 +36,7 @@ Every figure below is from run part-widen, the layout of the flow of commit `811
 | Die area goal | 6,890,102 um2 | 6,890,101.8 um2 | sign-off goals check on part-widen (whole8) | met |
 | Open-region utilisation | 55% | 55.4% placed | floorplan check on the placement of trunk-met5, which part-widen shares | met |
 | DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on part-widen | met |
-| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on part-widen in run release-1.4 (the project build found the netlist unchanged from trunk-widen's) | met |
+| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on part-widen in run release-1.5 | met |
 | Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on part-widen | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on part-widen | met |
 | Unit clock gates closed when idle and open in a core reset, staging port 0 written once per entry | specification, Clock gating and Staging | every run passes, 10 gates and 5 staging macros checked in each | `make gate-check` (commit ff40f76) | met |
