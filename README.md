@@ -66,6 +66,6 @@ The project needs the installed sign-off command `signoff`. Its configuration is
 - [Interface](doc/interface.rst): ports, formats, registers, order and outcome
 - [Floorplan](doc/floorplan.rst) and [constraints](doc/constraints.rst)
 - [Integration notes](doc/integration.rst): hand-off views and their use at the chip level, verification notes, repeated code and known weaknesses
-- [Release record](runs/release.rst): release history, rebuild rehearsals and the commits after release 1.4
+- [Release record](runs/release.rst): release history, rebuild rehearsals and the commits after each release
 - [Design review](doc/design_review.rst)
 - [Runs](runs/README.rst): every run that decided something
