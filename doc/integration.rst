@@ -215,7 +215,7 @@ Five mutants survive the sign-off's mutant check, four of the draw over all modu
 Repeated code
 -------------
 
-The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from ``tb/eru_bench_pkg.sv``, and the layout stages and the floorplan check take their geometry procedures from ``flow/geometry.tcl``. A scan of the tree for runs of six or more repeated lines finds 82 pairs (at commit 4093372), one of them added with the frozen RTL. The register that holds a unit's clock gate open after reset (``eru_gate_reset``) has the shape of the unit reset register (``eru_reset_stage``) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of the pairs lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL the scan pairs:
+The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from ``tb/eru_bench_pkg.sv``, and the layout stages and the floorplan check take their geometry procedures from ``flow/geometry.tcl``. A scan of the tree for runs of six or more repeated lines finds 81 pairs, one of them added with the frozen RTL. The register that holds a unit's clock gate open after reset (``eru_gate_reset``) has the shape of the unit reset register (``eru_reset_stage``) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of the pairs lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL the scan pairs:
 
 * the port declarations of the latency and X benches, because every bench declares the ports itself and keeps the design at its top as ``dut`` with its own start values on the resets and ``out_ready``
 * declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
@@ -227,7 +227,6 @@ The testbench, the latency bench and the reset X bench take their packet source,
 * the search for a cell's output pin in the clock cells and the scan stitch, and the argument and report set-up of the abstract and views checks, which are alike in shape only
 * the pin boxes of a net in the trunk widening and in the trunk report, because the report, a check, takes no code from the flow that it judges
 * the choice of trunk nets in the drawn trunk stage and in the trunk report, for the same reason
-* the lookup of a via's definition for special and for routed wiring in the trunk report, which reads the two kinds of wiring in separate procedures
 
 Known weaknesses
 ----------------

@@ -699,14 +699,11 @@ proc draw_to_wire {path} {
     draw_encode $net $shapes $rule
     incr count
   }
-  set halos 0
-  foreach obstruction [$::draw_block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] in {met4 met5}} {
-      odb::dbObstruction_destroy $obstruction
-      incr halos
-    }
+  foreach obstruction $::draw_halos {
+    odb::dbObstruction_destroy $obstruction
   }
-  puts "trunk draw: $count drawn nets written as routed wiring, $halos halo blockages removed"
+  puts "trunk draw: $count drawn nets written as routed wiring, [llength $::draw_halos] halo blockages removed"
+  set ::draw_halos {}
 }
 
 # Encode a net's shapes as one connected wire: the points of its wires and vias are nodes, every wire is split

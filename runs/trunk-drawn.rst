@@ -103,6 +103,8 @@ The drawn nets themselves are wide and spaced everywhere outside pin access, and
 
 So the drawn form gave the best routed trunk figure so far, 98.68% with double spacing measured (run drawn-skew), but none of its runs met the clock targets, setup and the antenna rule together, and none is the release's. What it would take is in the design review (rows 59 to 70): the trunk cells placed with room for their stacks, or a shared spine per channel, so that every long net is drawn; the slew relays and twins and the skew step's delay buffers made at the tree stage on the drawn wire; and a bound on each gate's met4 before met5.
 
+The commit after release 1.5 that removes exactly the stage's own blockages, in place of every met4 and met5 blockage, gave drawn-final's final DEF again from the tree stage on (same sha256).
+
 Not run: sign-off, GDS, DRC and LVS of a drawn layout, the fast corner and shift mode, the idle ratio, scan and equivalence on a drawn layout.
 
 Not done from the plan: a count of the trunk runs that each channel and strap gap needs against the positions there, made before drawing; trunk cells placed by the tree stage with their pins under free columns and a halo for the stacks; a tree below each tap of one level of leaf buffers in place of the builder's levels (the grid draws the builder's levels as they are); and timing of the drawn wire at the tree stage. The drawing runs in the route stage, and the drawn wire is timed by extraction in the ECO stage only, since the estimates of the route stage see held nets without wire.

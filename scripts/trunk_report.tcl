@@ -348,6 +348,18 @@ proc read_wire {net wire owner kind keep} {
   return $segments
 }
 
+# The technology or block via of a via box
+proc box_via {box what} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  if {$via eq "NULL"} {
+    stop "a $what has no via"
+  }
+  return $via
+}
+
 # Read a net's special wiring the same way. A box of special wire is a segment along its longer side, with flush
 # ends, and carries no rule.
 proc read_special {net owner kind keep} {
@@ -356,13 +368,7 @@ proc read_special {net owner kind keep} {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getTechVia]
-        }
-        if {$via eq "NULL"} {
-          stop "a special via of net $owner has no via"
-        }
+        set via [box_via $sbox "special via of net $owner"]
         lassign [$sbox getViaXY] x y
         index_via $via $x $y $owner $kind $keep
         continue
@@ -418,13 +424,7 @@ proc master_boxes {boxes what} {
   set found {}
   foreach box $boxes {
     if {[$box isVia]} {
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {$via eq "NULL"} {
-        stop "a via of $what has no via"
-      }
+      set via [box_via $box "via of $what"]
       lassign [$box getViaXY] x y
       foreach piece [via_boxes $via] {
         lassign $piece name x0 y0 x1 y1
