@@ -6,7 +6,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ## Release 1.5
 
-Release 1.5 is built from commit `46e78fa`, which run release-1.5 rebuilt from a clean checkout in 68 minutes (`runs/release.rst`). Its layout is still run part-widen, the flow of commit `811599c`, whose whole sign-off run (run whole8, [runs/whole-signoff.txt](runs/whole-signoff.txt)) gives SIGNOFF PASS with 29 checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included. Since release 1.4 the trunk report measures double spacing from the layout's shapes, and the flow can draw the clock trunk itself on planned tracks (`TRUNK_DRAWN=1`, not the default, [runs/trunk-drawn.rst](runs/trunk-drawn.rst)). The release is not signed off, because the trunk report misses while every other target script passes. To rebuild it, run `make signoff` in a clean checkout of commit `46e78fa`. The commits after it change documents only. The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
+Release 1.5 is built from commit `46e78fa`, which run release-1.5 rebuilt from a clean checkout in 68 minutes (`runs/release.rst`). Its layout is still run part-widen, the flow of commit `811599c`, whose whole sign-off run (run whole8, [runs/whole-signoff.txt](runs/whole-signoff.txt)) gives SIGNOFF PASS with 29 checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included. Since release 1.4 the trunk report measures double spacing from the layout's shapes, and the flow can draw the clock trunk itself on planned tracks (`TRUNK_DRAWN=1`, not the default, [runs/trunk-drawn.rst](runs/trunk-drawn.rst)). The release is not signed off, because the trunk report misses while every other target script passes. To rebuild it, run `make signoff` in a clean checkout of commit `46e78fa`. The commits after it change documents, the drawn trunk stage and one procedure of the trunk report, with the same figures (`runs/release.rst`). The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
 
 ## Open items
 
