@@ -285,7 +285,7 @@ A CI rehearsal of ``.ci/run`` from another clean clone of commit ``b3aaeb0``, wi
 Commits after release 1.5
 -------------------------
 
-The commits after release 1.5 change documents (the picture and the antenna-bounded search of the drawn trunk's record, the repeated-code list and its count, the tools page and README's description of ``make ci``), and commit ``68b3dca`` changes code: the drawn trunk stage removes exactly its own blockages, and the trunk report looks up a via's definition in one procedure. The trunk report then read 98.00% with 29 boxes on part-widen's final DEF again, ``make trunk-check`` passed, and the drawn form gave run drawn-final's final DEF again. The default layout does not run the drawn trunk stage. A CI rehearsal of ``.ci/run`` from a clean clone of commit ``6b6010a`` with an empty home folder passed in 19 minutes 36 seconds. It rebuilt run part-widen's final DEF (sha256 ``20a39aaf...``), passed the trunk report's six spacing cases (``make trunk-check``), proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns (``ci-layout-signoff.txt`` holds the same checks' excerpt from an earlier rehearsal).
+The commits after release 1.5 change documents (the picture and the antenna-bounded search of the drawn trunk's record, the repeated-code list and its count, the tools page and README's description of ``make ci``), and commit ``68b3dca`` changes code: the drawn trunk stage removes exactly its own blockages, and the trunk report looks up a via's definition in one procedure. The trunk report then read 98.00% with 29 boxes on part-widen's final DEF again, ``make trunk-check`` passed, and the drawn form gave run drawn-final's final DEF again. The default layout does not run the drawn trunk stage. A CI rehearsal of ``.ci/run`` from a clean clone of commit ``99b4510`` with an empty home folder then passed in 19 minutes 46 seconds, with the same final DEF (sha256 ``20a39aaf...``), the six spacing cases and the routed netlist proved equal to the RTL. A CI rehearsal of ``.ci/run`` from a clean clone of commit ``6b6010a`` with an empty home folder passed in 19 minutes 36 seconds. It rebuilt run part-widen's final DEF (sha256 ``20a39aaf...``), passed the trunk report's six spacing cases (``make trunk-check``), proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.179 ns and hold +0.144 ns (``ci-layout-signoff.txt`` holds the same checks' excerpt from an earlier rehearsal).
 
 Commits after release 1.4
 -------------------------
