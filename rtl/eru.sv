@@ -178,7 +178,7 @@ module eru
   eru_splitter u_splitter (
     .clk(core_clk),
     .srst_n(splitter_srst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .entry_valid(entry_valid),
     .entry(entry),
     .split_valid(split_valid),
@@ -188,7 +188,7 @@ module eru
   eru_corrector u_corrector (
     .clk(core_clk),
     .srst_n(corrector_srst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .split_valid(split_valid),
     .split(split),
     .staged_valid(staged_valid),
@@ -200,7 +200,7 @@ module eru
     .clk(core_clk),
     .rst_n(staging_rst_n),
     .srst_n(staging_srst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .staged_valid(staged_valid),
     .staged(staged),
     .staging_room(staging_room),
@@ -235,7 +235,7 @@ module eru
   eru_precompute u_precompute (
     .clk(core_clk),
     .rst_n(precompute_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .in_valid(lane_valid),
     .in_ready(lane_ready),
     .in_entry(lane_entry),
@@ -247,7 +247,7 @@ module eru
   eru_scorer u_scorer (
     .clk(core_clk),
     .rst_n(scorer_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .pre_valid(pre_valid),
     .pre_ready(pre_ready),
     .pre_entry(pre_entry),
@@ -267,7 +267,7 @@ module eru
   eru_formatter u_formatter (
     .clk(core_clk),
     .rst_n(formatter_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .kin_record_valid(kin_record_valid),
     .kin_record_ready(kin_record_ready),
     .kin_record(kin_record),
@@ -284,6 +284,6 @@ module eru
   assign scan_out = '0;
 
   logic unused_scan;
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
 
 endmodule

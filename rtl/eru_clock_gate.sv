@@ -2,14 +2,14 @@
 module eru_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic test_enable,
   output logic gated_clk
 );
 
   sky130_fd_sc_hd__sdlclkp_4 u_gate (
     .CLK(clk),
     .GATE(enable),
-    .SCE(test_mode),
+    .SCE(test_enable),
     .GCLK(gated_clk)
   );
 

@@ -4,7 +4,7 @@ module eru_corrector
 (
   input  logic clk,
   input  logic srst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic split_valid,
   input  split_entry_t split,
   output logic staged_valid,
@@ -173,7 +173,7 @@ module eru_corrector
   eru_clock_gate u_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

@@ -4,7 +4,7 @@ module eru_formatter
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic kin_record_valid,
   output logic kin_record_ready,
   input  record_t kin_record,
@@ -51,7 +51,7 @@ module eru_formatter
   eru_clock_gate u_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

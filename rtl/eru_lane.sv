@@ -5,7 +5,7 @@ module eru_lane
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic load_valid,
   input  logic load_slot,
   input  event_copy_t load_copy,
@@ -91,7 +91,7 @@ module eru_lane
   eru_clock_gate u_clock_gate (
     .clk(clk),
     .enable(order_valid || load_valid || busy || gate_reset),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

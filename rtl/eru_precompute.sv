@@ -5,7 +5,7 @@ module eru_precompute
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic in_valid,
   output logic in_ready,
   input  lane_entry_t in_entry,
@@ -57,7 +57,7 @@ module eru_precompute
   eru_clock_gate u_clock_gate (
     .clk(clk),
     .enable(in_valid || (|valid) || gate_reset),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

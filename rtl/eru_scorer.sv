@@ -5,7 +5,7 @@ module eru_scorer
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic pre_valid,
   output logic pre_ready,
   input  pair_entry_t pre_entry,
@@ -71,7 +71,7 @@ module eru_scorer
   eru_clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
@@ -255,7 +255,7 @@ module eru_scorer
   eru_lane u_lane [LANES-1:0] (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .load_valid(repeater_valid),
     .load_slot(repeater_slot),
     .load_copy(repeater_copy),

@@ -4,7 +4,7 @@ module eru_splitter
 (
   input  logic clk,
   input  logic srst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic entry_valid,
   input  parsed_entry_t entry,
   output logic split_valid,
@@ -83,7 +83,7 @@ module eru_splitter
   eru_clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 

@@ -5,7 +5,7 @@ module eru_staging
   input  logic clk,
   input  logic rst_n,
   input  logic srst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic staged_valid,
   input  staged_entry_t staged,
   output logic staging_room,
@@ -80,7 +80,7 @@ module eru_staging
   eru_clock_gate u_gate (
     .clk(clk),
     .enable(clock_enable),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
