@@ -5,7 +5,7 @@
 module eru_gate_check (
   input wire clock,
   input wire enable,
-  input wire test_mode
+  input wire test_enable
 );
   import eru_bench_pkg::*;
 
@@ -26,7 +26,7 @@ module eru_gate_check (
   int reset_misses = 0;
 
   always @(posedge clock) begin
-    if (test_mode === 1'b0 && idle_expected) begin
+    if (test_enable === 1'b0 && idle_expected) begin
       gate_checks++;
       if (enable !== 1'b0) begin
         idle_misses++;
@@ -34,7 +34,7 @@ module eru_gate_check (
         else probe_errors++;
       end
     end
-    if (test_mode === 1'b0 && reset_edges >= RESET_EDGES && !formatter) begin
+    if (test_enable === 1'b0 && reset_edges >= RESET_EDGES && !formatter) begin
       gate_checks++;
       if (enable !== 1'b1) begin
         reset_misses++;
@@ -92,7 +92,7 @@ module eru_staging_write_check (
 endmodule
 
 // Bind by cell type, so the checks find the gates and macros in the RTL and in a flattened copy of it
-bind sky130_fd_sc_hd__sdlclkp_4 eru_gate_check gate_check (.clock(CLK), .enable(GATE), .test_mode(SCE));
+bind sky130_fd_sc_hd__sdlclkp_4 eru_gate_check gate_check (.clock(CLK), .enable(GATE), .test_enable(SCE));
 bind sky130_sram_1kbyte_1rw1r_32x256_8 eru_staging_write_check staging_write_check (
   .clock(clk0), .select_n(csb0), .write_n(web0), .row(addr0)
 );

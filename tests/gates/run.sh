@@ -1,5 +1,6 @@
 #!/bin/bash
-# Run every bench run of design.json on the RTL with the clock gate and staging write checks bound
+# Run every bench run of design.json on the RTL with the clock gate and staging write checks bound,
+# then the clock gates in scan capture and shift
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -63,6 +64,32 @@ for run in "${runs[@]}"; do
     failed=1
   fi
 done
+
+# Build the capture bench, which ties test_mode to 1 and binds its own gate checks
+echo "run.sh: building the capture bench"
+(cd "$root" && verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module eru_capture_tb -Mdir "$build/capture_obj" -o eru_capture_tb \
+  "${models[@]}" "${sources[@]}" tests/gates/eru_capture_tb.sv) \
+  > "$build/capture_build.log" 2>&1 || { tail -n 30 "$build/capture_build.log"; fail "capture bench build failed"; }
+
+# Run it, and pass only on a clean run that found every gate
+echo "run.sh: capture"
+log="$build/capture.log"
+status=0
+(cd "$root" && "$build/capture_obj/eru_capture_tb" +verilator+seed+1 +gates=$GATES) > "$build/capture_raw.log" 2>&1 ||
+  status=$?
+grep -vE '^ +[0-9]+ (Reading|Writing) ' "$build/capture_raw.log" > "$log" || true
+grep -E "^(ERROR|eru_capture_tb: )" "$log" | grep -v ": pass$" | head -n 30 || true
+gates=$(grep -E "^eru_capture_tb: [0-9]+ unit clock gates checked" "$log" | awk '{print $2}' || true)
+verdict=$(grep -E "^(PASS|FAIL)$" "$log" | tail -n 1 || true)
+if [ $status -ne 0 ] || [ "$verdict" != "PASS" ]; then
+  echo "run.sh: capture failed (exit $status, verdict ${verdict:-missing})"
+  failed=1
+elif [ "$gates" != "$GATES" ]; then
+  echo "run.sh: capture checked ${gates:-no} clock gates, not $GATES"
+  failed=1
+fi
 
 [ $failed -eq 0 ] || fail "a run failed or checked less than the whole design"
 echo "run.sh: PASS"
