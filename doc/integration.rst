@@ -129,7 +129,7 @@ The reset pins have a setup arc against their own clock in the model and no hold
 Clocks
 ------
 
-``core_clk`` and ``fe_clk`` are asynchronous to each other. The only crossing is the input FIFO, and every crossing path is bounded to 9.0 ns in the constraints. The port budgets (7.2 ns on ``in_*`` against fe_clk, 4.8 ns on ``out_*`` against core_clk) count from the mean arrival of the clock at the block's registers, not from the clock pin. The aggregator and the head-link block must therefore be clocked from trees balanced to that arrival, which is also the insertion delay that the chip's tree must balance the block against.
+``core_clk`` and ``fe_clk`` are asynchronous to each other, and both must run without stopping in operation. The only crossing is the input FIFO, and every crossing path is bounded to 9.0 ns in the constraints. The port budgets (7.2 ns on ``in_*`` against fe_clk, 4.8 ns on ``out_*`` against core_clk) count from the mean arrival of the clock at the block's registers, not from the clock pin. The aggregator and the head-link block must therefore be clocked from trees balanced to that arrival, which is also the insertion delay that the chip's tree must balance the block against.
 
 The arrivals below count from the clock edge at the block's port. They include the grade's derates and the SDC's ``sky130_fd_sc_hd__buf_4`` driving the clock port, and they take the registers' rising edges without the memories and the unit clock gates. They are the same in both modes.
 

@@ -306,9 +306,9 @@ Order and outcome
    * - Readback of a counter
      - EVENTS_IN, MALFORMED and SPLIT_DROPS count exactly the packets ahead of the readback in the stream. RECORDS_OUT counts the cone records whose last beat was sent before the response. KINEMATIC_DROPS counts every rejected event ahead of the readback, and may also count rejected events that follow it.
    * - Two-interaction record against lane-path records
-     - Order is kept within each path. A two-interaction record may leave ahead of an earlier event's lane-path record. At a record boundary a waiting two-interaction record goes first.
+     - Order is kept within each path. A two-interaction record may leave ahead of an earlier event's lane-path record. A lane-path record never leaves ahead of the record of an earlier two-interaction event. At a record boundary a waiting two-interaction record goes first.
    * - Readback response against records
-     - A response leaves after the lane-path records of every earlier event and before those of every later event. Its order against two-interaction records is free.
+     - A response leaves after the lane-path records of every earlier event and before those of every later event. At a record boundary a waiting two-interaction record goes first. Otherwise its order against two-interaction records is free.
    * - Vertex-weight write against events in the lanes
      - Each event is scored with the weights in force at its place in the stream, even if a write follows it into the scorer.
    * - Staging read and write of one row
@@ -322,7 +322,7 @@ Order and outcome
    * - fe reset alone
      - The FIFO is emptied and in_ready is low. A packet that the parser had started is dropped and counted in MALFORMED. Entries already parsed go on to their records.
    * - Transfer in the first cycle after a reset
-     - in_ready is low until both sides have left reset and flush, so no beat is accepted early. out_ready is ignored while out_valid is low.
+     - in_ready is low until both sides have left reset and flush, so no beat is accepted early. It is low at least at the first four fe_clk edges after either reset is released. out_ready is ignored while out_valid is low.
 
 Resets
 ------

@@ -22,7 +22,7 @@ Figures
    * - Vertex-check lanes L
      - 4 (the architecture takes 2 to 5)
    * - Throughput
-     - one four-interaction event every 48/L core cycles (12 at L = 4)
+     - one four-interaction event every 48/L core cycles (12 at L = 4). No other mix of entries has a rate target.
    * - Two-interaction latency
      - at most 30 core cycles (budget 22)
    * - Tables
@@ -279,6 +279,8 @@ Latency is counted in core cycles from the cycle in which an event's last beat i
    * - Total (bound 30)
      - 24
 
+Seen at the ports, under the same conditions, the first beat of the record follows the fe_clk edge that accepts the event's last beat by at most 34 core_clk edges, because the FIFO crossing and the read take four.
+
 Resets
 ------
 
@@ -293,7 +295,7 @@ Every register that can reach a table macro's inputs (chip select, write enable,
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 8 fe_clk cycles (128 ns, 13.3 core cycles). The longest chain that a reset must clear is the core reset's flush into the fe side: two fe_clk edges through the flush synchroniser, one to clear the write pointer and in_ready, and one for the handshake in flight, plus the synchronously asserted reset of the table path (five core edges, 0.5 fe_clk cycles). With two cycles of margin for a synchroniser that resolves late, 8 fe_clk cycles clear every clock, pipeline and handshake.
+Each reset must stay low for at least 8 fe_clk cycles (128 ns, 13.3 core cycles). A core reset starts two chains at its assertion, and they run in parallel. Its flush reaches the fe side and clears in_ready within four fe_clk edges (64 ns): two through the flush synchroniser, one to clear the write pointer and in_ready, and one for the handshake in flight. The synchronously asserted reset of the table path takes five core edges (48.1 ns, 3.0 fe_clk cycles). The longest chain is therefore four fe_clk edges, and with two cycles of margin for a synchroniser that resolves late the total of six stays under the 8 required.
 
 Modes
 -----
