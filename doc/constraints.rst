@@ -42,7 +42,7 @@ Modes and clocks
      - 50.0
      - ``test_mode`` = 1
 
-In shift mode ``scan_en`` has no case analysis. It carries an input budget on ``core_clk`` instead, so that one session times both the shift paths and the capture paths at the scan clock. Both clocks run at 50 ns from the tester in that mode, so the ``fe_clk`` flops see the enable across the clocks with the full cycle. ``test_mode`` opens every unit clock gate and bypasses the reset synchronisers in that mode.
+In shift mode ``scan_en`` has no case analysis. It carries an input budget on ``core_clk`` instead, so that one session times both the shift paths and the capture paths at the scan clock. Both clocks run at 50 ns from the tester in that mode, so the ``fe_clk`` flops see the enable across the clocks with the full cycle. ``test_mode`` bypasses the reset synchronisers in that mode, and ``scan_en`` opens every unit clock gate while it is high.
 
 Layout repairs against one file, ``eru_flow.sdc``. It has the functional clocks and budgets, gives ``scan_en`` a hold budget equal to the shift mode's and a setup budget of 2.0 ns, and leaves ``test_mode`` without a delay, so that its static paths stay untimed. The paths that only the shift mode has (the reset synchronisers' test bypass, the scan enable and the scan data between flops) are then repaired together with the functional ones. Synthesis reads ``eru_func.sdc``, and sign-off reads each mode's own file.
 

@@ -169,7 +169,7 @@ In test mode the reset synchronisers are bypassed, so the tester drives every re
 Test
 ----
 
-``test_mode`` is static. It is 0 in operation and 1 for scan, where it opens every clock gate and bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. The chains are clocked as follows on run part-widen, whose placement and chains are those of run trunk-met5:
+``test_mode`` is static. It is 0 in operation and 1 for scan, where it bypasses the reset synchronisers. In scan shift both clocks run at 20 MHz, and ``scan_en`` selects shift or capture. ``scan_en`` also drives the test enable of every unit clock gate, so the gates are open for shift. In capture each gate follows its unit's functional enable, and a stuck-at fault on a gate enable or on its reset term changes the capture response. The netlist of run part-widen differs here (see Known weaknesses). The chains are clocked as follows on run part-widen, whose placement and chains are those of run trunk-met5:
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +185,6 @@ Test
      - 1,059
 
 The chain order is written to ``build/eru/scan_chains.txt``. Each chain ends on a flop with a reset, so ``scan_out`` is defined after reset in operation. Hold ``scan_en`` at 0 in operation. Time the shift mode with ``views/eru_shift_CORNER.sdc`` on the netlist and SPEF, since no model covers it.
-
-Because ``test_mode`` opens every unit clock gate, scan capture does not observe the gates' enable logic. A stuck-at fault on a gate enable or on its reset term therefore escapes scan test. That logic is checked instead by the functional testbench and by the clock gate checks (``make gate-check``).
 
 Power
 -----
@@ -240,5 +238,5 @@ Known weaknesses
 * The trunk report measures double spacing from the layout's shapes since release 1.5, and on run part-widen 29 boxes of the router's wide trunk wire lie within the spacing of another trunk net's wire. The ECO stage's trunk widening counts 67 boxes inside their rule's spacing before and after, by its own measure, and adds none. It runs after the timing repair rounds, so its wider wire is timed but repaired only if rounds are left (design review rows 53 and 55).
 * In the drawn form of the trunk (``TRUNK_DRAWN=1``, not the release's), the final DEF holds the drawn trunk as ordinary routed wire. A later metal-only ECO on such a layout must hold those nets as special wiring while it routes, as the ECO stage does, or the router routes them again (design review row 61).
 * Narrow pieces shorter than the wide piece's overhang beside them count as narrow in the trunk report although they lie inside wide metal (design review row 58).
-* The unit clock gates are held open in test mode, so scan does not test their enable logic (design review row 22).
+* The layout, netlist and views of run part-widen are built from RTL that takes every unit clock gate's test enable from ``test_mode``. On them the gates are open in scan capture, so a stuck-at fault on a gate enable or on its reset term escapes scan test. A layout of the current RTL, whose gates take the test enable from ``scan_en``, is needed to remove the escape (design review row 22).
 * The flow's timing of the memories' read paths and sign-off's differ by up to 0.15 ns, which the routed repair's 0.15 ns margin covers. Layout results vary by a few tenths of a nanosecond from small changes upstream, so a change to the flow is judged by a sign-off run, not by the flow's own report.

@@ -68,12 +68,12 @@ Ports
      - in
      - 1
      - static
-     - Opens every clock gate and bypasses the reset synchronisers
+     - Bypasses the reset synchronisers
    * - scan_en
      - in
      - 1
      - shift clock
-     - Scan shift enable
+     - Scan shift enable. While it is high every unit clock gate is open. At 0, in capture and in operation, each gate follows its unit's enable.
    * - scan_in
      - in
      - 16

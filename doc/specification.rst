@@ -316,12 +316,14 @@ Modes
      - 50 ns
      - test_mode = 1, scan_en free
 
-``test_mode`` is static. It opens every clock gate and bypasses the reset synchronisers. Scan uses muxed scan flops in 16 chains of at most 1,300 flops, one of them for the fe_clk domain. Flops are swapped after the floorplan and stitched by location after global placement. No chain ends on a synchroniser stage. Every chain ends on a flop that its own domain's reset clears or sets, so ``scan_out`` is defined from reset on in functional mode.
+``test_mode`` is static and bypasses the reset synchronisers. ``scan_en`` selects shift or capture, and the unit clock gates are open while it is high (see Clock gating). Scan uses muxed scan flops in 16 chains of at most 1,300 flops, one of them for the fe_clk domain. Flops are swapped after the floorplan and stitched by location after global placement. No chain ends on a synchroniser stage. Every chain ends on a flop that its own domain's reset clears or sets, so ``scan_out`` is defined from reset on in functional mode.
 
 Clock gating
 ------------
 
 Each unit (splitter, corrector with its macros, staging, precompute, each lane, the scorer's issue, minimum and kinematic logic, formatter) has a unit clock gate, placed beside the unit with a trunk buffer after it, so its branch of the tree stops when it is idle. A unit's gate is enabled while the unit holds a valid entry, while an entry is on its way in, and, for every unit but the formatter, during a core reset. The formatter's gate stays closed in a reset. The precompute, lane and scorer gates take the reset term from a register beside the gate (eru_gate_reset), which holds the gate open for one cycle after release. Only the FIFO read side, the parser, the staging pointers and the registers run ungated.
+
+Each gate is a ``sky130_fd_sc_hd__sdlclkp_4`` whose test enable (``SCE``) is driven from ``scan_en``, which holds it open for scan shift. In scan capture ``scan_en`` is 0, and the unit's functional enable controls the gate as in operation, so a stuck enable, its reset term included, changes the capture response.
 
 The gates stand beside their units and not at the clock root. An enable formed in a unit and taken to a gate at the root would cross the die against a clock about 3 ns earlier than that of the registers that launch it, and it missed setup by 3 ns when built so. The tree from the root to the gates is therefore not gated, and the idle power target is measured with it running (see the design review, Unit clock gates beside their units).
 
