@@ -47,9 +47,11 @@ for run in "${runs[@]}"; do
   echo "run.sh: $name"
   # Keep the kit memory model's access lines out of the log
   # shellcheck disable=SC2086
+  set +e
   (cd "$root" && "$build/obj/eru_tb" +verilator+seed+1 $run +period_ns=9.62 2>&1) |
-    grep -vE '^ +[0-9]+ (Reading|Writing) ' > "$log" || true
+    grep -vE '^ +[0-9]+ (Reading|Writing) ' > "$log"
   status=${PIPESTATUS[0]}
+  set -e
   grep -E "^(ERROR|eru_tb: [0-9]+ unit clock gates|eru_tb: clock gate)" "$log" | head -n 12 || true
 
   # Pass only on a clean run whose checks found every gate and staging macro
