@@ -39,7 +39,7 @@ export GRADE_ROLE := slow
 .PHONY: clock-budget clock-wire all ci widen-check trunk-check grade memory-models synth synth-timing equiv lanes early floorplan scan_swap pdn place cts route eco gds signoff clean \
 	check_floorplan picture picture-place picture-final \
 	final-netlist equiv-final views clock-targets trunk-report idle-ratio latency gate-check xcheck scan-check targets function \
-	early-place layout-checks readme-picture sram_lef
+	early-place layout-checks readme-picture sram_lef routed-layers layer-check
 
 all: synth-timing equiv signoff
 
@@ -156,6 +156,13 @@ check_floorplan: place
 	$(STAGE) -name check_floorplan -stamp $(RESULTS)/check_floorplan.sha256 -outputs "" \
 	  -inputs "scripts/check_floorplan.tcl flow/settings.tcl flow/geometry.tcl $(RESULTS)/place.def $(RESULTS)/scan_chains.txt" \
 	  -- $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Signal nets on the routed layout stay on the signal layers; the clock trunk and the supply may use met5
+routed-layers: eco
+	$(STAGE) -name routed-layers -stamp $(RESULTS)/routed_layers.sha256 -outputs "$(RESULTS)/routed_layers.txt" \
+	  -inputs "scripts/check_layers.tcl flow/settings.tcl $(FINAL_DEF)" \
+	  -- sh -c 'env LAYER_DEF=$(FINAL_DEF) $(OPENROAD_RUN) scripts/check_layers.tcl > $(RESULTS)/routed_layers.txt; \
+	  status=$$?; cat $(RESULTS)/routed_layers.txt; exit $$status'
 
 picture: picture-place
 
@@ -334,7 +341,7 @@ scan-check: eco
 	env NETLIST=$(BUILD)/scan/eru_scan.v BUILD_DIR=$(BUILD)/xcheck-stitched bash tests/xcheck/run.sh
 
 # Each target script runs, and make goes on past a miss so that every figure is printed, then fails if any missed
-TARGET_SCRIPTS := clock-targets trunk-report idle-ratio
+TARGET_SCRIPTS := clock-targets trunk-report idle-ratio routed-layers
 
 targets: latency xcheck scan-check equiv-final
 	@failed=""; \
@@ -347,6 +354,10 @@ targets: latency xcheck scan-check equiv-final
 # Spacing cases of the trunk widening, drawn by hand against the technology's rules
 widen-check:
 	$(OPENROAD_RUN) tests/widen/widen_clear_test.tcl
+
+# Cases of the routed layer check, drawn by hand
+layer-check:
+	bash tests/layers/run.sh
 
 # Spacing cases of the trunk report, drawn by hand, which the report reads with the graded typical library
 trunk-check: grade
@@ -365,7 +376,7 @@ early-place: place
 layout-checks: eco sram_lef
 	signoff run signoff/eru.toml -D results=$(notdir $(RESULTS)) --only constrained,sdc,exceptions,macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout -j $(THREADS)
 
-ci: function latency gate-check widen-check trunk-check xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks
+ci: function latency gate-check widen-check trunk-check layer-check xcheck synth-timing equiv early-place check_floorplan scan-check route equiv-final layout-checks routed-layers
 
 clean:
 	rm -rf $(RESULTS) $(GRADE_DIR) $(LANES_DIR)
