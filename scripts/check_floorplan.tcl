@@ -160,29 +160,9 @@ foreach term [$block getBTerms] {
 verdict [expr {[llength $misplaced] == 0}] \
   "pins: in_* mid-west and out_* mid-east on met3, others south: [llength $misplaced] misplaced [join [lrange $misplaced 0 4] {, }]"
 
-# Signal layers
+# Signal layers in the settings; make routed-layers checks the routed wire
 set layer_range [split $SIGNAL_LAYERS -]
 verdict [expr {$layer_range eq {met1 met4}}] "signal layers in the settings: $SIGNAL_LAYERS (met1-met4)"
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != 12} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getName] eq "met5"} {
-      incr high_wires
-      break
-    }
-  }
-}
-verdict [expr {$high_wires == 0}] "signal nets routed on met5: $high_wires"
 
 # Scan chains against the netlist
 set chain_file [open $CHECK_CHAINS]
