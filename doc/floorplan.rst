@@ -119,6 +119,13 @@ A judged segment meets the target where it lies on met4 or met5, is at least twi
 
 On run part-widen's final DEF the report reads 98.00% of the trunk wire outside pin access at double width and measured double spacing, against 98.02% by the recorded rule (96.10% and 96.12% of all trunk wire). The 29 failing boxes all lie beside other trunk nets' wire, 28 of them on met5, where wide wires of two nets end in line less than 3.2 um apart, and one on met4 beside another trunk net's via. Together they hold 25.1 um of wire inside the spacing, and 66 of the 3,572 trunk via pads outside pin access lie inside it too. ``make trunk-check`` runs the report on small layouts drawn by hand in ``tests/cases/trunk`` and passes only if it fails the three with another net's wire, a supply strap or a patch at single spacing beside the trunk, and passes the one with double spacing.
 
+Signal layers
+-------------
+
+Signals, the leaf clock nets included, are routed on met1 to met4, and only the clock trunks and the supply use met5. The route and ECO stages hold every other net to met1 to met4 in global and detailed routing. The detailed router cures an antenna violation with a bridge onto the layer above, which for a long met4 wire is met5, so both stages route without that cure and mend the antenna rule with the kit's diode cell instead. Where diodes cannot mend a pin, such as a memory input at the end of a long met4 wire, a buffer is placed beside the pin. The stages then route any signal net that still reaches met5 again and check the antenna rule once more, up to three times (``flow/load.tcl``, ``route_on_signal_layers``).
+
+``make routed-layers`` (``scripts/check_layers.tcl``) counts the nets, other than the supply and the trunk, that have any wire or via above met4 on the final DEF, and fails on any. A trunk net is a clock net that feeds a cell which itself drives a clock net, as in the trunk report. The check runs in ``make ci`` and among the target scripts of ``make signoff``. ``make layer-check`` runs it on small layouts drawn by hand in ``tests/cases/layers``. It passes only if the check passes the layout with signals on met1 to met4, fails the three with a data wire, a data via and a leaf clock net on met5, and stops with an error on an unrouted layout, a missing layer and a missing file.
+
 Clock tree plan
 ---------------
 
@@ -370,7 +377,7 @@ Every trunk net whose pins lie more than 12 um apart (width plus height of their
 
 Nets whose pins lie within 12 um, such as the chains of delay buffers, whose pins stand about 1.7 um apart, are left to the router. Their wire lies within the report's pin access. A long net that finds no tree on the grid is left to the router as well, with its wide rule.
 
-The trunk is drawn after the clock skew step and before the signals' second global route, so the first global route and the repair on it price the trunk by its global routes. The drawn shapes are the net's special wiring through global and detailed routing, so that the router reads them as fixed metal and routes no wire of the net, and every cell on a drawn net is locked. Along every drawn run, routing blockages fill the band between the LEF spacing and the double spacing, because the router holds other metal only to the LEF spacing. Signals do not use met5, but the router's antenna repair hops onto it, so met5 runs get the band too. After detailed routing the stage checks that every drawn net still has exactly its drawn wires and patches, writes the shapes back as each net's own routed wiring with the trunk rule, and removes the blockages. Extraction, the trunk report and sign-off then read the drawn trunk as ordinary routed nets. The ECO stage extracts the design once, holds the drawn trunk as special wiring again through its repair rounds, whose extraction keeps the held nets' first parasitics, and writes it back after them. It checks the drawn shapes before it writes any result and fails where they changed.
+The trunk is drawn after the clock skew step and before the signals' second global route, so the first global route and the repair on it price the trunk by its global routes. The drawn shapes are the net's special wiring through global and detailed routing, so that the router reads them as fixed metal and routes no wire of the net, and every cell on a drawn net is locked. Along every drawn run, routing blockages fill the band between the LEF spacing and the double spacing, because the router holds other metal only to the LEF spacing. The met5 runs get the band too, because the router draws the other trunk nets on met5. After detailed routing the stage checks that every drawn net still has exactly its drawn wires and patches, writes the shapes back as each net's own routed wiring with the trunk rule, and removes the blockages. Extraction, the trunk report and sign-off then read the drawn trunk as ordinary routed nets. The ECO stage extracts the design once, holds the drawn trunk as special wiring again through its repair rounds, whose extraction keeps the held nets' first parasitics, and writes it back after them. It checks the drawn shapes before it writes any result and fails where they changed.
 
 The ECO stage's clock slew repair and the trunk widening work only on the trunk nets that the router drew, since a relay or twin on a drawn net would need the net drawn again. Antenna repair may hang diodes and open-output gates on a drawn net, which the router cannot reach from fixed wire, so the stage takes them off again. The drawn form does not yet meet the antenna rule on long met4 runs below a gate, nor does it repair clock slew on the drawn wire. Both are open in the design review (rows 59 to 69).
 
@@ -427,7 +434,7 @@ Floorplan check
    * - Pins
      - ``in_*`` mid-west and ``out_*`` mid-east on met3, others south
    * - Routing layers
-     - signals on met1 to met4, none on met5
+     - signals on met1 to met4 in the settings (``make routed-layers`` checks the routed wire)
    * - Scan
      - 16 chains of at most 1,300 flops, chain 15 on ``fe_clk``, every flop in a chain, each chain connected from ``scan_in`` to ``scan_out`` through buffers and pairs of inverters, and ending on a flop with an asynchronous reset or set that no tie cell drives
 

@@ -9,6 +9,16 @@ set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 file mkdir $RESULTS_DIR/reports
 
+# Hold the trunks, which carry the wide rule, to the clock layers again and every other net to the signal layers
+set trunk_names {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_names [$net getName]
+  }
+}
+tool_route_on_layers [get_nets $trunk_names] $CLOCK_LAYERS
+hold_signal_layers $trunk_names
+
 # Time the routed design on extracted parasitics.
 # Read the constraints again once the wires are loaded, because the port budgets count from the registers'
 # mean clock arrival, which the constraints find when they are read.
@@ -102,6 +112,14 @@ if {$round > $widened_round} {
   trunk_widen
   extract
 }
+
+# Cure the antenna violations that the repair rounds left and keep the signal nets off met5
+remove_fillers
+route_on_signal_layers eco_signal
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+extract
 
 # List the designed clock nets that end over the slew aim
 foreach net [designed_clock_nets] {

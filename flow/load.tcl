@@ -314,6 +314,128 @@ proc evict_from_channels {{margin 6.0} {towards_neighbours 1}} {
   return $moved
 }
 
+# Hold every net but the supply and the given trunk nets to the signal layers, since detailed routing reaches met5
+# for the trunks
+proc hold_signal_layers {trunk_names} {
+  if {[info commands tool_route_on_layers] eq ""} {
+    puts "ERROR: the layout tool's hooks give no way to hold nets to layers"
+    exit 1
+  }
+  set trunk [dict create]
+  foreach name $trunk_names {
+    dict set trunk $name 1
+  }
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $trunk [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  tool_route_on_layers [get_nets $names] $::SIGNAL_LAYERS
+  puts "[llength $names] signal nets held to $::SIGNAL_LAYERS"
+}
+
+# Signal nets with any wire or via above the top signal layer. The trunks carry the wide rule.
+proc signal_nets_above {} {
+  set top [[[ord::get_db_tech] findLayer [lindex [split $::SIGNAL_LAYERS -] 1]] getRoutingLevel]
+  set nets {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || $wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Load pins of an antenna report's violations
+proc antenna_pins {report} {
+  set pins {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst pin]} {
+      lappend pins [list $inst $pin]
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+# Cure antenna violations with diodes alone, and route signal nets that reach above the signal layers again.
+# The router cures a long met4 wire's antenna ratio with a bridge on met5, which the signal layers do not allow.
+# Where diodes cannot mend a pin, a buffer beside it splits the net.
+proc route_on_signal_layers {label} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set nets [signal_nets_above]
+    set report $::RESULTS_DIR/reports/${label}_antenna_$pass.rpt
+    set violations [check_antennas -report_file $report]
+    if {![string is integer -strict $violations]} {
+      puts "ERROR: the antenna check gave no count of violations ('$violations')"
+      exit 1
+    }
+    puts "$label pass $pass: [llength $nets] signal nets above $::SIGNAL_LAYERS, $violations antenna violations"
+    if {[llength $nets] == 0 && $violations == 0} {
+      return
+    }
+
+    # Buffer the pins that the diodes of the pass before left in violation
+    set buffered 0
+    if {$pass > 1} {
+      foreach entry [antenna_pins $report] {
+        lassign $entry inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell $::ANTENNA_BUFFER -load_pins [get_pins $inst_name/$pin_name] -location [list $x $y] \
+          -buffer_name antenna_buffer -net_name antenna_net
+        lappend nets $net
+        incr buffered
+      }
+      if {$buffered > 0} {
+        detailed_placement
+        puts "$label pass $pass: $buffered buffers put beside pins that diodes left in violation"
+      }
+    }
+
+    global_route -start_incremental
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -skip_antennas \
+      -output_drc $::RESULTS_DIR/reports/${label}_drc_$pass.rpt -verbose 1
+    repair_antennas $::DIODE_CELL -diode_only
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -skip_antennas \
+      -output_drc $::RESULTS_DIR/reports/${label}_drc_$pass.rpt -verbose 1
+  }
+  set nets [signal_nets_above]
+  set violations [check_antennas -report_file $::RESULTS_DIR/reports/${label}_antenna.rpt]
+  puts "$label: [llength $nets] signal nets above $::SIGNAL_LAYERS and $violations antenna violations left"
+}
+
 # Options and steps that only the layout tool in use has, from its hooks
 set ::tool_cts_options {}
 set ::tool_repair_in_place {}

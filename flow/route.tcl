@@ -66,6 +66,7 @@ if {[info commands tool_route_on_layers] eq ""} {
 }
 tool_route_on_layers [get_nets $trunk_names] $CLOCK_LAYERS
 puts "[llength $trunk_names] trunk nets held to $CLOCK_LAYERS and routed globally without their wide rule"
+hold_signal_layers $trunk_names
 
 # Route globally
 foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
@@ -110,7 +111,8 @@ if {$TRUNK_DRAWN} {
 }
 check_antennas -report_file $RESULTS_DIR/reports/route_antenna_global.rpt
 
-# Route in detail, with the trunks on met4 and met5 and their wide rule back on
+# Route in detail, with the trunks on met4 and met5 and their wide rule back on, and leave antenna violations to the
+# diodes below
 # A trunk net that the clock skew step took away with its delay buffer is passed over
 foreach name $trunk_names {net rule} $trunk_rules {
   set net [$block findNet $name]
@@ -118,7 +120,7 @@ foreach name $trunk_names {net rule} $trunk_rules {
     $net setNonDefaultRule $rule
   }
 }
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -skip_antennas \
   -output_drc $RESULTS_DIR/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $RESULTS_DIR/reports/route_antenna.rpt
 
@@ -131,6 +133,9 @@ if {$TRUNK_DRAWN} {
   }
   draw_to_wire $RESULTS_DIR/reports/trunk_drawn.txt
 }
+
+# Cure the antenna violations and keep the signal nets off met5
+route_on_signal_layers route_signal
 
 # Fill the rows
 filler_placement $FILL_CELLS

@@ -179,6 +179,8 @@ setting SLEW_MARGIN 50
 setting CAP_MARGIN 20
 setting ANTENNA_MARGIN 30
 setting DIODE_CELL sky130_fd_sc_hd__diode_2
+# Buffer put beside a load pin whose antenna ratio diodes cannot mend, such as a memory input at the end of a long wire
+setting ANTENNA_BUFFER sky130_fd_sc_hd__buf_4
 setting FILL_CELLS sky130_fd_sc_hd__fill_*
 # Extract the routed design with the kit's maximum rules, which sign-off takes for the slow corner.
 # The platform's rules read about a tenth less capacitance, and slews that the flow passed missed in sign-off.

@@ -401,8 +401,8 @@ proc draw_create {net shapes} {
 }
 
 # Routing blockages from the LEF spacing to the double spacing beside a drawn met4 or met5 run, along it and past
-# its ends. The ends leave room for the met4 via pads, which reach 0.59 um from the run's centre. Signals keep off
-# met5, but the router's antenna repair hops onto it.
+# its ends. The ends leave room for the met4 via pads, which reach 0.59 um from the run's centre. The router draws
+# the other trunk nets on met5.
 proc draw_halo {name x0 y0 x1 y1 own} {
   set layer $::draw_layer($name)
   set near [$layer getSpacing]
