@@ -210,12 +210,14 @@ Five mutants survive the sign-off's mutant check, four of the draw over all modu
 
 ``make gate-check`` (``tests/gates/run.sh``) answers them outside the sign-off. It builds the testbench on the RTL with ``tests/gates/eru_gate_checks.sv``, which binds the rules of the specification's Clock gating and Staging sections to every unit clock gate and staging macro, and runs every bench test of ``design.json``. With the mutated netlist of whole2 in place of the RTL it failed all 11 runs with any one of the five survivors, or with the splitter gate's reset term removed (mutant 94, which the reset test also catches in whole2 and which survived in earlier runs), and passed all 11 with none. The sign-off's own bench, coverage, mutant and netlist runs carry none of these checks, and each of their runs prints that it checked nothing inside the design.
 
+The same step then runs a capture bench (``tests/gates/eru_capture_tb.sv``), which holds ``test_mode`` at 1 and runs both clocks at the shift mode's 50 ns. In capture (``scan_en`` at 0), with the ERU idle and in a core reset, a unit clock gate whose ``GATE`` is 0 must give no rising edge of its gated clock and one whose ``GATE`` is 1 must give every edge. In shift every gate must pass every edge. It checks all ten gates over 50 edges in each state and failed on the RTL whose gates took their test enable from ``test_mode``, with every gate rising in capture. It runs on the RTL only, where the chains are not yet stitched, so it shows that the gates stop in capture but not that a unit's flops keep their shifted values on the final netlist. Its only capture states with a gate closed are the idle ERU and the formatter in a reset, so it does not show that each term of a unit's enable is observed.
+
 Repeated code
 -------------
 
-The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from ``tb/eru_bench_pkg.sv``, and the layout stages and the floorplan check take their geometry procedures from ``flow/geometry.tcl``. A scan of the tree for runs of six or more repeated lines finds 81 pairs, one of them added with the frozen RTL. The register that holds a unit's clock gate open after reset (``eru_gate_reset``) has the shape of the unit reset register (``eru_reset_stage``) with the opposite polarity and no test bypass. Folding one into the other would be an RTL change after freeze with no functional reason, so it is left as it stands. Sixty-three of the pairs lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL the scan pairs:
+The testbench, the latency bench and the reset X bench take their packet source, record checks and verdict from ``tb/eru_bench_pkg.sv``, and the layout stages and the floorplan check take their geometry procedures from ``flow/geometry.tcl``. A scan of the tree for runs of six or more repeated lines finds 87 pairs. The register that holds a unit's clock gate open after reset (``eru_gate_reset``) has the shape of the unit reset register (``eru_reset_stage``) with the opposite polarity and no test bypass. Folding one into the other has no functional reason, so it is left as it stands. Sixty-three of the pairs lie within the RTL (the two SRAM wrappers, and register, enable and handshake blocks of the units), which is left as it stands. Outside the RTL the scan pairs:
 
-* the port declarations of the latency and X benches, because every bench declares the ports itself and keeps the design at its top as ``dut`` with its own start values on the resets and ``out_ready``
+* the port declarations of the latency, X and capture benches, because every bench declares the ports itself and keeps the design at its top as ``dut`` with its own start values on the resets and ``out_ready``
 * declarations of bench state in the testbench and the other two benches, the clock-domain checks of the X bench, and the reference model's result fields against signal declarations in the corrector and the parser, which are alike in shape only
 * the depth and gain branches of the reference model's cut-write bookkeeping, which fill two separate tables
 * the opening lines of the layout stage scripts and two Makefile rules
@@ -225,6 +227,8 @@ The testbench, the latency bench and the reset X bench take their packet source,
 * the search for a cell's output pin in the clock cells and the scan stitch, and the argument and report set-up of the abstract and views checks, which are alike in shape only
 * the pin boxes of a net in the trunk widening and in the trunk report, because the report, a check, takes no code from the flow that it judges
 * the choice of trunk nets in the drawn trunk stage and in the trunk report, for the same reason
+* a via's top layer in the routed layer check and in the drawn trunk stage, for the same reason
+* the input checks and LEF reading of the routed layer check and the floorplan check, and the case runners of the layer check's and the trunk report's tests, which run other scripts on other cases
 
 Known weaknesses
 ----------------
