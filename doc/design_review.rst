@@ -137,7 +137,7 @@ The plan put each unit clock gate at the clock root, so that the trunk to a unit
    * - 22
      - With every gate opened by ``test_mode``, a gate's enable logic is not observed in capture. A stuck-at fault on a gate enable, or on its reset term, escapes scan test, and in the field that unit gets no clock.
      - moderate
-     - Every gate's test enable (``SCE``) is driven from ``scan_en``. The gates open for shift, and in capture each unit's functional enable controls its gate, so a stuck enable changes the capture response. The layout of run part-widen takes the test enable from ``test_mode`` (integration notes, Known weaknesses).
+     - Every gate's test enable (``SCE``) is driven from ``scan_en``. The gates open for shift, and in capture each unit's functional enable controls its gate, so a stuck enable changes the capture response.
      - The capture run of ``make gate-check``, which fails on the RTL whose gates take the test enable from ``test_mode``
    * - 23
      - In the designed trees the formatter's 617 sinks, which hold every ``out_*`` and ``out_ready`` register, see the edge 0.77 ns (run designed-trunk) and 0.93 ns (run root-east) before the mean of all sinks, against the 0.5 ns that sign-off's clock check allows port registers in a design with memories. ``out_ready`` into the formatter is already the worst setup path.

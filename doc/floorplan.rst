@@ -96,7 +96,7 @@ The outline is fixed at RTL freeze (commit ``14ff2c9``). It is derived from the 
    * - Open logic region utilisation, placed
      - 55.2%
 
-Each region's open area is its scan cell area times 1.07, divided by 55% less the tap share, so that the placed cells, with the buffers and repairs of placement, fill the region at the target. The core height is then solved for the 1.4 aspect ratio with the macro blocks and channels fixed. The die is 1.6% inside the 7 mm2 outline. A larger netlist will not fit with this arrangement at 55%. In that case the arrangement has to change, not the utilisation.
+Each region's open area is its scan cell area times 1.07, divided by 55% less the tap share, so that the placed cells, with the buffers and repairs of placement, fill the region at the target. The core height is then solved for the 1.4 aspect ratio with the macro blocks and channels fixed. The die is 1.6% inside the 7 mm2 outline. A larger netlist will not fit with this arrangement at 55%. In that case the arrangement has to change, not the utilisation. The specification's die-area goal of 6,890,102 um2 holds the outline at its RTL-freeze size. A later netlist that would size a larger outline has its regions' open areas scaled down in steps of 0.05% until the outline fits the goal, which raises the utilisation a little. The netlist with the scan enable on the clock gates (commit ``1ed772b``) sized 3104.52 x 2221.44 um (6,896,500 um2) and is placed in 3105.44 x 2218.72 um with its open areas scaled by 0.9970.
 
 Pins
 ----

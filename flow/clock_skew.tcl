@@ -77,6 +77,17 @@ proc latest_arrival {pins} {
   return $latest
 }
 
+proc earliest_arrival {pins} {
+  set earliest 1e6
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && [string is double -strict $arrival] && $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
 # Add a delay buffer ahead of a tap's chain
 proc add_pad {tap label} {
   set top [chain_top $tap]
@@ -164,11 +175,13 @@ proc clock_skew_step {} {
           continue
         }
         lassign [skew_state] new_tns new_hold new_wns
-        set latest [expr {$kind eq "add" ? [latest_arrival [tap_sinks $tap]] : 0.0}]
+        set sinks [tap_sinks $tap]
+        set latest [expr {$kind eq "add" ? [latest_arrival $sinks] : 0.0}]
+        set earliest [expr {$kind eq "remove" ? [earliest_arrival $sinks] : $::SKEW_EARLIEST_AIM}]
         set hold_ok [expr {$new_hold >= min($hold, $::SKEW_HOLD_FLOOR) - 0.005}]
-        puts [format "  try %s %s: TNS %.3f to %.3f ns, hold WNS %.3f to %.3f ns, latest sink %.3f ns" $kind [$tap getName] \
-          $tns $new_tns $hold $new_hold $latest]
-        if {$new_tns > $tns + 0.005 && $hold_ok && $latest <= $::SKEW_INSERTION_AIM} {
+        puts [format "  try %s %s: TNS %.3f to %.3f ns, hold WNS %.3f to %.3f ns, latest sink %.3f ns, earliest %.3f ns" \
+          $kind [$tap getName] $tns $new_tns $hold $new_hold $latest $earliest]
+        if {$new_tns > $tns + 0.005 && $hold_ok && $latest <= $::SKEW_INSERTION_AIM && $earliest >= $::SKEW_EARLIEST_AIM} {
           puts [format "  %s a delay buffer %s %s (path %.3f ns): TNS %.3f to %.3f ns, hold WNS %.3f ns, latest sink %.3f ns" \
             [expr {$kind eq "add" ? "added" : "removed"}] [expr {$kind eq "add" ? "ahead of" : "from"}] [$tap getName] \
             $slack $tns $new_tns $new_hold $latest]

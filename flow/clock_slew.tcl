@@ -160,6 +160,7 @@ proc free_middle {path} {
 # Plan a repair for each designed clock net over the aim.
 # A net whose one load is the first delay buffer of a tap's chain gets that buffer moved to the middle of its routed
 # wire as a relay, which keeps the chain's delay. A clock buffer with several loads gets a twin on its input net.
+# A leaf buffer of the tree builder over the leaf aim and far from its loads gets a relay beside them.
 proc clock_slew_plan {} {
   set actions {}
   foreach net [designed_clock_nets] {
@@ -195,6 +196,43 @@ proc clock_slew_plan {} {
       # its branch later by a stage, and a twin of an inverter would load a trunk stage sized for one.
       puts [format "clock slew: %s %.3f ns, driven by %s with %d loads: left" [$net getName] $slew [$driver getName] [llength $loads]]
     }
+  }
+
+  # Give a builder's leaf buffer that stands far from its loads a relay of its own kind beside them where their clock
+  # pins are over the leaf aim. Moving the buffer instead lengthened the trunk net ahead of it past the slew limit,
+  # and near its loads the slew comes from the load, so a relay gains nothing there.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [$driver getName]] ||
+        [$driver getPlacementStatus] eq "LOCKED"} {
+      continue
+    }
+    set slew [load_slew $net]
+    if {$slew <= $::LEAF_SLEW_AIM} {
+      continue
+    }
+    set loads [tree_loads $net]
+    set registers 0
+    foreach iterm $loads {
+      if {![clock_tree_master [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set point [centroid [lmap iterm $loads {pin_point $iterm}]]
+    if {[distance [location $driver] $point] < $::LEAF_RELAY_MIN} {
+      continue
+    }
+    if {[inside_any {*}$point $::keepouts]} {
+      puts [format "clock slew: %s %.3f ns, the middle of its loads lies in a keep-out: left" [$net getName] $slew]
+      continue
+    }
+    lappend actions [list leaf $net $slew $point]
   }
   return $actions
 }
@@ -248,7 +286,17 @@ proc clock_slew_edit {actions} {
   foreach action $actions {
     lassign $action kind net slew
     set driver [driver_of $net]
-    if {$kind eq "relay"} {
+    if {$kind eq "leaf"} {
+      lassign $action kind net slew point
+      set loads [tree_loads $net]
+      set load_insts [lmap iterm $loads {$iterm getInst}]
+      unset_dont_touch $load_insts
+      set relay [clock_cell [twin_name $driver] [[$driver getMaster] getName] $point $loads]
+      set_dont_touch [concat [list $relay] $load_insts]
+      lappend touched $net [[output_iterm $relay] getNet]
+      puts [format "clock slew: %s %.3f ns: leaf relay %s beside its %d loads at %.1f %.1f" [$net getName] $slew \
+        [$relay getName] [llength $loads] {*}$point]
+    } elseif {$kind eq "relay"} {
       lassign $action kind net slew point length
       set load [lindex [tree_loads $net] 0]
       set load_inst [$load getInst]

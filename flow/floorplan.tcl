@@ -92,13 +92,16 @@ if {[lindex [core_shape $low] 3] < $ASPECT} {
   puts "WARNING: the macro blocks alone are wider than the aspect ratio allows"
   set high $low
 }
-for {set step 0} {$step < 60} {incr step} {
-  set middle_height [expr {($low + $high) / 2.0}]
-  if {[lindex [core_shape $middle_height] 3] > $ASPECT} {
-    set low $middle_height
-  } else {
-    set high $middle_height
+proc solve_height {low high} {
+  for {set step 0} {$step < 60} {incr step} {
+    set middle_height [expr {($low + $high) / 2.0}]
+    if {[lindex [uplevel [list core_shape $middle_height]] 3] > $::ASPECT} {
+      set low $middle_height
+    } else {
+      set high $middle_height
+    }
   }
+  return $low
 }
 foreach lib [$db getLibs] {
   set site [$lib findSite $SITE]
@@ -108,9 +111,29 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_height [expr {ceil($low / $row_height) * $row_height}]
-lassign [core_shape $core_height] core_width corrector_width lanes_width
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+proc outline {low high} {
+  upvar row_height row_height site_width site_width CORE_MARGIN margin
+  set core_height [expr {ceil([uplevel [list solve_height $low $high]] / $row_height) * $row_height}]
+  lassign [uplevel [list core_shape $core_height]] core_width corrector_width lanes_width
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  return [list $core_width $core_height $corrector_width $lanes_width \
+    [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]]
+}
+lassign [outline $low $high] core_width core_height corrector_width lanes_width die_area
+
+# Shrink the open areas until the outline fits the goal
+set full_west $west_open
+set full_east $east_open
+set scale 1.0
+while {$die_area > $OUTLINE_GOAL_UM2 && $scale > 0.9} {
+  set scale [expr {$scale - 0.0005}]
+  set west_open [expr {$full_west * $scale}]
+  set east_open [expr {$full_east * $scale}]
+  lassign [outline $low $high] core_width core_height corrector_width lanes_width die_area
+}
+if {$scale < 1.0} {
+  puts [format "open areas scaled by %.4f to keep the outline within %.0f um2" $scale $OUTLINE_GOAL_UM2]
+}
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
 set die_area_mm2 [expr {$die_width * $die_height / 1e6}]

@@ -44,6 +44,9 @@ setting PLACEMENT_GROWTH 1.07
 setting ASPECT 1.4
 setting ASPECT_TOLERANCE 0.05
 setting MAX_DIE_AREA_MM2 7.0
+# The specification's die-area goal fixes the outline at RTL freeze; a later netlist that sizes a larger outline is
+# placed in this one, a little above the target utilisation
+setting OUTLINE_GOAL_UM2 6890102.0
 setting CORE_MARGIN 20.0
 setting DATA_CHANNEL 60.0
 setting CONTROL_CHANNEL 40.0
@@ -168,11 +171,12 @@ setting TRUNK_DRAW_SHORT 12.0
 setting TRUNK_DRAW_PASSES 4
 setting SRAM_GATE_AREA 0.06
 setting ROUTE_SETUP_MARGIN 0.2
-# Clock skew step between taps at global route: rounds, missing paths read each round, and the latest sink that a
-# delayed tap may reach at the slow corner, 0.1 ns inside the insertion delay limit of 4.5 ns
+# Clock skew step between taps at global route: rounds, missing paths read each round, the latest sink that a
+# delayed tap may reach and the earliest that a tap may reach once a delay buffer is taken off, at the slow corner
 setting SKEW_ROUNDS 3
 setting SKEW_PATHS 400
 setting SKEW_INSERTION_AIM 4.4
+setting SKEW_EARLIEST_AIM 3.9
 # Worst hold slack that a move may leave at global route, ahead of the hold repair that follows it
 setting SKEW_HOLD_FLOOR 0.04
 setting SLEW_MARGIN 50
@@ -195,6 +199,12 @@ setting CLOCK_SLEW_AIM 0.40
 setting CLOCK_SLEW_GRID 5.0
 setting CLOCK_RELAY_CELL $UNIT_BUFFER
 setting CLOCK_SPLIT_LOADS 12
+# Sign-off holds the registers' clock pins to 150 ps at the typical corner. Run signal-layers left the two pins of the
+# fe_clk reset synchroniser at 149.5 ps there and 0.239 ns at the slow corner, at the end of 450 um of leaf wire, so a
+# leaf buffer whose loads see more than LEAF_SLEW_AIM at the slow corner, as the layout tool reads it, gets a relay in
+# the middle of its loads if that lies LEAF_RELAY_MIN um or more away.
+setting LEAF_SLEW_AIM 0.20
+setting LEAF_RELAY_MIN 50.0
 setting CLOCK_SLEW_ROUNDS 2
 setting ECO_ROUNDS 3
 setting ECO_SETUP_MARGIN 0.15
