@@ -408,3 +408,59 @@ proc clock_slew_repair {} {
   clock_slew_route $touched
   return 1
 }
+
+# Take one delay buffer off the chain of each tap whose sinks come after the tap aim, and route the changed nets
+# again. Relays in a chain carry long wire and stay.
+proc late_tap_repair {} {
+  set block [ord::get_db_block]
+  set edits {}
+  set pads [dict create]
+  foreach tap [$block getInsts] {
+    if {![string match clock_tap_* [$tap getName]] || [output_iterm $tap] eq "NULL"} {
+      continue
+    }
+    set latest [latest_arrival [tap_sinks $tap]]
+    if {$latest <= $::TAP_LATE_AIM} {
+      continue
+    }
+    for {set inst [driver_of [[input_iterm $tap] getNet]]} {$inst ne "NULL" && [string match clock_pad_* [$inst getName]]} \
+        {set inst [driver_of [[input_iterm $inst] getNet]]} {
+      if {[[$inst getMaster] getName] eq $::PAD_CELL} {
+        if {![dict exists $pads [$inst getName]]} {
+          dict set pads [$inst getName] 1
+          lappend edits $tap $inst $latest
+        }
+        break
+      }
+    }
+  }
+  if {[llength $edits] == 0} {
+    puts "late taps: none over [format %.3f $::TAP_LATE_AIM] ns with a delay buffer to spare"
+    return 0
+  }
+  set ::clock_cells {}
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  foreach {tap pad latest} $edits {
+    set in_net [[input_iterm $pad] getNet]
+    set out_net [[output_iterm $pad] getNet]
+    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set load_insts [lmap iterm $loads {$iterm getInst}]
+    unset_dont_touch [concat [list $pad] $load_insts]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    set name [$pad getName]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out_net
+    foreach iterm $loads {
+      $iterm connect $in_net
+    }
+    set_dont_touch $load_insts
+    lappend touched $in_net
+    puts [format "late taps: %s latest sink %.3f ns: delay buffer %s taken off" [$tap getName] $latest $name]
+  }
+  clock_slew_route [lsort -unique $touched]
+  return [expr {[llength $edits] / 3}]
+}

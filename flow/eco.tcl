@@ -58,6 +58,12 @@ if {[llength $odd] > 0} {
   exit 1
 }
 
+# Take a delay buffer off taps whose sinks come late
+source [file join [file dirname [info script]] clock_skew.tcl]
+if {[late_tap_repair] > 0} {
+  extract
+}
+
 # Measure the slacks and the slew and capacitance misses
 proc misses {label} {
   set ::setup_slack [sta::worst_slack -max]

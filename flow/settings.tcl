@@ -205,6 +205,9 @@ setting CLOCK_SPLIT_LOADS 12
 # the middle of its loads if that lies LEAF_RELAY_MIN um or more away.
 setting LEAF_SLEW_AIM 0.20
 setting LEAF_RELAY_MIN 50.0
+# A tap whose sinks come after TAP_LATE_AIM at the slow corner, as the layout tool reads the routed design, loses a
+# delay buffer, 0.05 ns inside the insertion delay limit of 4.5 ns
+setting TAP_LATE_AIM 4.45
 setting CLOCK_SLEW_ROUNDS 2
 setting ECO_ROUNDS 3
 setting ECO_SETUP_MARGIN 0.15
