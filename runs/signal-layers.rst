@@ -1,7 +1,7 @@
 Signal layers and the scan enable of the clock gates
 ====================================================
 
-These runs built the first layout of the RTL whose unit clock gates take their test enable from ``scan_en`` (commit ``1ed772b``), and kept the signal nets off met5. The floorplan check had counted signal wire on met5 on the placed DEF, which has no wire, so it passed every layout. ``make routed-layers`` now counts it on the final DEF.
+These runs built the first layouts of the RTL whose unit clock gates take their test enable from ``scan_en`` (commit ``1ed772b``), kept the signal nets off met5, and then held the outline at the specification's goal and mended the clock targets that the new placement missed. The floorplan check had counted signal wire on met5 on the placed DEF, which has no wire, so it passed every layout. ``make routed-layers`` now counts it on the final DEF.
 
 Every run started from synthesis of that RTL, 86,767 cells, and ran at 7 or 8 threads. Slacks are the flow's own at the slow corner with the grade's derates, unless sign-off is named. Runs base-scan to signal-hold measured the signal wire above met4 on the route stage's DEF and on the final DEF with ``scripts/check_layers.tcl``.
 
@@ -43,8 +43,22 @@ What was tried
    * - signal-layers
      - antenna-diodes as committed (commit ``e6c0032``), at 8 threads
      - the same final DEF as antenna-diodes at 7 threads; 0 signal nets above met4; 2,264 diodes and 5 antenna buffers
+   * - wide-outline
+     - ``make signoff`` from a clean checkout of commit ``e6c0032``, which rebuilt signal-layers' final DEF
+     - SIGNOFF FAIL on two checks: the die is 3104.52 x 2221.44 um (6,896,500 um2) against the goal of 6,890,102 um2, since the netlist sized its own outline, and the fe_clk reset synchroniser's clock pins read 150.63 ps at the typical corner against 150 ps, 450 um from their leaf buffer; the clock target script read a skew of 0.937 ns and an insertion delay of 4.616 ns at the slow corner, after the clock skew step's 27 moves
+   * - frozen-outline
+     - the outline held at the goal, the skew step's removals bounded, and the far leaf buffer moved beside its loads
+     - the outline is 3105.44 x 2218.72 um again, and the skew step found no missing path at global route (setup +0.126 ns before the second global route, -0.035 ns after it), so it made no move; the moved leaf buffer left the trunk net ahead of it at 0.508 ns of slew, and skew read 0.692 ns and insertion 4.702 ns
+   * - leaf-relay
+     - a relay beside the leaf buffer's loads in place of the move (commit ``950f8fe``)
+     - clock pin slew 0.389 ns, skew 0.622 ns, insertion 4.620 ns at the slow corner (the late sinks are the ingress FIFO's core_clk registers); setup +0.034 ns in the flow
+   * - late-taps
+     - one delay buffer taken off each tap whose sinks the layout tool reads after 4.45 ns, in the ECO stage (commit ``8de60bc``)
+     - 57 buffers off; clock pin slew 0.388 ns, insertion 4.429 ns, skew 0.654 ns at the slow corner; setup +0.095 ns in the flow
 
-Run antenna-buffer shows the risk of routing a long net again in a crowded die. Run antenna-diodes routes only the nets that the router took to met5 by itself, which was one at each stage. On its final DEF sign-off's slack, electrical, antenna and routing checks pass, with setup +0.067 ns at the slow corner in functional mode and +0.769 ns in shift mode, and hold +0.129 ns at the fast corner. The whole sign-off of this layout is run release-1.6 (``release.rst``).
+Run antenna-buffer shows the risk of routing a long net again in a crowded die. Run antenna-diodes routes only the nets that the router took to met5 by itself, which was one at each stage. On its final DEF sign-off's slack, electrical, antenna and routing checks pass, with setup +0.067 ns at the slow corner in functional mode and +0.769 ns in shift mode, and hold +0.129 ns at the fast corner.
+
+The whole sign-off of run signal-layers (run wide-outline) then found the outline over the goal. The previous releases' netlist had sized exactly the goal's outline, and the new one sized a larger one, whose placement missed setup by 0.7 ns at the first global route and made the clock skew step spread the sinks. Held at the goal, the placement met setup there. The clock tree that the tree stage padded to a mean arrival came out later after routing on this placement: the tree stage estimated the latest sink at 4.337 ns, and the routed design put most taps over 4.45 ns as the layout tool reads it. Run late-taps, the release's layout, takes a delay buffer off those taps and meets the insertion delay, but the taps without a buffer to spare and those under the aim stay where they were, so the skew misses by 0.054 ns. A removal bounded by the earliest sink, as in the skew step, was not tried for lack of time.
 
 Not run
 -------
