@@ -117,7 +117,7 @@ The trunk nets, from the root to the last buffer level above the registers, carr
 
 A judged segment meets the target where it lies on met4 or met5, is at least twice the layer's minimum width, and no shape of another net on its layer lies closer than twice the layer's LEF spacing (0.6 um on met4, 3.2 um on met5). The report measures this spacing on the drawn boxes, end extensions included, against the routed and special wiring of every other net, the supply straps, the pins and obstructions of the memories and cells, the block pins, routing obstructions and fills. It no longer reads the spacing from the rule recorded on the wire path, because the router holds a net with a non-default rule only to the LEF's own spacing. Where the two readings differ, the report prints both. A failing box is classed by its layer and by the kind of the nearest shape inside the spacing. A via pad has no wire length and is not judged, but the report counts the pads inside the spacing. The report stops with an error where it cannot judge, for example on a missing layer, a shape it cannot read or an empty trunk.
 
-On run part-widen's final DEF the report reads 98.00% of the trunk wire outside pin access at double width and measured double spacing, against 98.02% by the recorded rule (96.10% and 96.12% of all trunk wire). The 29 failing boxes all lie beside other trunk nets' wire, 28 of them on met5, where wide wires of two nets end in line less than 3.2 um apart, and one on met4 beside another trunk net's via. Together they hold 25.1 um of wire inside the spacing, and 66 of the 3,572 trunk via pads outside pin access lie inside it too. ``make trunk-check`` runs the report on small layouts drawn by hand in ``tests/cases/trunk`` and passes only if it fails the three with another net's wire, a supply strap or a patch at single spacing beside the trunk, and passes the one with double spacing.
+On run late-taps' final DEF, the layout of release 1.6, the report reads 97.60% of the trunk wire outside pin access at double width and measured double spacing (95.95% of all trunk wire), with 15 boxes and 10.4 um of wire within the spacing of other trunk nets' wire. On run part-widen's final DEF it read 98.00%, against 98.02% by the recorded rule (96.10% and 96.12% of all trunk wire). The 29 failing boxes all lie beside other trunk nets' wire, 28 of them on met5, where wide wires of two nets end in line less than 3.2 um apart, and one on met4 beside another trunk net's via. Together they hold 25.1 um of wire inside the spacing, and 66 of the 3,572 trunk via pads outside pin access lie inside it too. ``make trunk-check`` runs the report on small layouts drawn by hand in ``tests/cases/trunk`` and passes only if it fails the three with another net's wire, a supply strap or a patch at single spacing beside the trunk, and passes the one with double spacing.
 
 Signal layers
 -------------

@@ -13,6 +13,10 @@ Release history
      - Layout run
      - Build commit
      - Trunk report
+   * - 1.6
+     - late-taps, the flow of commit ``8de60bc``; the clock gates' test enable from ``scan_en``, signals off met5, the outline held at the goal
+     - ``8de60bc``
+     - 97.60% with spacing measured
    * - 1.5
      - part-widen, the flow of commit ``811599c``; the trunk report measures double spacing
      - ``46e78fa``
@@ -39,6 +43,8 @@ Release history
      - 97.72%
 
 Every earlier release stays buildable from its build commit.
+
+Release 1.6 is a new layout, run late-taps, of RTL whose unit clock gates take their test enable from ``scan_en``, so that scan capture sees each unit's enable. Its route and ECO stages keep every signal net on met1 to met4 and mend the antenna rule with diodes, its floorplan holds the outline at the specification's die-area goal, and its ECO stage gives a far leaf buffer a relay beside its loads and takes a delay buffer off late taps (``signal-layers.rst``). The whole sign-off gives SIGNOFF PASS. The core_clk skew at the slow corner and the trunk report miss, so the design is not signed off.
 
 Release 1.5 keeps release 1.4's layout, run part-widen. Its trunk report measures double spacing from the layout's shapes in place of reading the rule recorded on each wire path, and shows the measure failing on hand-drawn cases (``make trunk-check``). Its flow can draw the clock trunk on planned met5 positions and met4 columns before the signal route (``TRUNK_DRAWN=1``, not the default), which was built, routed and judged in runs drawn-comb to drawn-final (``trunk-drawn.rst``) and not kept. README became the short page, and the release history, the rebuild rehearsals and the commits after each release moved here.
 
@@ -221,6 +227,39 @@ A clean clone of commit ``d037d00``, with an empty build folder and an empty hom
 A CI rehearsal of ``.ci/run`` from another clean clone, of commit ``787d159`` (documents after ``d037d00``), with an empty home folder, passed in 21 minutes 3 seconds. It rebuilt the same final DEF, proved the routed netlist equal to the RTL and passed its partial sign-off with setup +0.180 ns and hold +0.145 ns.
 
 A second rehearsal, from a clean clone of commit ``3e8ac2d`` (which shares the trunk widening's via lookup), passed in 21 minutes 53 seconds with the same final DEF.
+
+Run release-1.6: make signoff of the new RTL's layout
+----------------------------------------------------
+
+A clean clone of commit ``8de60bc``, with an empty build folder and an empty home folder, ran ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads in 112 minutes, beside a CI rehearsal at 7 threads. It rebuilt the grade, synthesis, the layout, the GDS and the hand-off views. The final DEF is run late-taps' (sha256 ``514605b3...``), which the ECO stage also gave from run frozen-outline's routed design at 7 threads. The lock check was not applicable in the clone, which has no copy of the locked limits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS, 28 checks; setup +0.195 ns func and +0.712 ns shift at the slow corner, hold +0.127 ns, IR drop 0.50%, die 6,890,101.8 um2, DRC 0, LVS clean (``whole-signoff.txt``); the record was written to ``signoff.csv``
+   * - Hand-off views and their checks
+     - pass
+   * - Latency, scan shift, routed equivalence
+     - 22 cycles, 16 of 16 chains with 96 of 96 bits, proved equivalent
+   * - Clock targets, slow corner, both modes
+     - miss: slew 0.388 ns, skew 0.654 ns (limit 0.6), insertion 4.429 ns
+   * - Clock targets, typical and fast corners, both modes
+     - pass: slew 0.235 and 0.171 ns, skew 0.381 and 0.270 ns, insertion 2.332 and 1.570 ns
+   * - Trunk report
+     - miss: 97.60% outside pin access, 95.95% of all trunk wire, spacing measured (15 boxes within it)
+   * - Signal layers of the routed layout
+     - pass: 0 signal nets above met4
+   * - Idle ratio
+     - pass: 10.67%
+
+``make signoff`` then failed on the clock targets and the trunk report, as ``signoff/pending`` lists them.
+
+Two earlier clean-checkout runs of this release's work were not kept. Run wide-outline, ``make signoff`` at commit ``e6c0032``, failed the die-area goal and the clock-pin slew at the typical corner (``signal-layers.rst``). A run at commit ``950f8fe`` was stopped in its sign-off once run late-taps had met the insertion delay; its final DEF was run leaf-relay's.
+
+A CI rehearsal of ``.ci/run`` from another clean clone of commit ``8de60bc``, with an empty home folder and ``THREADS=7``, passed in 43 minutes 25 seconds beside this run. It rebuilt the same final DEF, proved the routed netlist equal to the RTL, passed its partial sign-off with setup +0.195 ns and hold +0.127 ns, and read no signal net above met4 (``ci-layout-signoff.txt``). A rehearsal of commit ``e6c0032`` beside run wide-outline passed in 32 minutes.
 
 Run release-1.5: make signoff with the measured trunk report
 -------------------------------------------------------------

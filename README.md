@@ -4,51 +4,54 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ![Routed layout, cells coloured by unit, memories in grey and the clock trunk in white](runs/eru-layout.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is built from commit `46e78fa`, which run release-1.5 rebuilt from a clean checkout in 68 minutes (`runs/release.rst`). Its layout is still run part-widen, the flow of commit `811599c`, whose whole sign-off run (run whole8, [runs/whole-signoff.txt](runs/whole-signoff.txt)) gives SIGNOFF PASS with 29 checks in both modes at every corner, DRC, LVS, IR drop, coverage and the mutant bars included. Since release 1.4 the trunk report measures double spacing from the layout's shapes, and the flow can draw the clock trunk itself on planned tracks (`TRUNK_DRAWN=1`, not the default, [runs/trunk-drawn.rst](runs/trunk-drawn.rst)). The release is not signed off, because the trunk report misses while every other target script passes. To rebuild it, run `make signoff` in a clean checkout of commit `46e78fa`. The commits after it change documents, the drawn trunk stage and one procedure of the trunk report, with the same figures (`runs/release.rst`). The RTL is frozen at commit `14ff2c9`, and a later RTL change needs a reason from a report, a review or a failing test. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
+Release 1.6 is built from commit `8de60bc`, which run release-1.6 rebuilt from a clean checkout in 112 minutes beside a CI rehearsal (`runs/release.rst`). Its layout is run late-taps. Every unit clock gate now takes its test enable from `scan_en`, so scan capture sees each unit's enable, and every signal net is routed on met1 to met4, which `make routed-layers` checks on the final DEF. The outline is held at the specification's die-area goal. The whole sign-off run gives SIGNOFF PASS, with 28 checks passed in both modes at every corner, DRC, LVS, IR drop, the die-area goal, coverage and the mutant bars included, and the lock check not applicable in the clone. The release is not signed off, because two of the project's target scripts miss: the core_clk skew at the slow corner and the trunk report. To rebuild it, run `make signoff` in a clean checkout of commit `8de60bc`. The commits after it change documents and run records only. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
 
 ## Open items
 
-- Clock trunk wire on met4/met5 at double width and double spacing reads 98.00% outside pin access (96.10% of all trunk wire) against 100%, with the spacing measured. Three kinds of attempt missed it: the router's trunk with its rules, settings and widening (98.02% by the recorded rule), a new memory arrangement, and a trunk drawn on planned tracks, whose best routed run read 98.68% but whose runs missed the clock targets or setup, and the antenna rule ([signoff/pending](signoff/pending), `trunk_report`).
-- The hand-off timing models' late clock-to-output arcs are up to 1.7% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([signoff/pending](signoff/pending), `timing_models`).
+- core_clk skew at the slow corner reads 0.654 ns against 0.6 ns in both modes, while the insertion delay (4.429 ns) and the clock slew (0.388 ns) meet theirs. The ECO stage takes a delay buffer off every tap whose sinks come late, so the taps without one to spare stay where they were ([signoff/pending](signoff/pending), `clock_targets`; `runs/signal-layers.rst`).
+- Clock trunk wire on met4/met5 at double width and double spacing reads 97.60% outside pin access against 100%, with the spacing measured. Three kinds of attempt missed it on earlier layouts: the router's trunk with its rules, settings and widening, a new memory arrangement, and a trunk drawn on planned tracks ([signoff/pending](signoff/pending), `trunk_report`).
+- The hand-off timing models' late clock-to-output arcs are up to 1.6% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([signoff/pending](signoff/pending), `timing_models`).
 
 ## Targets
 
-Every figure below is from run part-widen, the layout of the flow of commit `811599c`. The sign-off figures come from its whole sign-off run whole8 and the others from `make targets` and `make views` on it, and run release-1.5 reproduced all of them from a clean checkout of commit `46e78fa`, with the trunk report's measured spacing. Rows marked open are listed in `signoff/pending`.
+Every figure below is from run late-taps, the layout of commit `8de60bc`, as run release-1.6 rebuilt it from a clean checkout: the sign-off figures from its whole sign-off run and the others from `make targets` and `make views` in it. Figures of paths that a memory times rest on the SRAMs' typical-only view with the grade's memory derates, and are estimates at the slow and fast corners (integration notes, Limits of the views). Rows marked open are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Cells at L = 4 | about 88,000 | 86,408 (L = 2: 58,584, 3: 73,080, 5: 100,854) | sign-off size check on part-widen; `make lanes` on the RTL frozen at commit 14ff2c9 | met, L = 4 |
-| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` in the whole sign-off on part-widen | met |
-| Two-interaction latency | 30 cycles | 22 | `tests/latency/run.sh` in `make targets` on part-widen | met |
-| Setup, aged ss, func and shift | 0 ns | +0.179 ns func, +0.521 ns shift (slow corner) | whole sign-off on part-widen | met |
-| Hold, every corner and mode | 0 ns | +0.144 ns (fast corner, both modes) | whole sign-off on part-widen | met |
-| Data transition | 0.75 ns | no pin over | whole sign-off on part-widen | met |
-| Clock-pin slew at typical (sign-off) | 150 ps | 146.5 ps | whole sign-off on part-widen | met |
-| Clock slew, every tree pin, every corner and mode | 0.40 ns | 0.372 ns at the slow corner, 0.225 ns at the typical one, 0.166 ns at the fast one | `make clock-targets` on part-widen | met |
-| core_clk skew over every sink | 0.6 ns | 0.559 ns at the slow corner, 0.265 ns at the typical one, 0.167 ns at the fast one | `make clock-targets` on part-widen | met |
-| core_clk insertion delay | 4.5 ns | 4.411 ns at the slow corner (mean 4.211), 2.287 ns at the typical one, 1.531 ns at the fast one | `make clock-targets` on part-widen | met |
-| Trunk wire on met4/met5 at double width and spacing | 100% | 98.00% outside pin access, 96.10% of all trunk wire, spacing measured (98.02% by the recorded rule) | `make trunk-report` on part-widen | open |
-| Idle power ratio | 15% | 10.74% | `make idle-ratio` on part-widen (final netlist, extracted wires) | met |
-| Static IR drop | 3% | 0.51% (9.2 mV) | whole sign-off on part-widen | met |
-| Outline | 7 mm2, 1.4:1 | 6.890 mm2, 3105.44 x 2218.72 um, 1.400 | floorplan check on part-widen | met |
-| Die area goal | 6,890,102 um2 | 6,890,101.8 um2 | sign-off goals check on part-widen (whole8) | met |
-| Open-region utilisation | 55% | 55.4% placed | floorplan check on the placement of trunk-met5, which part-widen shares | met |
-| DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off on part-widen | met |
-| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final` on part-widen in run release-1.5 | met |
-| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off on part-widen | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off on part-widen | met |
-| Unit clock gates closed when idle and every gate but the formatter's open in a core reset, staging port 0 written once per entry | specification, Clock gating and Staging | every run passes, 10 gates and 5 staging macros checked in each | `make gate-check` (commit ff40f76) | met |
-| Scan shift through every chain | all chains | 16 of 16, 96 of 96 bits each | `make scan-check` on the final netlist of part-widen | met |
-| `scan_out` after reset, functional mode | defined | never unknown in 1,496 core_clk edges | `make scan-check` on the final netlist of part-widen | met |
-| Hand-off views checked against the layout | every check | models, SDCs and abstract pass | `make views` on part-widen ([integration notes](doc/integration.rst)) | met |
+| Cells at L = 4 | about 88,000 | 86,753 synthesized (L = 2: 58,428, 3: 73,802, 5: 100,202) | sign-off size check in release-1.6; `make lanes` at commit 8de60bc | met, L = 4 |
+| Throughput, cycles per event x lanes | 48 | 12 x 4 = 48 | bench run `test=workload` in release-1.6's sign-off | met |
+| Two-interaction latency | 30 cycles | 22 | `tests/latency/run.sh` in `make targets`, release-1.6 | met |
+| Setup, aged ss, func and shift | 0 ns | +0.195 ns func, +0.712 ns shift (slow corner); worst path through a memory +0.408 ns func (estimate) | whole sign-off, release-1.6 | met |
+| Hold, every corner and mode | 0 ns | +0.127 ns func, +0.145 ns shift (fast corner; estimate where a memory times the path) | whole sign-off, release-1.6 | met |
+| Data transition | 0.75 ns | no pin over | whole sign-off, release-1.6 | met |
+| Clock-pin slew at typical (sign-off) | 150 ps | no register clock pin over | whole sign-off, release-1.6 | met |
+| Clock slew, every tree pin, every corner and mode | 0.40 ns | 0.388 ns at the slow corner, 0.235 ns at the typical one, 0.171 ns at the fast one | `make clock-targets`, release-1.6 | met |
+| core_clk skew over every sink | 0.6 ns | 0.654 ns at the slow corner, 0.381 ns at the typical one, 0.270 ns at the fast one | `make clock-targets`, release-1.6 | open |
+| core_clk insertion delay | 4.5 ns | 4.429 ns at the slow corner (mean 4.046), 2.332 ns at the typical one, 1.570 ns at the fast one | `make clock-targets`, release-1.6 | met |
+| Trunk wire on met4/met5 at double width and spacing | 100% | 97.60% outside pin access, 95.95% of all trunk wire, spacing measured (15 boxes within it) | `make trunk-report`, release-1.6 | open |
+| Signals on met1 to met4 | none on met5 | 0 signal nets with wire or vias above met4 | `make routed-layers`, release-1.6 | met |
+| Idle power ratio | 15% | 10.67% | `make idle-ratio`, release-1.6 (final netlist, extracted wires) | met |
+| Static IR drop | 3% | 0.50% (8.9 mV) | whole sign-off, release-1.6 | met |
+| Outline | 7 mm2, 1.4:1 | 6.890 mm2, 3105.44 x 2218.72 um, 1.400 | abstract check of `make views`, release-1.6 | met |
+| Die area goal | 6,890,102 um2 | 6,890,101.8 um2 | sign-off goals check, release-1.6 | met |
+| Open-region utilisation | 55% | 55.6% placed | floorplan check in the CI rehearsal of commit 8de60bc | met |
+| DRC, LVS, router violations | clean | DRC 0, LVS clean, router 0 | whole sign-off, release-1.6 | met |
+| Antenna rule | clean | no violation | whole sign-off, release-1.6 | met |
+| Equivalence of the routed netlist to the RTL | proved | proved, scan held off | `make equiv-final`, release-1.6 | met |
+| Coverage | 90% lines and branches | 99.57% lines, 98.43% branches | whole sign-off, release-1.6 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 19 of 20 control (95%) | whole sign-off, release-1.6 | met |
+| Unit clock gates closed when idle, every gate but the formatter's open in a core reset, each gate following its unit's enable in scan capture and open in shift, staging port 0 written once per entry | specification, Clock gating, Modes and Staging | every run passes, 10 gates and 5 staging macros checked in each | `make gate-check` in the CI rehearsal of commit 8de60bc | met |
+| Scan shift through every chain | all chains | 16 of 16, 96 of 96 bits each | `make scan-check` on the final netlist, release-1.6 | met |
+| `scan_out` after reset, functional mode | defined | never unknown in 1,496 core_clk edges | `make scan-check` on the final netlist, release-1.6 | met |
+| Hand-off views checked against the layout | every check | models, SDCs and abstract pass | `make views`, release-1.6 ([integration notes](doc/integration.rst)) | met |
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-test, bench, coverage and mutants, latency bench, clock gate and staging write checks, spacing cases of the trunk widening and of the trunk report, reset X bench, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist |
+| `make ci` | The test command: model self-test, bench, coverage and mutants, latency bench, clock gate and staging write checks with the scan capture bench, spacing cases of the trunk widening and of the trunk report, cases of the routed layer check, reset X bench, synthesis, equivalence, the flow through routing and ECO, early and layout sign-off checks, floorplan and scan checks, equivalence of the routed netlist, signal layers of the routed layout |
 | `make` | Everything from the committed files: grade, synthesis, layout to GDS, hand-off views, the whole sign-off and the project's target scripts |
 | `make synth`, `make place`, `make route` | One stage and the stages before it; a stage reruns only when the content of its inputs changes |
 | `make views` | The abstract, netlist, timing models, parasitics and stand-alone SDCs of the final layout, and their checks against it |
