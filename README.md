@@ -12,7 +12,7 @@ Release 1.6 is built from commit `8de60bc`, which run release-1.6 rebuilt from a
 
 - core_clk skew at the slow corner reads 0.654 ns against 0.6 ns in both modes, while the insertion delay (4.429 ns) and the clock slew (0.388 ns) meet theirs. The ECO stage takes a delay buffer off every tap whose sinks come late, so the taps without one to spare stay where they were ([signoff/pending](signoff/pending), `clock_targets`; `runs/signal-layers.rst`).
 - Clock trunk wire on met4/met5 at double width and double spacing reads 97.60% outside pin access against 100%, with the spacing measured. Three kinds of attempt missed it on earlier layouts: the router's trunk with its rules, settings and widening, a new memory arrangement, and a trunk drawn on planned tracks ([signoff/pending](signoff/pending), `trunk_report`).
-- The hand-off timing models' late clock-to-output arcs are up to 1.6% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([signoff/pending](signoff/pending), `timing_models`).
+- The hand-off timing models' late clock-to-output arcs are up to 1.5% short of the timer, because the layout tool leaves derates out of them. The chip covers it with a late derate of 1.02 on the block ([signoff/pending](signoff/pending), `timing_models`).
 
 ## Targets
 
