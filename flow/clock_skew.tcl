@@ -97,12 +97,8 @@ proc add_pad {tap label} {
   return $pad
 }
 
-# Take the first delay buffer off a tap's chain
-proc remove_pad {tap} {
-  set pad [chain_top $tap]
-  if {$pad eq $tap} {
-    return 0
-  }
+# Take a delay buffer out of a chain, joining its loads to its input net, which is returned
+proc take_off_pad {pad} {
   set in_net [[input_iterm $pad] getNet]
   set out_net [[output_iterm $pad] getNet]
   unset_dont_touch $pad
@@ -118,6 +114,16 @@ proc remove_pad {tap} {
     $iterm connect $in_net
   }
   set_dont_touch $load_insts
+  return $in_net
+}
+
+# Take the first delay buffer off a tap's chain
+proc remove_pad {tap} {
+  set pad [chain_top $tap]
+  if {$pad eq $tap} {
+    return 0
+  }
+  take_off_pad $pad
   return 1
 }
 

@@ -443,22 +443,8 @@ proc late_tap_repair {} {
   global_route -start_incremental
   set touched {}
   foreach {tap pad latest} $edits {
-    set in_net [[input_iterm $pad] getNet]
-    set out_net [[output_iterm $pad] getNet]
-    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    set load_insts [lmap iterm $loads {$iterm getInst}]
-    unset_dont_touch [concat [list $pad] $load_insts]
-    foreach iterm $loads {
-      $iterm disconnect
-    }
     set name [$pad getName]
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $out_net
-    foreach iterm $loads {
-      $iterm connect $in_net
-    }
-    set_dont_touch $load_insts
-    lappend touched $in_net
+    lappend touched [take_off_pad $pad]
     puts [format "late taps: %s latest sink %.3f ns: delay buffer %s taken off" [$tap getName] $latest $name]
   }
   clock_slew_route [lsort -unique $touched]
