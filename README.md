@@ -6,7 +6,7 @@ The ERU is the Compton event reconstructor of a CZT gamma camera's module contro
 
 ## Release 1.6
 
-Release 1.6 is built from commit `8de60bc`, which run release-1.6 rebuilt from a clean checkout in 112 minutes beside a CI rehearsal (`runs/release.rst`). Its layout is run late-taps. Every unit clock gate now takes its test enable from `scan_en`, so scan capture sees each unit's enable, and every signal net is routed on met1 to met4, which `make routed-layers` checks on the final DEF. The outline is held at the specification's die-area goal. The whole sign-off run gives SIGNOFF PASS, with 28 checks passed in both modes at every corner, DRC, LVS, IR drop, the die-area goal, coverage and the mutant bars included, and the lock check not applicable in the clone. The release is not signed off, because two of the project's target scripts miss: the core_clk skew at the slow corner and the trunk report. To rebuild it, run `make signoff` in a clean checkout of commit `8de60bc`. The commits after it change documents and run records only. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
+Release 1.6 is built from commit `8de60bc`, which run release-1.6 rebuilt from a clean checkout in 112 minutes beside a CI rehearsal (`runs/release.rst`). Its layout is run late-taps. Every unit clock gate now takes its test enable from `scan_en`, so scan capture sees each unit's enable, and every signal net is routed on met1 to met4, which `make routed-layers` checks on the final DEF. The outline is held at the specification's die-area goal. The whole sign-off run gives SIGNOFF PASS, with 28 checks passed in both modes at every corner, DRC, LVS, IR drop, the die-area goal, coverage and the mutant bars included, and the lock check not applicable in the clone. The release is not signed off, because two of the project's target scripts miss: the core_clk skew at the slow corner and the trunk report. To rebuild it, run `make signoff` in a clean checkout of commit `8de60bc`. The commits after it change documents and run records, and one of them shares the pad removal code of the clock stages, after which the ECO stage gave the same final DEF from the release's routed design. Earlier releases and their rebuilds are listed in [runs/release.rst](runs/release.rst).
 
 ## Open items
 
