@@ -261,7 +261,7 @@ Two earlier clean-checkout runs of this release's work were not kept. Run wide-o
 
 Commit ``f5eaf4b`` after the release shares the delay buffer removal between the skew step and the late tap repair. The ECO stage of that commit, run again from this run's routed design at 8 threads, gave the same final DEF (sha256 ``514605b3...``). The other commits after the release change documents and run records.
 
-A CI rehearsal of ``.ci/run`` from another clean clone of commit ``8de60bc``, with an empty home folder and ``THREADS=7``, passed in 43 minutes 25 seconds beside this run. It rebuilt the same final DEF, proved the routed netlist equal to the RTL, passed its partial sign-off with setup +0.195 ns and hold +0.127 ns, and read no signal net above met4 (``ci-layout-signoff.txt``). A rehearsal of commit ``e6c0032`` beside run wide-outline passed in 32 minutes.
+A CI rehearsal of ``.ci/run`` from another clean clone of commit ``8de60bc``, with an empty home folder and ``THREADS=7``, passed in 43 minutes 25 seconds beside this run. It rebuilt the same final DEF, proved the routed netlist equal to the RTL, passed its partial sign-off with setup +0.195 ns and hold +0.127 ns, and read no signal net above met4 (``ci-layout-signoff.txt``). A rehearsal of commit ``e6c0032`` beside run wide-outline passed in 32 minutes. A third rehearsal, of commit ``db9aaff`` (after the shared pad removal), at 8 threads with an empty home folder and nothing else running, passed in 41 minutes 21 seconds and rebuilt the release's final DEF again (sha256 ``514605b3...``).
 
 Run release-1.5: make signoff with the measured trunk report
 -------------------------------------------------------------
